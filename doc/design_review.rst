@@ -1,0 +1,151 @@
+=========================
+Pingtung-AF design review
+=========================
+
+The design was worked through concrete cases before implementation, and its budgets
+were recomputed. Each row gives a fault that a case showed, or a hazard that the design
+already settles, with the fix and the testbench run, model case or flow run that covers
+it. Testbench runs are those of the top-level testbench. Runs that have not been made
+yet are marked as still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With each new point taken as a + b minus the kept point, a search of [0, 1,048,576]
+       with count 16 and a single peak at 734,003 crosses its interior points at
+       evaluation 12 and ends 2,095 LSB off.
+     - High
+     - Every new point is computed from the current bracket with RHO to 24 fractional
+       bits and the bracket in 33 bits. Both candidates are precomputed, so the
+       turnaround keeps one compare and select.
+     - ``search`` and ``bracket`` runs at counts 11 to 16 on ranges of 1,000, 2^16, 2^20
+       and the full 32-bit range, from cases written by ``model/gen_cases.py``
+   * - R2
+     - A core reset at beat 100 of line 3 while the upstream keeps sending makes the
+       input unit take beats 100 to 255 as bins 0 to 155 of line 0, and every later block
+       is shifted without a flag.
+     - High
+     - A start mark on beat 0 and an end mark on beat 2,047 frame each block. After a
+       reset or a misplaced mark the input unit discards beats up to the next start mark,
+       and a misplaced mark sets FRAMING_ERROR.
+     - ``framing`` run (early, missing and mid-block marks) and ``resets`` run (core reset
+       in mid-block), each followed by a clean block with a correct result
+   * - R3
+     - A BIST start at cycle 1,000 of a candidate breaks the MEN rule at the BIST_EN edge
+       and overwrites the work banks. A BIST run during a block load ends with the search
+       running on cleared tables and returning metric 0 without a flag.
+     - High
+     - A BIST start is accepted only with no search, no result waiting and the input
+       between blocks, and is refused and flagged otherwise. Its acceptance clears the
+       block and TABLES_VALID. MEN and BIST_MEN are low around every BIST_EN edge, and
+       each macro wrapper asserts it.
+     - ``bist`` run (start during a search, during a load and when idle, then a correct
+       search after reloading), wrapper assertion in every run
+   * - R4
+     - A table write at index 100 is performed, then ``rst_n`` alone asserts before
+       ``reg_clk`` samples the acknowledge. The index resets while the request is still
+       high, so the write is replayed into entry 0. A reset just after the acknowledge is
+       captured raises ``reg_ack`` while the core is in reset.
+     - High
+     - Each domain's reset state is carried into the other, ``reg_ack`` never rises while
+       the core is in reset, and the core takes a request only after seeing it low since
+       its reset. Pingtung-AF interface, section Resets and register transfers, gives the
+       outcome of a cut transfer.
+     - ``resets`` run (each reset alone in each cycle of a write and a read, and an
+       access in the first cycle after each reset)
+   * - R5
+     - The two-port data hold is 1.03 ns at the slow corner. A register at the pin with
+       0.31 ns clock-to-output and a 0.6 ns clock advance gives -0.17 ns of hold slack,
+       and the fast corner fails as well. MEN, REN and WEN have a positive setup.
+     - High
+     - The macro clock branch runs about 1.0 ns ahead at the slow corner (0.45 ns at the
+       fast corner), delay cells cover the rest and are counted in the size, and the macro
+       figures are corrected.
+     - Still to come: the clock advance script (``scripts/check_clock_advance``) on the
+       routed design, and sign-off hold at both corners in every mode
+   * - R6
+     - The size estimate counted 31,800 logic cells against a target counted as placed,
+       which with tree, delay cells, ties, spares and repair is about 36,500.
+     - Medium
+     - The size is estimated as placed for both lane settings, and the planned size is
+       corrected in Pingtung-AF specification if the chosen setting still misses it.
+     - Trial synthesis and trial placement of both ``LANES`` settings, recorded in runs/
+   * - R7
+     - A core point on the south edge under the middle of S1 is 191 um from any cell site
+       when the outer row touches the core edge, more than 150 um from any spare.
+     - Medium
+     - A strip of twelve rows (45.36 um) between each outer row and the core edge holds
+       spare groups.
+     - Still to come: the spare coverage script (``scripts/check_spares``) on the final
+       layout, sampling every core point including those over macros
+   * - R8
+     - Table entry 0 cannot hold cos 0 = 1.0 in Q1.15. Rounded to 0x8000 it reads as
+       -1.0, negates lane 0 in passes 2 to 4 and turns j, -1 and -j into -j, +1 and +j.
+     - Medium
+     - Entry 0 is stored as 0x7FFF, and the model and the RTL use the table as loaded.
+     - ``tone`` run (single tone with a known image point), table readback in the
+       ``registers`` run, cases from ``model/gen_cases.py``
+   * - R9
+     - The candidate period is 2,047 + LB + T cycles, while 2,048 cycles were also stated
+       as the period.
+     - Low
+     - 2,048 is the butterfly count of a candidate, and the period has its own limit.
+     - ``workload`` run (``candidate_cycles`` and ``turnaround_cycles`` figures)
+   * - R10
+     - The specification's 56% is cells over the core less the macros, while the sign-off
+       command's ``utilisation_pct`` counts the macros and reads about 75%.
+     - Low
+     - The project's own figure carries the 56%.
+     - ``scripts/check_floorplan`` in CI
+   * - R11
+     - At two lanes the core (Pingtung-AF specification, section Size and LANES) is
+       narrower than the 1,666.56 um of four spectrum banks in one row.
+     - Low
+     - With ``LANES = 2`` the outer rows hold three macros each.
+     - Still to come, and only if two lanes are chosen: the floorplan run of the
+       two-lane build
+   * - R12
+     - At 0.60 mm^2 of cells the capped channels and blocked gaps leave the band and the
+       areas beside the work banks at 63% to 69%, not the 56% at which congestion was
+       judged.
+     - Medium
+     - The channel width and cap are fixed, and crossbar congestion is judged at the
+       band's own density.
+     - Density and congestion maps of the trial placement in runs/. Still to come: the
+       global-route overflow of the first full pass
+   * - A
+     - A core reset during a register access could hang the port or replay the access,
+       and a request synchronizer cleared to 0 by the reset shows a false low.
+     - High
+     - Settled. The register side ends a cut access exactly once after the core leaves
+       reset, and the request synchronizer resets to 1, so the core arms only on a
+       sampled low.
+     - ``resets`` and ``registers`` runs
+   * - B
+     - A search could start while BIST runs, with a block stored, tables valid and
+       searching enabled.
+     - High
+     - Settled. BIST acceptance clears the stored block and TABLES_VALID, TABLES_VALID
+       cannot be set during BIST, and BIST idle is a start condition.
+     - ``bist`` run
+   * - C
+     - A stored block is not protected before its search and never released after it.
+     - High
+     - Settled. ``s_axis_tready`` is low from the acceptance of beat 2,047 until that
+       block's search ends, and the end of the search releases the block.
+     - ``workload`` and ``search`` runs (blocks offered during a search and while a
+       result waits)
+   * - D
+     - A register-port reset during a transfer could change the address and data while
+       the core samples them.
+     - Medium
+     - Settled. The holding registers have no reset and are loaded only when a transfer
+       starts, and so is the read data register on the core side.
+     - ``resets`` run

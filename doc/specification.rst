@@ -1,0 +1,870 @@
+=========================
+Pingtung-AF specification
+=========================
+
+.. |LB| replace:: 10
+.. |LW| replace:: 12
+.. |GAP| replace:: 181
+.. |PMAX| replace:: 2,069
+
+Design
+======
+
+Pingtung-AF estimates the azimuth Doppler rate of a SAR range block by contrast
+optimization. It stores one block of 8 range lines by 256 Doppler bins. For each
+candidate rate it multiplies the spectrum by a quadratic-phase filter, runs a
+256-point inverse FFT of every line and sums the image intensity squared. The filter
+is phase-only, so the image energy does not depend on the rate and the sum needs no
+normalization. A golden-section search over the rate keeps the candidate with the
+largest sum and returns it with its metric.
+
+The block is one flat level, top module ``pingtung_af``, in IHP SG13G2 at 115 MHz. It
+contains twelve SRAM macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 34 42
+
+   * - Role
+     - Count
+     - Macro
+     - Use
+   * - spectrum bank S0 to S3
+     - 4
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - written by the input unit, read by lane k in pass 1
+   * - work bank W0 to W3
+     - 4
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - port A reads and port B writes in every cycle of a search
+   * - sine and cosine table T0 to T3
+     - 4
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - one per lane, loaded through the register port, read by its lane in every cycle
+
+The block is built from these units:
+
+* The input unit frames the spectrum stream and writes the spectrum banks.
+* Four lanes each own a table. A lane looks up a phasor (pass 1) or a twiddle (passes 2
+  to 4) and multiplies one point of a radix-4 butterfly by it.
+* The read and write crossbars connect the lanes to the work banks. Both are rotations.
+* The butterfly unit combines the four lane outputs and scales them.
+* The metric unit sums the squared intensity of the last pass.
+* The search controller holds the bracket and chooses the next rate.
+* The result unit sends the best rate and its metric.
+* The register bank holds configuration and status, and the register port reaches it
+  from the ``reg_clk`` domain.
+* The memory BIST engine tests all twelve macros through their BIST ports.
+
+Each macro type sits behind its own wrapper (``af_spectrum_bank``, ``af_work_bank``,
+``af_table_bank``), as do the clock gate (``af_clock_gate``) and the synchronizers
+(``af_sync2``, ``af_reset_sync``). The ports, the register map and the outcome of every
+request that can meet another are given in Pingtung-AF interface. The parameter
+``LANES`` (4 or 2, default 4) sets the number of lanes, as described under Size and
+LANES.
+
+Function
+========
+
+A search starts when a complete block is stored, the tables are marked valid and
+searching is enabled. The search copies the bracket and the evaluation count, then
+evaluates up to 16 candidate rates one after the other. Each evaluation transforms both
+groups of four lines and yields one 64-bit metric. When the last evaluation ends, the
+block is released, so the next block can be loaded while the result is sent or held
+by back-pressure. The next search starts only when the result has left.
+
+Data formats
+============
+
+All values are two's complement unless marked unsigned. Rounding adds half an LSB and
+shifts right arithmetically (round half up) everywhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Quantity
+     - Format
+     - Layout and notes
+   * - input sample, spectrum word
+     - 2 x 16 bit
+     - re in bits 15:0, im in bits 31:16
+   * - table entry i (0 to 255)
+     - 2 x Q1.15
+     - cos in bits 15:0, sin in bits 31:16, angle 2 pi i / 1024
+   * - rate c
+     - 32 bit
+     - phase slope in units of 2 pi / 2^32 per squared bin
+   * - lane product P
+     - 2 x 33 bit
+     - exact
+   * - lane output u
+     - 2 x 21 bit
+     - P rounded by 13 bits
+   * - butterfly output z, work word
+     - 2 x 16 bit
+     - re in bits 15:0, im in bits 31:16, saturated
+   * - intensity I
+     - 32 bit unsigned
+     - re^2 + im^2 of z
+   * - metric
+     - 64 bit unsigned
+     - sum of (I >> 8)^2 over a candidate
+
+The table holds a quarter wave. The standard contents are c = round(32768 cos) and
+s = round(32768 sin), each clipped to 32767. Only entry 0 is affected by the clip
+(cos 0 is stored as 0x7FFF), because 0x8000 would read as -1.0 and negate lane 0 in every
+pass. The design and the reference model use the table exactly as loaded, so a table
+with other contents gives the same result in both.
+
+Phases
+------
+
+A 10-bit phase p stands for the angle 2 pi p / 1024. It is looked up as entry
+i = p[7:0], which gives (c, s), and quadrant q = p[9:8], which is applied as an exact
+rotation by q quarter turns.
+
+The pass-1 phasor of bin n (0 to 255) at rate c takes g as n read as a signed 8-bit
+index (n - 256 for n of 128 and above) and forms::
+
+    v = (c * g * g) mod 2^32
+    p = ((v + 2^21) >> 22) mod 1024
+
+The phasor is exp(+j 2 pi c g^2 / 2^32) to 10-bit phase resolution. The twiddle of
+point j in pass s + 1 (s = 1, 2, 3), for butterfly offset t, is::
+
+    p = 4 * ((j * t * 4^(3 - s)) mod 256)
+
+which is exp(+j 2 pi j t 4^(3-s) / 256), so the transform is an inverse DFT without the
+1/N factor.
+
+Lane product
+------------
+
+A lane multiplies a point x by the table entry and rotates the product::
+
+    Pr = xr * c - xi * s
+    Pi = xr * s + xi * c
+    q = 0: ( Pr,  Pi)    q = 1: (-Pi,  Pr)
+    q = 2: (-Pr, -Pi)    q = 3: ( Pi, -Pr)
+    u = (rotated + 2^12) >>> 13
+
+Each product term is at most 2^30 in magnitude, so Pr and Pi are at most 2^31 and the
+rotation needs 33 bits. The lane output is at most 2^18 in magnitude and is held in 21
+bits. Pass 1 applies the phasor of each point and passes 2 to 4 its twiddle. Pass-1
+butterflies have t = 0, so their twiddles would all be 1 and only the phasor is applied.
+
+Radix-4 transform
+-----------------
+
+Each line is transformed in place by a radix-4 decimation-in-time FFT over positions 0
+to 255. Pass s + 1 (s = 0 to 3) has span q = 4^s and 64 butterflies b, taken in
+increasing order. For butterfly b, t = b mod q and base = (b div q) * 4q + t, and point j
+(0 to 3) is position base + j q. With i the imaginary unit, the butterfly forms::
+
+    y0 = u0 +   u1 + u2 +   u3
+    y1 = u0 + i u1 - u2 - i u3
+    y2 = u0 -   u1 + u2 -   u3
+    y3 = u0 - i u1 - u2 + i u3
+
+and scales each part::
+
+    pass 1:      z = (y + 2^4) >>> 5,  saturated to [-32768, 32767]
+    passes 2-4:  z = (y + 2^3) >>> 4,  saturated to [-32768, 32767]
+
+Output k goes to position base + k q. Passes 1 to 3 write it back to the work banks and
+pass 4 sends it to the metric unit. Pass 1 reads the spectrum in digit-reversed order
+(point j of butterfly b is bin 64 j + rev3(b), where rev3 reverses the three base-4
+digits of b), so the pass-4 outputs of a line are its image in natural order.
+
+The scaling keeps every part within 16 bits. Counting the 2 extra fractional bits of u,
+pass 1 scales the butterfly sum by 1/8 and passes 2 to 4 by 1/4. A full-scale input has
+a magnitude of at most 2^15 sqrt(2), and the sum of four rotated points at most four
+times that, so the pass-1 output magnitude stays below 2^15 / sqrt(2). A radix-4 pass
+at most quadruples the magnitude, so the 1/4 scaling keeps that bound through passes 2
+to 4, apart from a rounding excess of a few LSB. The total scaling is 1/512 against the
+transform gain of 256. A constant line of (12000, 0) at rate 0 therefore gives an
+impulse of 6000 at position 0. With the standard table the parts stay near 23,200 at
+most, so saturation acts only for a table loaded with entries of larger magnitude.
+
+Bank addressing
+---------------
+
+The spectrum and work banks are addressed so that every cycle reads one word from each
+of four banks and writes one word to each of four banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Memory
+     - Bank
+     - Address
+   * - spectrum, beat n of a block
+     - bin[7:6]
+     - {line[2:0], bin[5:0]}, where line = n[10:8] and bin = n[7:0]
+   * - work bank, position p
+     - (sum of the four base-4 digits of p) mod 4
+     - {line[1:0], p[7:2]}, where line[1:0] is the line within its group
+
+In pass 1, point j of butterfly b is bin 64 j + rev3(b), so lane j reads only spectrum
+bank j at address {line, rev3(b)} and needs no crossbar.
+
+The four points of a work-bank butterfly differ only in base-4 digit s, which is j,
+because base has digit s equal to 0. Their digit sums are therefore r + j, where r is
+the digit sum of base, and they lie in banks (r + j) mod 4, which are four different
+banks. Both crossbars are rotations by r. The writes of a butterfly go to the same four
+positions as its reads. Within one line, two positions with equal p[7:2] differ only in
+digit 0 and so lie in different banks, which makes the address unique within a bank:
+each bank holds 64 positions of each of the four lines of a group.
+
+A read and a write never meet on one address in one cycle. Two butterflies of one pass
+and one line touch disjoint positions, and different lines of a group differ in
+line[1:0]. A meeting would need a read of line l in pass s + 1 and a write of line l from
+pass s in the same cycle, and the write of the last butterfly of a line trails the first
+read of the same line in the next pass by 193 - LW cycles (|GAP| cycles, see Schedule
+and pipeline). The same margin shows that every read of a position follows its write
+from the previous pass. Pass 4 writes nothing, and the next group's pass 1 writes its
+first line 256 cycles after pass 4 of the last group read it.
+
+Metric
+------
+
+For each of the 2,048 pass-4 outputs z of a candidate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Quantity
+     - Definition
+     - Width and bound
+   * - I
+     - re^2 + im^2
+     - 32 bits unsigned, at most 2 * 2^30 = 2^31
+   * - I'
+     - I >> 8 (floor)
+     - 24 bits, at most 2^23
+   * - term
+     - I'^2
+     - 48 bits, at most 2^46
+   * - lane sum
+     - sum of the terms of one cycle (4 at four lanes)
+     - 49 bits, at most 2^48
+   * - metric
+     - sum of all 2,048 terms of a candidate
+     - 64 bits unsigned, at most 2^11 * 2^46 = 2^57
+
+The bounds hold for any input and any table contents, because every part of z is
+saturated to 16 bits. The metric cannot overflow, with 6 bits of margin.
+
+Schedule and pipeline
+=====================
+
+A candidate is group 0 (lines 0 to 3) followed by group 1 (lines 4 to 7). Each group
+runs passes 1 to 4, and each pass takes lines 0 to 3 of the group in order, 64
+butterflies a line. One butterfly enters the pipeline every cycle at four lanes and
+every second cycle at two, without a gap across lines, passes and groups. A candidate
+therefore takes 2,048 butterfly cycles at four lanes and 4,096 at two.
+
+::
+
+    cycle      0       256      512      768      1024     1280     1536     1792     2048
+               |--------|--------|--------|--------|--------|--------|--------|--------|
+    group 0    | pass 1 | pass 2 | pass 3 | pass 4 |
+    group 1                                        | pass 1 | pass 2 | pass 3 | pass 4 |
+    a pass     |line 0|line 1|line 2|line 3|             (64 butterflies a line)
+    metric                                |group 0 terms   |         |group 1 terms   |
+    end        last read at 2047, last output at 2047 + LB, next first read T cycles later
+
+A butterfly's reads are presented to the banks in cycle r. Its result is in the
+butterfly output register in cycle r + LB, and its writes are presented to the work
+banks in cycle r + LW. The pipeline runs in this order:
+
+::
+
+    r         bank and table address, enable      registers at the macro pins
+    r + 1     bank and table DOUT                 captured at the macro pins
+              read crossbar, phase alignment
+              partial products                    two stages
+              product sums, quarter-turn rotation, rounding to u
+              butterfly additions                 two stages
+              scaling, rounding, saturation
+    r + LB    butterfly output register
+              write crossbar
+    r + LW    work-bank address, data, enable     registers at the macro pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure (four lanes)
+     - Cycles
+     - Limit
+   * - LB, read to butterfly output
+     - |LB|
+     - below LW
+   * - LW, read to write
+     - |LW|
+     - 20 at most
+
+Every macro input comes from a flip-flop and every DOUT is captured by a register with
+nothing else in that cycle, because the slow-corner clock-to-output of the macros
+leaves no room for logic.
+
+Turnaround
+----------
+
+The next rate depends on the finished metric, so candidates are separated by the
+pipeline drain and a turnaround T. T runs from the cycle in which the last pass-4
+butterfly leaves the butterfly unit to the cycle in which the next candidate's first
+spectrum read is presented to a bank. The specification's limit is 12 cycles, and
+pipelining cannot absorb it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - intensity (one tree for both squares), square and lane sum of the last outputs
+     - 5
+   * - final accumulate
+     - 1
+   * - compare and select of the next rate
+     - 1
+   * - phase generator start ahead of the first spectrum read
+     - 3
+   * - margin
+     - 2
+   * - total
+     - 12
+
+The compare and select is the only search step in the turnaround, because both
+possible next rates are computed during the candidate (see Golden-section search).
+
+Candidate period
+----------------
+
+The candidate period P runs from one candidate's first spectrum read to the next one's::
+
+    P = 2,047 + LB + T     (four lanes)
+    P = 4,095 + LB + T     (two lanes)
+
+With the figures above and T at its limit, P is |PMAX| cycles at four lanes. The
+specification's limit is 2,080 cycles, which covers LB up to 20. The design measures T
+and P itself and shows the last values in TURNAROUND_CYCLES and CANDIDATE_CYCLES. The
+testbench's workload run checks them against the periods that it measures at the ports
+and reports them as ``candidate_cycles`` and ``turnaround_cycles``.
+
+Golden-section search
+=====================
+
+The search keeps a bracket [a, b] in 33 bits, two interior points x1 <= x2 and their
+metrics f1 and f2. Every new point is computed from the current bracket with::
+
+    RHO  = 6408326                      (round(0.3819660112501051 * 2^24))
+    R(d) = (d * RHO + 2^23) >> 24       for 0 <= d <= 2^32 - 1, 56-bit product
+
+and the search with N = EVAL_COUNT runs as follows::
+
+    a = min(RATE_LO, RATE_HI), b = max(RATE_LO, RATE_HI)    (signed compare)
+    r = R(b - a), x1 = a + r, x2 = b - r
+    evaluation 1: f1 = metric(x1)
+    evaluation 2 (N >= 2): f2 = metric(x2)
+    evaluation e = 3 to N:
+      if f1 >= f2:  b = x2, x2 = x1, f2 = f1, x1 = a + R(b - a), f1 = metric(x1)
+      else:         a = x1, x1 = x2, f1 = f2, x2 = b - R(b - a), f2 = metric(x2)
+
+The point kept from the last step is never derived from a + b. That shortcut carries the
+rounding error of the first placement forward and multiplies it by about 2.6 per step,
+which crosses the interior points after about eleven evaluations. Computed from the
+bracket, the points cannot cross: R(d) <= d / 2 for every d, and R is monotonic, so the
+new point never passes the kept one. The bracket shrinks by R(d) at every step until it
+is 1 wide.
+
+The tie rules are:
+
+* In the update, f1 >= f2 keeps the lower part of the bracket, so equal metrics discard
+  the part above x2.
+* The result is the evaluated point with the largest metric. On equal metrics the one
+  evaluated first is kept.
+
+Every point lies in the starting bracket, so the result rate fits 32 bits. A reversed
+bracket (RATE_LO above RATE_HI) is searched as if the ends were swapped. An empty
+bracket (RATE_LO equal to RATE_HI) evaluates that rate N times and returns it with its
+metric. A search of count N evaluates exactly the first N points of a search of count
+16 on the same bracket.
+
+Both possible next points are computed while the current candidate runs. The two
+33 x 23 multiplies have 2,048 cycles, so a serial multiplier is enough, and the
+turnaround keeps only the compare and select. SEARCH_A and SEARCH_B show the bracket in
+use for the evaluation in progress, after the update that chose it. SEARCH_INDEX counts
+finished evaluations, and LAST_RATE and LAST_METRIC show the last finished one. All of
+them change in one cycle.
+
+Memory BIST
+===========
+
+The BIST engine runs March C- at 115 MHz on all macros at once through their BIST
+ports::
+
+    up(w0)  up(r0, w1)  up(r1, w0)  down(r0, w1)  down(r1, w0)  any(r0)
+
+The backgrounds are all zeros and all ones. A work bank is tested through port A and
+then through port B. Each macro has one fail bit, and a work bank fails when either
+port fails. At one operation a cycle and ten operations a word, the 512-word spectrum
+banks and the two port passes of the work banks each take 5,120 cycles, so a run takes
+about 5,130 cycles.
+
+The macro datasheet requires every MEN and BIST_MEN to be low in the cycle before and
+the cycle after each BIST_EN edge. The engine raises BIST_EN with all enables low, waits
+one cycle, runs the march, waits one cycle, drops BIST_EN and waits one more cycle
+before it reports the end. Each macro wrapper contains an immediate assertion of the
+datasheet rule, which is checked in every testbench run while the core is out of reset.
+
+BIST destroys the memory contents. Its acceptance therefore clears the stored block and
+TABLES_VALID, and the host loads the tables again after the run. The conditions for a
+start and the registers are given in Pingtung-AF interface, section Register map.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - Case analysis
+   * - func
+     - 8.695 ns
+     - 40 ns
+     - test_mode 0, scan_en 0
+   * - bist
+     - 8.695 ns
+     - 40 ns
+     - test_mode 0, scan_en 0, macro BIST_EN 1
+   * - shift
+     - 40 ns
+     - 40 ns
+     - test_mode 1, scan_en 1
+
+``clk`` and ``reg_clk`` are asynchronous. Uncertainty is 0.26 ns for setup and 0.05 ns
+for hold on every clock, with 5% OCV, at the slow corner (1.08 V, 125 C) and the fast
+corner. Hold is checked at both corners in every mode.
+
+Crossings
+---------
+
+The only crossing is between ``clk`` and ``reg_clk``, through the register port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - internal request
+     - reg to core
+     - two-flop synchronizer, reset value 1
+   * - internal acknowledge
+     - core to reg
+     - two-flop synchronizer, reset value 0
+   * - address, write enable, write data
+     - reg to core
+     - holding registers without reset, loaded only when a transfer starts, stable while
+       the request is high
+   * - read data
+     - core to reg
+     - holding register without reset, stable while the acknowledge is high
+   * - ``rst_n`` state (``core_alive``)
+     - core to reg
+     - reset synchronizer in the ``reg_clk`` domain
+   * - ``reg_rst_n`` state (``port_alive``)
+     - reg to core
+     - reset synchronizer in the ``clk`` domain
+
+The held buses are bounded by a maximum delay of one period of the receiving clock,
+because they are stable for at least two receiving edges before they are used.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register-port domain. Both are
+active low and pass through a reset synchronizer with asynchronous assertion and
+release at the second rising edge of the domain's clock. In test_mode the synchronized
+resets are replaced by the pins, so scan controls every reset. Each domain also carries
+the other's reset state through a reset synchronizer of its own, as listed above.
+
+A core reset alone stops any search or BIST at once and returns every core register to
+its reset value. The stored block, a block being loaded and a result not yet sent are
+lost, and ``s_axis_tready`` and ``m_axis_tvalid`` fall. TABLES_VALID is cleared. The
+macro contents are kept, except a word being written at the moment of the reset, so the
+host reloads a table whose write may have been cut. STATUS.CORE_RESET is set. The
+register port keeps its own state and treats a transfer in progress as described in the
+Pingtung-AF interface, section Resets and register transfers.
+
+A register-port reset alone clears the register port, so ``reg_ack`` falls and
+``reg_rdata`` reads 0. The core goes on with its search, BIST or load, ignores requests
+while the register port is in reset, and keeps all its registers.
+
+The specification's minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 4 ``reg_clk``
+cycles for ``reg_rst_n``. Every flop takes its reset asynchronously, and the other
+domain sees the reset through an asynchronously asserted synchronizer that stays
+asserted for two of its own edges after the release, so no handshake depends on the
+reset lasting longer. The clocks must run for a domain to leave reset. The testbench
+applies the resets at these lengths, alone and together, from a random state and in each
+cycle of a register transfer.
+
+Clock gating
+------------
+
+Clock gates are ``sg13g2_slgcp_1`` inside ``af_clock_gate``, with the scan enable on the
+test input. The gated groups are each lane, the metric unit, the phase generators, the
+input unit, the BIST engine and the register bank. The macro clock pins are never gated.
+``scan_en`` and ``test_mode`` reach the logic only through the clock gates and the reset
+synchronizers.
+
+Macro clocks
+------------
+
+At the slow corner the macro clock-to-output is 5.19 ns (256x32 single-port), 5.32 ns
+(two-port) and 6.45 ns (512x32). The input hold is 0.85 to 1.00 ns on the address,
+0.91 ns on single-port data and mask, and 1.03 ns on two-port data and mask (0.34 to
+0.41 ns at the fast corner). Address, data and mask have 0.74 ns of negative setup.
+MEN, REN and WEN have a positive setup of 0.31 to 0.97 ns.
+
+The macro clock pins hang on a short branch near the root of the tree, so that they
+receive the clock about 1.0 ns ahead of the registers at the slow corner and about
+0.45 ns ahead at the fast corner. With a register clock-to-output of 0.31 ns, the
+two-port data hold then has 1.0 + 0.31 - 1.03 - 0.05 = 0.23 ns of slack at the slow
+corner. The advance shortens the read paths, leaving about 2.8 ns for the wire from a
+512x32 DOUT to its capture register, and costs setup on the enables, where about
+5.8 ns remain. Delay cells cover the hold that the advance leaves, and they are counted
+in the size.
+
+Scan
+----
+
+Scan is full and muxed-D, inserted by the flow, in eight chains declared as
+``scan_in[7:0]`` and ``scan_out[7:0]``. Each chain holds flops of one clock domain. No
+chain ends on the first stage of a synchronizer. In the shift mode both clocks run at
+40 ns.
+
+Floorplan
+=========
+
+The outline is a rectangle near 1.5:1. Utilization is the standard-cell area as placed
+(fill and decap excluded) over the core area less the macro area, and the
+specification's 56% is that figure. The sign-off command's ``utilisation_pct`` counts
+the macros as well and reads 74% to 76% on the same outline. Routing uses Metal1 to
+TopMetal1.
+
+The macro sizes are 416.64 x 191.34 um (512x32 single-port), 416.64 x 118.78 um (256x32
+single-port) and 702.83 x 136.97 um (256x32 two-port). The twelve macros cover
+4 x (79,720 + 49,488 + 96,267) um^2 = 0.902 mm^2. The expected 0.60 to 0.75 mm^2 of
+cells (16.4 to 20.5 um^2 a cell at the placed count under Size and LANES) need 1.071 to
+1.339 mm^2 at 56%, so the core is 1.973 to 2.241 mm^2. At 1.5:1 this gives a core of
+1,720 to 1,834 um by 1,147 to 1,222 um. The exact outline is derived from the netlist
+at RTL freeze.
+
+Macros stand in four rows, all in R0 or MX, with their pins toward a central datapath
+band. No macro is rotated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 14 22
+
+   * - Row, north to south
+     - Contents
+     - Orientation
+     - Height (um)
+     - Pins face
+   * - north strip
+     - register port, test pins, reset synchronizers, spare groups
+     -
+     - 45.36
+     -
+   * - outer north
+     - tables T0 to T3
+     - R0
+     - 118.78
+     - south, into a channel
+   * - north channel
+     - read capture registers, address registers
+     -
+     - 49.14
+     -
+   * - inner north
+     - work banks W0, W1
+     - R0
+     - 136.97
+     - south, into the band
+   * - band
+     - lanes, crossbars, butterfly, metric, search controller, BIST engine
+     -
+     - 374 to 449
+     -
+   * - inner south
+     - work banks W2, W3
+     - MX
+     - 136.97
+     - north, into the band
+   * - south channel
+     - read capture registers, input unit's write registers
+     -
+     - 49.14
+     -
+   * - outer south
+     - spectrum banks S0 to S3
+     - MX
+     - 191.34
+     - north, into a channel
+   * - south strip
+     - spare groups, decap
+     -
+     - 45.36
+     -
+
+The strips are twelve rows (45.36 um) and the channels thirteen rows (49.14 um), so the
+fixed rows take 773.06 um of the height and the band takes the rest.
+
+The outer rows set the minimum width. Four macros take 1,666.56 um, and with five gaps
+(two at the core edges, three between macros) of at least 6.7 um the core must be
+1,700 um wide. The smallest outline above leaves 10.8 um a gap. Below about 0.57 mm^2 of
+cells the core keeps that width and the ratio rises instead, reaching 1.55:1 at about
+0.54 mm^2, before a row is broken.
+The inner rows take 1,405.66 um, and the space beside the work banks holds cells.
+
+Table k and spectrum bank k share a column, and lane k sits in the band under that
+column. The work banks carry both crossbars in every cycle, so they face the band. The
+read data of each outer row is registered in its channel and crosses the inner row on
+TopMetal1, which is vertical. A 416.64 um column has 127 TopMetal1 tracks at 3.28 um. The
+power straps take 14, which leaves about 112 for the roughly 90 signals of a column
+(read data, write data, address and enables, BIST controls).
+
+The channels carry partial placement blockages that hold them near 30% density, for pin
+escape and the capture registers. Gaps between outer macros get hard blockages. The
+strips hold the north-edge logic and spares at a lower density. The band and the areas
+beside the work banks then run at about 63% to 69%, and the crossbar congestion is
+judged at that density.
+
+The input unit is at the west end of the band, and the result unit and the search
+controller at the east end. The spectrum input pins are on the west edge and the result
+pins on the east edge, both at the height of the band. The register port, the test pins,
+the clocks and the resets are at the middle of the north edge, and the clock trunk drops
+to the centre of the band before it branches.
+
+Spare groups and decap
+----------------------
+
+A spare group is a scan flop, a mux, a NAND, a NOR and two inverters with their inputs
+tied, about 114 um^2 with its tie cell. Groups stand on a grid of at most 200 um, so no
+point is more than 141 um from a grid point. A grid point that falls on a macro moves to
+the nearest cell area. The farthest point inside a macro is then the middle of a
+spectrum bank, 95.7 um from the strip or channel beside it and at most 100 um along it,
+which is 138 um from a spare and within the specification's 150 um. The grid holds about
+55 to 70 groups, about 1.1% of the cell area against the specification's 2%.
+
+Decap cells go into every row gap of at least 1.92 um (the smallest decap cell) before
+detailed routing, and plain fill takes the rest.
+
+Power
+=====
+
+The core grid has these layers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 22 46
+
+   * - Layer
+     - Direction
+     - Width, pitch
+     - Role
+   * - Metal1
+     - horizontal
+     - 0.44 um, every row
+     - cell rails
+   * - Metal5
+     - horizontal
+     - 3 um per net, one pair every 56.7 um (15 rows)
+     - lateral spread, joins the macros' Metal4 power pins
+   * - TopMetal1
+     - vertical
+     - 10 um per net, one pair every 208.32 um
+     - main distribution, block supply pins
+
+The Metal5 pitch is below half the height of the lowest macro (59.39 um), so at least two
+pairs cross the power pins of every macro. ``VDDARRAY`` joins ``VDD``. The TopMetal1
+pitch is half a column, which keeps the straps off most of the crossing tracks.
+
+The block's supply pins are on TopMetal1, three per rail on the north edge and three on
+the south edge, where the chip's TopMetal2 grid lands. The three TopMetal1 pairs under
+the pins, at about a sixth, a half and five sixths of the width, are 20 um wide per net
+and run the full height. The block draws nothing on TopMetal2.
+
+The specification's drop limit is 2% per rail at 1.25 times the peak-loop power, so the
+drop at the workload's own power must stay within 1.6%, which is 17.3 mV at 1.08 V.
+There is one level, so the limit is not divided between levels. The workload's power
+window covers the search loop alone, with all lanes busy on full-scale noise spectra.
+Until that power is measured it is taken as 100 mW (an estimate), or 93 mA per rail at
+1.08 V. On the smallest outline the drop then adds up as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path
+     - Model
+     - Drop (mV)
+   * - wide TopMetal1 strap from a pin to the middle of the band, 15 mA at the pin
+       over 574 um
+     - uniform load
+     - 4.6
+   * - Metal5 spread to 287 um from a wide strap (1.95 ohm/sq effective)
+     - uniform load
+     - 3.8
+   * - Metal1 rail between two TopMetal1 straps
+     - uniform load
+     - 0.6
+   * - via stacks
+     - allowance
+     - 1.0
+   * - total
+     -
+     - 10.0
+
+The estimate leaves room for about 1.7 times the assumed power. The sign-off IR check
+on the routed design with the workload's power decides.
+
+Size and LANES
+==============
+
+The specification plans about 32,000 cells as placed, which counts ties, buffers, the
+clock tree, delay cells and spares as well as logic. The estimate for both lane
+settings is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Unit
+     - LANES = 4
+     - LANES = 2
+   * - lanes (phase generator, table port, complex multiplier)
+     - 14,000
+     - 7,000
+   * - butterfly
+     - 2,500
+     - 2,500
+   * - crossbars and bank ports
+     - 2,000
+     - 1,000
+   * - metric unit
+     - 6,500
+     - 3,250
+   * - search controller and sequencer
+     - 2,500
+     - 2,500
+   * - input and result units
+     - 600
+     - 600
+   * - register port and crossing
+     - 1,200
+     - 1,200
+   * - memory BIST
+     - 2,500
+     - 2,400
+   * - logic
+     - 31,800
+     - 20,450
+   * - tree, delay cells, ties, spares, repair (about 15%)
+     - 4,700
+     - 3,050
+   * - as placed
+     - 36,500
+     - 23,500
+
+Four lanes come nearer the specification's figure (4,500 over against 8,500 under), so
+``LANES`` is 4. The first synthesis and trial placement count both settings, and
+``LANES`` takes the value whose placed count is nearer 32,000. If the count is still off
+with ``LANES`` set, the planned size is corrected here. The design is never padded or
+cut to meet it.
+
+With ``LANES = 2`` a radix-4 butterfly takes two cycles, each lane carries two of its
+points, and there are two tables (ten macros, 0.803 mm^2). At the same cell density the
+core is 1,496 to 1,580 um by 997 to 1,053 um, narrower than the 1,666.56 um of four
+spectrum banks. The outer rows then hold three macros each (T0, T1 and S0 in the north,
+S1 to S3 in the south, 1,249.92 um), the work rows still fit, the band is 151 to 207 um
+tall, and the 246 to 330 um beside each outer row take cells.
+
+Sign-off and checks
+===================
+
+The design is signed off when one full run of the sign-off command gives SIGNOFF PASS
+and the project's own checks pass. Until then every miss stands in the pending list with
+its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Check
+     - Where
+     - When
+   * - lock, design rules of the sources, every testbench run on the RTL
+     - ``signoff run --only lock,design,bench``
+     - CI
+   * - mutants (from the first passing testbench), coverage (from RTL freeze)
+     - sign-off command
+     - CI
+   * - flow through global placement, with no unconstrained endpoint, unmatched
+       constraint, illegal macro or unconnected supply
+     - flow
+     - CI
+   * - SDC, constraints, exceptions and taps on the placed design
+     - ``signoff run --early``
+     - CI
+   * - utilization, keep-outs, pin sides, macro orientation, scan chains, routing layers
+     - ``scripts/check_floorplan`` on the placed design
+     - CI
+   * - testbench on the netlists, equivalence, structure, crossings, size
+     - sign-off command
+     - full run
+   * - setup, hold and port budgets in every mode at both corners, slew, capacitance,
+       fanout, clocks
+     - sign-off command
+     - full run
+   * - placement, macros, grid, routing, antennas, power, static IR drop
+     - sign-off command
+     - full run
+   * - DRC and LVS on the filled GDS, fill and density
+     - sign-off command
+     - full run
+   * - turnaround and candidate period limits
+     - sign-off command, figures of the workload run
+     - full run
+   * - scan shift simulation through every chain
+     - project script
+     - full run
+   * - four-state reset simulation (Icarus), no control output unknown after reset
+     - project script
+     - full run
+   * - decap in every row gap wide enough for one
+     - project script
+     - full run
+   * - spare coverage over every core point, including those over macros
+     - project script
+     - full run
+   * - macro clock advance and register skew
+     - project script
+     - full run
+   * - bit-exact agreement of the RTL with the reference model
+     - test cases written by ``model/gen_cases.py``, checked by the testbench
+     - CI
+
+There is one level, so no flat timing across a hierarchy is needed.
