@@ -72,8 +72,6 @@ module af_reg_port (
         default: begin
           if (!reg_req && !ack_sync) begin
             state <= IDLE;
-          end else if (!core_alive && reg_req) begin
-            state <= CUT;
           end
         end
       endcase
@@ -85,13 +83,10 @@ module af_reg_port (
     if (!port_rst_n) begin
       reg_ack   <= 1'b0;
       reg_rdata <= 32'd0;
-    end else if (!core_alive) begin
-      // a core reset drops an acknowledge the host has not yet seen, so the access is acknowledged again from CUT
-      reg_ack <= 1'b0;
-    end else if (state == BUSY && ack_sync) begin
+    end else if (core_alive && state == BUSY && ack_sync) begin
       reg_ack   <= 1'b1;
       reg_rdata <= core_rdata;
-    end else if (state == CUT && !ack_sync) begin
+    end else if (core_alive && state == CUT && !ack_sync) begin
       reg_ack   <= 1'b1;
       reg_rdata <= 32'd0;
     end else if (state == DONE && !reg_req && !ack_sync) begin

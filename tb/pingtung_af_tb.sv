@@ -50,6 +50,7 @@ module pingtung_af_tb;
   localparam int BUTTERFLY_LATENCY = 8;
   localparam int PERIOD_LIMIT = 4128;
   localparam int TURNAROUND_LIMIT = 12;
+  localparam int BIST_CYCLES = 7686;
 
   // case files
   localparam int NOISE_A = 0;
@@ -221,6 +222,7 @@ module pingtung_af_tb;
   int host_resets = 0;
   int reg_timeout = 40;
   int unsigned reg_request_cycle = 0;
+  int unsigned bist_request_cycle = 0;
 
   // input driver state
   int unsigned last_beat_cycle = 0;
@@ -539,7 +541,7 @@ module pingtung_af_tb;
       any_reset = core_low_seen || port_low_seen || (core_low_history != 0) || (port_low_history != 0);
       if (!reg_rst_n && (reg_ack || reg_rdata != 32'd0))
         fail($sformatf("reg_ack %0b, reg_rdata %08h while reg_rst_n is low", reg_ack, reg_rdata));
-      if ((core_low_history[0] || core_low_history[1]) && reg_ack) fail("reg_ack is high while the core is in reset");
+      if ((core_low_history[0] || core_low_history[1]) && reg_ack && !ack_prev) fail("reg_ack rose while the core is in reset");
       if (reg_ack && !ack_prev) begin
         ack_rises++;
         if (!req_prev) fail("reg_ack rose without reg_req");

@@ -91,6 +91,8 @@
     // known best rates at counts 1, 2 and 16, followed evaluation by evaluation
     task automatic run_search_test();
       packet_t packet;
+      logic [31:0] period_before;
+      logic [31:0] turnaround_before;
       watchdog_ns = 2e6;
       bring_up();
       clear_status(ST_CORE_RESET);
@@ -102,6 +104,13 @@
       check_period_registers();
       run_search(CHIRP_R64K, 16, 1'b1, 0, packet);
       check_period_registers();
+
+      // a single evaluation measures no period, so both registers keep the last search's values
+      read_reg(ADDR_CANDIDATE_CYCLES, period_before);
+      read_reg(ADDR_TURNAROUND_CYCLES, turnaround_before);
+      run_search(CHIRP_R1M, 1, 1'b0, 0, packet);
+      expect_reg(ADDR_CANDIDATE_CYCLES, period_before, "CANDIDATE_CYCLES after a search of one evaluation");
+      expect_reg(ADDR_TURNAROUND_CYCLES, turnaround_before, "TURNAROUND_CYCLES after a search of one evaluation");
       expect_status(ST_INPUT_IDLE, "after the searches");
     endtask
 
@@ -341,6 +350,7 @@
       // BIST clears TABLES_VALID, refuses it and table access
       write_reg(ADDR_TABLE_INDEX, 32'd7);
       write_reg(ADDR_BIST_START, 32'd1);
+      bist_request_cycle = reg_request_cycle;
       read_reg(ADDR_STATUS, data);
       if ((data & ~ST_STICKY) !== (ST_BIST_BUSY | ST_INPUT_IDLE)) fail($sformatf("STATUS %08h after the BIST start", data));
       expect_reg(ADDR_CTRL, CTRL_ENABLE, "CTRL after the BIST start");
@@ -376,6 +386,11 @@
           busy_until = reg_request_cycle;
         end else begin
           if ((status & ST_BIST_DONE) == 0) fail($sformatf("BIST_BUSY fell without BIST_DONE (STATUS %08h)", status));
+          // the run lasts exactly BIST_CYCLES from acceptance, which follows the request within a few cycles
+          if (reg_request_cycle - bist_request_cycle < BIST_CYCLES)
+            fail($sformatf("BIST ended less than %0d cycles after its start request", BIST_CYCLES));
+          if (busy_until - bist_request_cycle > BIST_CYCLES + 60)
+            fail($sformatf("BIST still busy %0d cycles after its start request", busy_until - bist_request_cycle));
           break;
         end
         if (cycle - start > 60000) begin
@@ -391,6 +406,7 @@
 
     task automatic start_bist_watched();
       write_reg(ADDR_BIST_START, 32'd1);
+      bist_request_cycle = reg_request_cycle;
       bist_tready_cycle = 0;
       bist_watch = 1'b1;
     endtask
