@@ -26,7 +26,14 @@ yet are marked as still to come.
        bits and the bracket in 33 bits. Both candidates are precomputed, so the
        turnaround keeps one compare and select.
      - ``search`` and ``bracket`` runs at counts 11 to 16 on ranges of 1,000, 2^16, 2^20
-       and the full 32-bit range, from cases written by ``model/gen_cases.py``
+       and the full 32-bit range, from cases written by ``model/gen_cases.py``. The
+       chirp's metric is nearly flat near 37,000 (about 0.013% over 36,000 to 38,000),
+       so the testbench compares every evaluation bit for bit with the model rather than
+       a distance to 37,000. In the model the bracket never widened and stayed ordered
+       (a <= x1 <= x2 <= b) at counts 1 to 16 on every chirp range, over all 16,384
+       sequences of comparison results per range, every width from 0 to 2,999 and 300
+       random widths up to 2^32 - 1. The final widths at count 16 are 1 (range 1,000),
+       78 (2^16), 1,243 (2^20) and 5,094,811 (full range).
    * - R2
      - A core reset at beat 100 of line 3 while the upstream keeps sending makes the
        input unit take beats 100 to 255 as bins 0 to 155 of line 0, and every later block
@@ -55,9 +62,9 @@ yet are marked as still to come.
        captured raises ``reg_ack`` while the core is in reset.
      - High
      - Each domain's reset state is carried into the other, ``reg_ack`` never rises while
-       the core is in reset, and the core takes a request only after seeing it low since
-       its reset. Pingtung-AF interface, section Resets and register transfers, gives the
-       outcome of a cut transfer.
+       the core is in reset and is forced low by a core reset, and the core takes a
+       request only after seeing it low since its reset. Pingtung-AF interface, section
+       Resets and register transfers, gives the outcome of a cut transfer.
      - ``resets`` run (each reset alone in each cycle of a write and a read, and an
        access in the first cycle after each reset)
    * - R5
@@ -74,9 +81,11 @@ yet are marked as still to come.
      - The size estimate counted 31,800 logic cells against a target counted as placed,
        which with tree, delay cells, ties, spares and repair is about 36,500.
      - Medium
-     - The size is estimated as placed for both lane settings, and the planned size is
-       corrected in Pingtung-AF specification if the chosen setting still misses it.
-     - Trial synthesis and trial placement of both ``LANES`` settings, recorded in runs/
+     - The size is counted as placed for both lane settings. Synthesis gives 62,904
+       logic cells at four lanes and 39,734 at two, about 72,000 and 46,000 as placed,
+       so ``LANES`` is 2 and the planned size is corrected to about 46,000 cells in
+       Pingtung-AF specification, section Size and LANES.
+     - The run trial-synthesis in runs/
    * - R7
      - A core point on the south edge under the middle of S1 is 191 um from any cell site
        when the outer row touches the core edge, more than 150 um from any spare.
@@ -87,17 +96,24 @@ yet are marked as still to come.
        layout, sampling every core point including those over macros
    * - R8
      - Table entry 0 cannot hold cos 0 = 1.0 in Q1.15. Rounded to 0x8000 it reads as
-       -1.0, negates lane 0 in passes 2 to 4 and turns j, -1 and -j into -j, +1 and +j.
+       -1.0 and negates every lane product that looks up entry 0. On the chirp block at
+       rate 37,000 all 2,048 outputs differ and the metric falls from 31,250,000,000 to
+       1,818,640,556. A single tone cannot show the fault, because its impulse uses
+       entry 0 for all four points of a butterfly in every pass and the sign flips cancel.
      - Medium
      - Entry 0 is stored as 0x7FFF, and the model and the RTL use the table as loaded.
-     - ``tone`` run (single tone with a known image point), table readback in the
-       ``registers`` run, cases from ``model/gen_cases.py``
+     - ``search`` and ``bracket`` runs (chirp, bit-exact against the model), table
+       readback in the ``tone`` and ``registers`` runs. The ``tone`` run checks the
+       image position and gain (an impulse of (6000, 0) at position 0 of every line,
+       metric 158,203,125,000).
    * - R9
      - The candidate period is 2,047 + LB + T cycles, while 2,048 cycles were also stated
        as the period.
      - Low
      - 2,048 is the butterfly count of a candidate, and the period has its own limit.
-     - ``workload`` run (``candidate_cycles`` and ``turnaround_cycles`` figures)
+     - ``workload`` run. On commit 45d29e3 at two lanes it reports
+       ``candidate_cycles`` 4111 and ``turnaround_cycles`` 8, and all eight runs of
+       the testbench pass.
    * - R10
      - The specification's 56% is cells over the core less the macros, while the sign-off
        command's ``utilisation_pct`` counts the macros and reads about 75%.
@@ -108,9 +124,9 @@ yet are marked as still to come.
      - At two lanes the core (Pingtung-AF specification, section Size and LANES) is
        narrower than the 1,666.56 um of four spectrum banks in one row.
      - Low
-     - With ``LANES = 2`` the outer rows hold three macros each.
-     - Still to come, and only if two lanes are chosen: the floorplan run of the
-       two-lane build
+     - The outer rows hold three macros each, T0, T1 and S0 in the north and S1 to S3
+       in the south.
+     - The placement run place-lanes2 in runs/
    * - R12
      - At 0.60 mm^2 of cells the capped channels and blocked gaps leave the band and the
        areas beside the work banks at 63% to 69%, not the 56% at which congestion was

@@ -208,9 +208,10 @@ order, line 0 first. Beat n is bin n[7:0] of line n[10:8]. ``s_axis_tuser`` mark
 and ``s_axis_tlast`` marks beat 2,047. Neither mark is needed on any other beat.
 
 ``s_axis_tready`` is high exactly when the core is out of reset, no block is stored, no
-search runs and no BIST runs. It is low from the cycle after a block's beat 2,047 is
-taken until that block's search ends, so the stored block is never overwritten. It is
-low from the cycle after a BIST start is accepted until the BIST ends.
+search runs, no BIST runs and no BIST start is being decided. It is low from the cycle
+after a block's beat 2,047 is taken until that block's search ends, so the stored block
+is never overwritten. It is held low from the first core cycle of a BIST_START access
+(see BIST start) until the start is refused or the BIST ends.
 
 The input unit is either hunting for a start mark or loading a block. It hunts after
 reset, after a complete block and after a framing error (STATUS.INPUT_IDLE is 1 while it
@@ -400,12 +401,12 @@ read 0 and ignore writes. A write to a read-only register is ignored without a f
      - CANDIDATE_CYCLES
      - RO
      - 0x0000_0000
-     - bits 15:0, last measured candidate period
+     - bits 15:0, last measured candidate period, in ``clk`` cycles
    * - 0x14
      - TURNAROUND_CYCLES
      - RO
      - 0x0000_0000
-     - bits 7:0, last measured turnaround
+     - bits 7:0, last measured turnaround, in ``clk`` cycles
    * - 0x18
      - SEARCH_INDEX
      - RO
@@ -437,12 +438,14 @@ read 0 and ignore writes. A write to a read-only register is ignored without a f
      - 0x0000_0000
      - its metric, bits 63:32
 
-The candidate period and the turnaround are measured between two candidates of one
-search, so a search of one evaluation leaves CANDIDATE_CYCLES and TURNAROUND_CYCLES
-unchanged. The 64-bit values are read in two transfers and are not read atomically.
-RESULT_METRIC changes only when a search ends and LAST_METRIC only when an evaluation
-ends, so a host that reads SEARCH_INDEX before and after the two halves, and reads again
-on a change, gets a consistent pair.
+TURNAROUND_CYCLES is loaded at a candidate's first spectrum read with the cycles since
+the previous candidate's last butterfly output, and CANDIDATE_CYCLES with the cycles
+between two first spectrum reads within one search. Both keep their last value until the
+next measurement, and a search of count 1 updates neither. The start of a search and its
+first candidate are not measured. The 64-bit values are read in two transfers and are
+not read atomically. RESULT_METRIC changes only when a search ends and LAST_METRIC only
+when an evaluation ends, so a host that reads SEARCH_INDEX before and after the two
+halves, and reads again on a change, gets a consistent pair.
 
 STATUS bits
 -----------
@@ -524,35 +527,40 @@ stays set.
 BIST_RESULT bits
 ----------------
 
-Bits 0 to 3 are spectrum banks S0 to S3, bits 4 to 7 work banks W0 to W3, and bits 8 to
-11 tables T0 to T3. A work bank fails when either of its ports fails. With
-``LANES = 2`` bits 10 and 11 read 0.
+Bits 0 to 3 are spectrum banks S0 to S3, bits 4 to 7 work banks W0 to W3, and bits 8
+and 9 tables T0 and T1. Bits 10 and 11 read 0 (tables T2 and T3 at four lanes). A work
+bank fails when either of its ports fails.
 
 Table access
 ------------
 
 A TABLE_DATA write stores ``reg_wdata`` at entry TABLE_INDEX[7:0] of every table. A
 TABLE_DATA read returns entry TABLE_INDEX[7:0] of table TABLE_INDEX[9:8]. Both then
-increment TABLE_INDEX[7:0], which wraps from 255 to 0 and leaves bits 9:8 unchanged. With
-``LANES = 2`` a read of table 2 or 3 returns 0 and increments as usual. The entry
+increment TABLE_INDEX[7:0], which wraps from 255 to 0 and leaves bits 9:8 unchanged. A
+read of table 2 or 3 returns 0 and increments as usual (at four lanes it returns that
+table). The entry
 format is given in Pingtung-AF specification, section Data formats.
 
 Search start and block release
 ------------------------------
 
 A search starts in the first cycle in which all of these hold: BLOCK_STORED,
-TABLES_VALID, ENABLE, and none of RESULT_PENDING, BIST_BUSY and SEARCH_BUSY. It copies
-RATE_LO, RATE_HI and EVAL_COUNT in that cycle. When it ends, the RESULT registers are
+TABLES_VALID, ENABLE, and none of RESULT_PENDING, BIST_BUSY and SEARCH_BUSY. It is also
+held off in the cycle in which the core decides a register access, and while a
+TABLE_DATA access owns the table port. It copies RATE_LO, RATE_HI and EVAL_COUNT in the
+cycle in which it starts. When it ends, the RESULT registers are
 loaded, RESULT_PENDING is set and BLOCK_STORED is cleared, which releases the block and
 opens the input.
 
 BIST start
 ----------
 
-A BIST start is accepted only when no search runs or starts in that cycle, no result
-waits, no BIST runs, and the input unit is between blocks and takes no beat in that
-cycle. On acceptance BLOCK_STORED and TABLES_VALID are cleared at once. At the end
-BIST_RESULT is loaded and BIST_DONE is set, and the block and TABLES_VALID stay cleared.
+A BIST start is accepted only when no search runs, no result waits, no BIST runs, and
+the input unit is between blocks. From the first core cycle of a BIST_START access
+``s_axis_tready`` is held low, so no beat is taken while the start is decided and the
+check sees a settled input. On acceptance BLOCK_STORED and TABLES_VALID are cleared at
+once. BIST_RESULT is loaded and BIST_DONE is set 7,686 ``clk`` cycles after the accepted
+start, and the block and TABLES_VALID stay cleared.
 Any other start is refused and sets BIST_REFUSED, and nothing else changes. A write to
 BIST_START with bit 0 clear does nothing.
 
@@ -580,20 +588,25 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - TABLE_DATA access during a search or a BIST run
      - refused: nothing is written, the read returns 0, TABLE_INDEX is unchanged and
        TABLE_REFUSED is set
-   * - TABLE_DATA access performed in the cycle in which a search starts
-     - taken, and the search reads the table after it
+   * - TABLE_DATA access while a search is ready to start
+     - taken, and the search starts after the access and reads the table after it
    * - TABLE_INDEX written at any time
      - taken
    * - BIST start during a search, a block load, a BIST run or with a result waiting
      - refused, BIST_REFUSED is set
-   * - BIST start in the cycle in which a search starts, or in which a beat is taken
-     - refused, BIST_REFUSED is set, and the search or the block goes on
+   * - BIST start while a search is ready to start
+     - the search does not start in the cycle of the decision, so the BIST start meets
+       either a running search (refused) or none
+   * - BIST start while beats are offered
+     - no beat is taken while the start is decided, and the start is accepted only if
+       the input unit is between blocks
    * - BIST start with a block stored but no search running
      - accepted, and the block is discarded
    * - result held by back-pressure while the next block arrives
      - the input is open from the end of the search, so the next block is loaded and
        stored, and its search starts once beat 2 of the result is taken
-   * - EVAL_COUNT written with 0 or with a value above 16 (as a 32-bit word)
+   * - EVAL_COUNT written with 0 or with a value above 16 (the whole 32-bit word is
+       compared)
      - refused: the register keeps its value and CONFIG_REFUSED is set
    * - RATE_LO above RATE_HI
      - searched as the bracket [RATE_HI, RATE_LO]
@@ -616,17 +629,18 @@ Resets and register transfers
 =============================
 
 No port takes a transfer while the logic behind it is in reset. ``reg_ack`` never rises
-while the core is in reset. The core takes a request only after it has seen the
-request low once since its own reset, so a transfer cut by a core reset is never
-replayed after it. A register-port reset leaves the holding registers as they are, so
-the core never performs an access with a mixed address or data.
+while the core is in reset, and a core reset forces it low. The core takes a request
+only after it has seen the request low once since its own reset, so a transfer cut by a
+core reset is performed at most once and never replayed. A register-port reset leaves
+the holding registers as they are, so the core never performs an access with a mixed
+address or data.
 
 The phases of a transfer are:
 
 * waiting: ``reg_req`` high, not yet taken by the port,
 * in progress: taken, ``reg_ack`` low,
-* acknowledged: ``reg_ack`` high, ``reg_req`` still high,
-* closing: ``reg_req`` low, ``reg_ack`` still high.
+* acknowledged: ``reg_ack`` high, ``reg_req`` still sampled high by the port,
+* closing: ``reg_req`` sampled low, ``reg_ack`` still high.
 
 .. list-table::
    :header-rows: 1
@@ -648,12 +662,13 @@ The phases of a transfer are:
        the moment ``reg_rst_n`` asserts, so the access is performed at most once. A
        request still high when the port leaves reset is taken then as a new transfer.
    * - acknowledged
-     - The transfer has completed. ``reg_ack`` stays high and falls when the port sees
-       ``reg_req`` low, and ``reg_rdata`` keeps its value.
+     - ``reg_ack`` is forced low and the port returns to its cut state. Once the core is
+       out of reset it acknowledges the access again with ``reg_rdata`` equal to 0, so
+       the host acts on one acknowledge. The transfer then closes normally.
      - ``reg_ack`` falls at once and ``reg_rdata`` reads 0. The access was performed
        once. A request still high when the port leaves reset is taken as a new transfer.
    * - closing
-     - ``reg_ack`` falls as in a normal transfer.
+     - ``reg_ack`` is forced low. The access is complete, and the port returns to idle.
      - ``reg_ack`` falls at once.
 
 In every case the host learns of a core reset from STATUS.CORE_RESET. A write

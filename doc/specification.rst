@@ -2,11 +2,6 @@
 Pingtung-AF specification
 =========================
 
-.. |LB| replace:: 10
-.. |LW| replace:: 12
-.. |GAP| replace:: 181
-.. |PMAX| replace:: 2,069
-
 Design
 ======
 
@@ -19,7 +14,7 @@ normalization. A golden-section search over the rate keeps the candidate with th
 largest sum and returns it with its metric.
 
 The block is one flat level, top module ``pingtung_af``, in IHP SG13G2 at 115 MHz. It
-contains twelve SRAM macros:
+is built with two lanes and contains ten SRAM macros (twelve at four lanes):
 
 .. list-table::
    :header-rows: 1
@@ -37,16 +32,18 @@ contains twelve SRAM macros:
      - 4
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - port A reads and port B writes in every cycle of a search
-   * - sine and cosine table T0 to T3
-     - 4
+   * - sine and cosine table T0, T1 (T0 to T3 at four lanes)
+     - 2
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - one per lane, loaded through the register port, read by its lane in every cycle
 
 The block is built from these units:
 
 * The input unit frames the spectrum stream and writes the spectrum banks.
-* Four lanes each own a table. A lane looks up a phasor (pass 1) or a twiddle (passes 2
-  to 4) and multiplies one point of a radix-4 butterfly by it.
+* Each lane owns a table. A lane looks up a phasor (pass 1) or a twiddle (passes 2 to 4)
+  and multiplies one point of a radix-4 butterfly by it in every cycle. With two lanes a
+  butterfly takes two cycles, points 0 and 1 in the first and points 2 and 3 in the
+  second.
 * The read and write crossbars connect the lanes to the work banks. Both are rotations.
 * The butterfly unit combines the four lane outputs and scales them.
 * The metric unit sums the squared intensity of the last pass.
@@ -54,14 +51,14 @@ The block is built from these units:
 * The result unit sends the best rate and its metric.
 * The register bank holds configuration and status, and the register port reaches it
   from the ``reg_clk`` domain.
-* The memory BIST engine tests all twelve macros through their BIST ports.
+* The memory BIST engine tests every macro through its BIST ports.
 
 Each macro type sits behind its own wrapper (``af_spectrum_bank``, ``af_work_bank``,
 ``af_table_bank``), as do the clock gate (``af_clock_gate``) and the synchronizers
 (``af_sync2``, ``af_reset_sync``). The ports, the register map and the outcome of every
 request that can meet another are given in Pingtung-AF interface. The parameter
-``LANES`` (4 or 2, default 4) sets the number of lanes, as described under Size and
-LANES.
+``LANES`` (2 or 4, default 2) sets the number of lanes, as described under Size and
+LANES. The four-lane build is a working setting of the same RTL.
 
 Function
 ========
@@ -113,9 +110,9 @@ shifts right arithmetically (round half up) everywhere.
 
 The table holds a quarter wave. The standard contents are c = round(32768 cos) and
 s = round(32768 sin), each clipped to 32767. Only entry 0 is affected by the clip
-(cos 0 is stored as 0x7FFF), because 0x8000 would read as -1.0 and negate lane 0 in every
-pass. The design and the reference model use the table exactly as loaded, so a table
-with other contents gives the same result in both.
+(cos 0 is stored as 0x7FFF), because 0x8000 would read as -1.0 and negate every lane
+product that looks up entry 0. The design and the reference model use the table exactly
+as loaded, so a table with other contents gives the same result in both.
 
 Phases
 ------
@@ -190,8 +187,9 @@ most, so saturation acts only for a table loaded with entries of larger magnitud
 Bank addressing
 ---------------
 
-The spectrum and work banks are addressed so that every cycle reads one word from each
-of four banks and writes one word to each of four banks.
+The spectrum and work banks are addressed so that the four reads of a butterfly come
+from four different banks and its four writes go to four different banks. With two
+lanes they are spread over the two cycles of the butterfly, two in each.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +205,8 @@ of four banks and writes one word to each of four banks.
      - (sum of the four base-4 digits of p) mod 4
      - {line[1:0], p[7:2]}, where line[1:0] is the line within its group
 
-In pass 1, point j of butterfly b is bin 64 j + rev3(b), so lane j reads only spectrum
-bank j at address {line, rev3(b)} and needs no crossbar.
+In pass 1, point j of butterfly b is bin 64 j + rev3(b), so point j is always read from
+spectrum bank j at address {line, rev3(b)} and needs no crossbar.
 
 The four points of a work-bank butterfly differ only in base-4 digit s, which is j,
 because base has digit s equal to 0. Their digit sums are therefore r + j, where r is
@@ -221,11 +219,12 @@ each bank holds 64 positions of each of the four lines of a group.
 A read and a write never meet on one address in one cycle. Two butterflies of one pass
 and one line touch disjoint positions, and different lines of a group differ in
 line[1:0]. A meeting would need a read of line l in pass s + 1 and a write of line l from
-pass s in the same cycle, and the write of the last butterfly of a line trails the first
-read of the same line in the next pass by 193 - LW cycles (|GAP| cycles, see Schedule
-and pipeline). The same margin shows that every read of a position follows its write
-from the previous pass. Pass 4 writes nothing, and the next group's pass 1 writes its
-first line 256 cycles after pass 4 of the last group read it.
+pass s in the same cycle. The write of the last butterfly of a line trails the first
+read of the same line in the next pass by 385 - LW = 376 cycles at two lanes and by
+193 - LW = 185 cycles at four (see Schedule and pipeline). The same margin shows that
+every read of a position follows its write from the previous pass. Pass 4 writes
+nothing, and the next group's pass 1 writes its first line 512 cycles (256 at four
+lanes) after pass 4 of the last group read it.
 
 Metric
 ------
@@ -249,8 +248,8 @@ For each of the 2,048 pass-4 outputs z of a candidate:
      - I'^2
      - 48 bits, at most 2^46
    * - lane sum
-     - sum of the terms of one cycle (4 at four lanes)
-     - 49 bits, at most 2^48
+     - sum of the terms of one cycle (2 at two lanes, 4 at four)
+     - 49 bits, at most 2^47 (50 bits, at most 2^48, at four lanes)
    * - metric
      - sum of all 2,048 terms of a candidate
      - 64 bits unsigned, at most 2^11 * 2^46 = 2^57
@@ -267,19 +266,22 @@ butterflies a line. One butterfly enters the pipeline every cycle at four lanes 
 every second cycle at two, without a gap across lines, passes and groups. A candidate
 therefore takes 2,048 butterfly cycles at four lanes and 4,096 at two.
 
+The schedule at two lanes is shown below. At four lanes every cycle figure is halved.
+
 ::
 
-    cycle      0       256      512      768      1024     1280     1536     1792     2048
+    cycle      0       512     1024     1536     2048     2560     3072     3584     4096
                |--------|--------|--------|--------|--------|--------|--------|--------|
     group 0    | pass 1 | pass 2 | pass 3 | pass 4 |
     group 1                                        | pass 1 | pass 2 | pass 3 | pass 4 |
     a pass     |line 0|line 1|line 2|line 3|             (64 butterflies a line)
     metric                                |group 0 terms   |         |group 1 terms   |
-    end        last read at 2047, last output at 2047 + LB, next first read T cycles later
+    end        last read at 4095, last output at 4095 + LB, next first read T cycles later
 
 A butterfly's reads are presented to the banks in cycle r. Its result is in the
 butterfly output register in cycle r + LB, and its writes are presented to the work
-banks in cycle r + LW. The pipeline runs in this order:
+banks in cycle r + LW. With two lanes the reads and the results of a butterfly take two
+cycles, and r is the cycle of its second-half read. The pipeline runs in this order:
 
 ::
 
@@ -296,16 +298,19 @@ banks in cycle r + LW. The pipeline runs in this order:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 15 15 30
 
-   * - Figure (four lanes)
-     - Cycles
+   * - Figure
+     - LANES = 2
+     - LANES = 4
      - Limit
    * - LB, read to butterfly output
-     - |LB|
+     - 8
+     - 7
      - below LW
    * - LW, read to write
-     - |LW|
+     - 9
+     - 8
      - 20 at most
 
 Every macro input comes from a flip-flop and every DOUT is captured by a register with
@@ -319,7 +324,7 @@ The next rate depends on the finished metric, so candidates are separated by the
 pipeline drain and a turnaround T. T runs from the cycle in which the last pass-4
 butterfly leaves the butterfly unit to the cycle in which the next candidate's first
 spectrum read is presented to a bank. The specification's limit is 12 cycles, and
-pipelining cannot absorb it.
+pipelining cannot absorb it. T is 8 cycles at both lane settings:
 
 .. list-table::
    :header-rows: 1
@@ -327,21 +332,21 @@ pipelining cannot absorb it.
 
    * - Step
      - Cycles
-   * - intensity (one tree for both squares), square and lane sum of the last outputs
-     - 5
-   * - final accumulate
-     - 1
-   * - compare and select of the next rate
-     - 1
-   * - phase generator start ahead of the first spectrum read
-     - 3
-   * - margin
+   * - metric unit (intensity, square and lane sum of the last outputs)
+     - 4
+   * - accumulate of the 64-bit sum in two 32-bit halves
      - 2
+   * - compare and select of the next rate in the search controller
+     - 1
+   * - first phase generator stage
+     - 1
    * - total
-     - 12
+     - 8
 
 The compare and select is the only search step in the turnaround, because both
-possible next rates are computed during the candidate (see Golden-section search).
+possible next rates are computed during the candidate (see Golden-section search). The
+first spectrum read does not depend on the rate, so it needs no more of the phase
+generator ahead of it.
 
 Candidate period
 ----------------
@@ -351,9 +356,34 @@ The candidate period P runs from one candidate's first spectrum read to the next
     P = 2,047 + LB + T     (four lanes)
     P = 4,095 + LB + T     (two lanes)
 
-With the figures above and T at its limit, P is |PMAX| cycles at four lanes. The
-specification's limit is 2,080 cycles, which covers LB up to 20. The design measures T
-and P itself and shows the last values in TURNAROUND_CYCLES and CANDIDATE_CYCLES. The
+The figures measured in simulation are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - LANES
+     - T
+     - P
+     - Bound
+   * - 2
+     - 8
+     - 4,111 (4,095 + 8 + 8)
+     - 4,128
+   * - 4
+     - 8
+     - 2,062 (2,047 + 7 + 8)
+     - 2,080
+
+The bound is the candidate's butterfly cycles plus 20 cycles of pipeline and the
+12-cycle turnaround limit. The locked sign-off goal of 2,080 cycles is the four-lane
+bound, so the two-lane build misses it by construction, and the miss stands in the
+pending list with its figure. The first candidate of a search is preceded by about 70
+cycles from the start, in which the search controller forms its first two points with
+two serial products. They are not part of P.
+
+The design measures T and P itself and shows the last values in TURNAROUND_CYCLES and
+CANDIDATE_CYCLES, as given in Pingtung-AF interface, section Register map. The
 testbench's workload run checks them against the periods that it measures at the ports
 and reports them as ``candidate_cycles`` and ``turnaround_cycles``.
 
@@ -396,12 +426,12 @@ bracket (RATE_LO equal to RATE_HI) evaluates that rate N times and returns it wi
 metric. A search of count N evaluates exactly the first N points of a search of count
 16 on the same bracket.
 
-Both possible next points are computed while the current candidate runs. The two
-33 x 23 multiplies have 2,048 cycles, so a serial multiplier is enough, and the
-turnaround keeps only the compare and select. SEARCH_A and SEARCH_B show the bracket in
-use for the evaluation in progress, after the update that chose it. SEARCH_INDEX counts
-finished evaluations, and LAST_RATE and LAST_METRIC show the last finished one. All of
-them change in one cycle.
+Both possible next points are computed while the current candidate runs. The two 33 x 23
+multiplies have a whole candidate (4,096 cycles, 2,048 at four lanes), so a serial
+multiplier is enough, and the turnaround keeps only the compare and select. SEARCH_A and
+SEARCH_B show the bracket in use for the evaluation in progress, after the update that
+chose it. SEARCH_INDEX counts finished evaluations, and LAST_RATE and LAST_METRIC show
+the last finished one. All of them change in one cycle.
 
 Memory BIST
 ===========
@@ -411,11 +441,31 @@ ports::
 
     up(w0)  up(r0, w1)  up(r1, w0)  down(r0, w1)  down(r1, w0)  any(r0)
 
-The backgrounds are all zeros and all ones. A work bank is tested through port A and
-then through port B. Each macro has one fail bit, and a work bank fails when either
-port fails. At one operation a cycle and ten operations a word, the 512-word spectrum
-banks and the two port passes of the work banks each take 5,120 cycles, so a run takes
-about 5,130 cycles.
+The backgrounds are all zeros and all ones. Each macro has one fail bit, and a work
+bank fails when either port fails. A run has two passes at one operation a cycle and
+ten operations a word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - Addresses
+     - Cycles
+   * - port-A pass, the 256-word macros taking part below address 256
+     - 512
+     - 5,120
+   * - port-B pass on the work banks
+     - 256
+     - 2,560
+   * - enable-edge sequence
+     -
+     - 6
+   * - accepted start to BIST_DONE
+     -
+     - 7,686
+
+Both ports' BIST_EN stay high for the whole run.
 
 The macro datasheet requires every MEN and BIST_MEN to be low in the cycle before and
 the cycle after each BIST_EN edge. The engine raises BIST_EN with all enables low, waits
@@ -560,16 +610,16 @@ Floorplan
 The outline is a rectangle near 1.5:1. Utilization is the standard-cell area as placed
 (fill and decap excluded) over the core area less the macro area, and the
 specification's 56% is that figure. The sign-off command's ``utilisation_pct`` counts
-the macros as well and reads 74% to 76% on the same outline. Routing uses Metal1 to
+the macros as well and reads 73% to 75% on the same outline. Routing uses Metal1 to
 TopMetal1.
 
 The macro sizes are 416.64 x 191.34 um (512x32 single-port), 416.64 x 118.78 um (256x32
-single-port) and 702.83 x 136.97 um (256x32 two-port). The twelve macros cover
-4 x (79,720 + 49,488 + 96,267) um^2 = 0.902 mm^2. The expected 0.60 to 0.75 mm^2 of
-cells (16.4 to 20.5 um^2 a cell at the placed count under Size and LANES) need 1.071 to
-1.339 mm^2 at 56%, so the core is 1.973 to 2.241 mm^2. At 1.5:1 this gives a core of
-1,720 to 1,834 um by 1,147 to 1,222 um. The exact outline is derived from the netlist
-at RTL freeze.
+single-port) and 702.83 x 136.97 um (256x32 two-port). The ten macros cover
+4 x (79,720 + 96,267) + 2 x 49,488 um^2 = 0.803 mm^2. The first synthesis gives
+0.518 mm^2 of logic at two lanes (13.0 um^2 a cell). Scaled to the placed count under
+Size and LANES, the cells take 0.60 to 0.70 mm^2 and need 1.071 to 1.250 mm^2 at 56%, so
+the core is 1.874 to 2.053 mm^2. At 1.5:1 this gives a core of 1,677 to 1,755 um by
+1,118 to 1,170 um. The exact outline is derived from the netlist at RTL freeze.
 
 Macros stand in four rows, all in R0 or MX, with their pins toward a central datapath
 band. No macro is rotated.
@@ -589,9 +639,9 @@ band. No macro is rotated.
      - 45.36
      -
    * - outer north
-     - tables T0 to T3
+     - tables T0, T1 and spectrum bank S0
      - R0
-     - 118.78
+     - 191.34
      - south, into a channel
    * - north channel
      - read capture registers, address registers
@@ -606,7 +656,7 @@ band. No macro is rotated.
    * - band
      - lanes, crossbars, butterfly, metric, search controller, BIST engine
      -
-     - 374 to 449
+     - 272 to 324
      -
    * - inner south
      - work banks W2, W3
@@ -619,7 +669,7 @@ band. No macro is rotated.
      - 49.14
      -
    * - outer south
-     - spectrum banks S0 to S3
+     - spectrum banks S1 to S3
      - MX
      - 191.34
      - north, into a channel
@@ -630,17 +680,15 @@ band. No macro is rotated.
      -
 
 The strips are twelve rows (45.36 um) and the channels thirteen rows (49.14 um), so the
-fixed rows take 773.06 um of the height and the band takes the rest.
+fixed rows take 845.62 um of the height and the band takes the rest. The north outer row
+is as tall as a spectrum bank, because it holds S0.
 
-The outer rows set the minimum width. Four macros take 1,666.56 um, and with five gaps
-(two at the core edges, three between macros) of at least 6.7 um the core must be
-1,700 um wide. The smallest outline above leaves 10.8 um a gap. Below about 0.57 mm^2 of
-cells the core keeps that width and the ratio rises instead, reaching 1.55:1 at about
-0.54 mm^2, before a row is broken.
-The inner rows take 1,405.66 um, and the space beside the work banks holds cells.
+Each outer row holds three macros, which take 1,249.92 um and leave 427 to 505 um of
+the width for cells. The inner rows take 1,405.66 um, and the space beside the work
+banks holds cells as well.
 
-Table k and spectrum bank k share a column, and lane k sits in the band under that
-column. The work banks carry both crossbars in every cycle, so they face the band. The
+Lane k sits in the band under table Tk. The work banks carry both crossbars in every
+cycle, so they face the band. The
 read data of each outer row is registered in its channel and crosses the inner row on
 TopMetal1, which is vertical. A 416.64 um column has 127 TopMetal1 tracks at 3.28 um. The
 power straps take 14, which leaves about 112 for the roughly 90 signals of a column
@@ -745,62 +793,39 @@ Size and LANES
 ==============
 
 The specification plans about 32,000 cells as placed, which counts ties, buffers, the
-clock tree, delay cells and spares as well as logic. The estimate for both lane
-settings is:
+clock tree, delay cells and spares as well as logic, and allows two lanes when trial
+synthesis runs over. The first synthesis (the flow's Yosys with ABC area mapping,
+buffers from ABC excluded) counts both settings, recorded as the run trial-synthesis in
+runs/:
 
 .. list-table::
    :header-rows: 1
    :widths: 56 22 22
 
-   * - Unit
+   * - Figure
      - LANES = 4
      - LANES = 2
-   * - lanes (phase generator, table port, complex multiplier)
-     - 14,000
-     - 7,000
-   * - butterfly
-     - 2,500
-     - 2,500
-   * - crossbars and bank ports
-     - 2,000
-     - 1,000
-   * - metric unit
-     - 6,500
-     - 3,250
-   * - search controller and sequencer
-     - 2,500
-     - 2,500
-   * - input and result units
-     - 600
-     - 600
-   * - register port and crossing
-     - 1,200
-     - 1,200
-   * - memory BIST
-     - 2,500
-     - 2,400
-   * - logic
-     - 31,800
-     - 20,450
-   * - tree, delay cells, ties, spares, repair (about 15%)
-     - 4,700
-     - 3,050
-   * - as placed
-     - 36,500
-     - 23,500
+   * - logic cells after synthesis
+     - 62,904
+     - 39,734
+   * - logic area after synthesis (mm^2)
+     - 0.784
+     - 0.518
+   * - expected as placed, with tree, repair and scan
+     - about 72,000
+     - about 46,000
+   * - macros
+     - 12
+     - 10
+   * - butterfly cycles of a candidate
+     - 2,048
+     - 4,096
 
-Four lanes come nearer the specification's figure (4,500 over against 8,500 under), so
-``LANES`` is 4. The first synthesis and trial placement count both settings, and
-``LANES`` takes the value whose placed count is nearer 32,000. If the count is still off
-with ``LANES`` set, the planned size is corrected here. The design is never padded or
-cut to meet it.
-
-With ``LANES = 2`` a radix-4 butterfly takes two cycles, each lane carries two of its
-points, and there are two tables (ten macros, 0.803 mm^2). At the same cell density the
-core is 1,496 to 1,580 um by 997 to 1,053 um, narrower than the 1,666.56 um of four
-spectrum banks. The outer rows then hold three macros each (T0, T1 and S0 in the north,
-S1 to S3 in the south, 1,249.92 um), the work rows still fit, the band is 151 to 207 um
-tall, and the 246 to 330 um beside each outer row take cells.
+Two lanes come nearer the planned 32,000, so ``LANES`` is 2, and the planned size is
+corrected to about 46,000 cells as placed. The design is never padded or cut to meet
+it. With two lanes a radix-4 butterfly takes two cycles, each lane carries two of its
+points, there are two tables, and the outer macro rows hold three macros each (T0, T1
+and S0 in the north, S1 to S3 in the south).
 
 Sign-off and checks
 ===================

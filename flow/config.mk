@@ -1,0 +1,61 @@
+export DESIGN_NAME = pingtung_af
+export DESIGN_NICKNAME = pingtung_af
+export PLATFORM = ihp-sg13g2
+
+project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+flow_dir := $(project)/flow
+
+export VERILOG_FILES = $(addprefix $(project)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(project)/design.json))
+export SDC_FILE = $(project)/constraints/func.sdc
+
+# the mode SDC read again once the clock tree is built
+export MODE_SDC_FILE = $(project)/constraints/func.sdc
+
+# memories, by path from the kit
+sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+macros := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(macros),$(sram)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(macros),$(sram)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(macros),$(sram)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(macros),$(sram)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(macros),$(sram)/lib/$(m)_typ_1p20V_25C.lib)
+
+# corners
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan: core of 1,692.48 x 1,130.22 um (3,526 sites by 299 rows) inside a 9.6 um and 11.34 um margin
+export DIE_AREA = 0 0 1711.68 1152.90
+export CORE_AREA = 9.60 11.34 1702.08 1141.56
+export MAKE_TRACKS = $(flow_dir)/tracks.tcl
+export FASTROUTE_TCL = $(flow_dir)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(flow_dir)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export POST_MACRO_PLACE_TCL = $(flow_dir)/blockages.tcl
+export TAPCELL_TCL = $(flow_dir)/rows.tcl
+export PDN_TCL = $(flow_dir)/pdn.tcl
+export POST_PDN_TCL = $(flow_dir)/supply_pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.68
+export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
+
+# cells added by repair join the supply nets before the placed database is written
+export POST_DETAIL_PLACE_TCL = $(flow_dir)/connect_supplies.tcl
+
+# clock tree, with the SDC read again before repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
