@@ -2,9 +2,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-# eight threads at most for every step
+# threads for every step
+THREADS ?= 7
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow NUM_CORES=8
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(THREADS)
 
 results = build/flow/results/ihp-sg13g2/pingtung_af/base
 
@@ -71,4 +72,10 @@ test-flow:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-damaged early
+	$(MAKE) --no-print-directory -j1 check-floorplan check-floorplan-damaged early
+
+# layout picture of a database: make picture DB=... PNG=...
+picture:
+	DB=$(DB) PPM=$(PNG:.png=.ppm) openroad -no_init -exit scripts/layout_picture.tcl
+	python3 scripts/ppm_to_png.py $(PNG:.png=.ppm) $(PNG)
+	rm -f $(PNG:.png=.ppm)

@@ -62,7 +62,8 @@ yet are marked as still to come.
        captured raises ``reg_ack`` while the core is in reset.
      - High
      - Each domain's reset state is carried into the other, ``reg_ack`` never rises while
-       the core is in reset and is forced low by a core reset, and the core takes a
+       the core is in reset (one already raised closes its handshake normally, so the
+       host never sees an acknowledge withdrawn under a held request), and the core takes a
        request only after seeing it low since its reset. Pingtung-AF interface, section
        Resets and register transfers, gives the outcome of a cut transfer.
      - ``resets`` run (each reset alone in each cycle of a write and a read, and an
@@ -165,3 +166,13 @@ yet are marked as still to come.
      - Settled. The holding registers have no reset and are loaded only when a transfer
        starts, and so is the read data register on the core side.
      - ``resets`` run
+   * - E
+     - A core reset lands in the ``reg_clk`` period after ``reg_ack`` rose. If the
+       acknowledge were forced low and given again after the reset, a host that had
+       already closed the transfer and raised its next request would take the second
+       acknowledge as the answer to a transfer that never ran.
+     - Medium
+     - An acknowledge already raised stays high through a core reset and closes its
+       handshake as usual. It never rises while the core is in reset.
+     - ``resets`` run (the monitor fails on an acknowledge that rises in a core reset,
+       and the sweep cuts transfers in every ``reg_clk`` cycle)

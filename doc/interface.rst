@@ -629,7 +629,9 @@ Resets and register transfers
 =============================
 
 No port takes a transfer while the logic behind it is in reset. ``reg_ack`` never rises
-while the core is in reset, and a core reset forces it low. The core takes a request
+while the core is in reset. An acknowledge already raised when the core reset asserts
+stays high and closes its handshake as usual, so the host never sees an acknowledge
+withdrawn under a held request. The core takes a request
 only after it has seen the request low once since its own reset, so a transfer cut by a
 core reset is performed at most once and never replayed. A register-port reset leaves
 the holding registers as they are, so the core never performs an access with a mixed
@@ -662,13 +664,12 @@ The phases of a transfer are:
        the moment ``reg_rst_n`` asserts, so the access is performed at most once. A
        request still high when the port leaves reset is taken then as a new transfer.
    * - acknowledged
-     - ``reg_ack`` is forced low and the port returns to its cut state. Once the core is
-       out of reset it acknowledges the access again with ``reg_rdata`` equal to 0, so
-       the host acts on one acknowledge. The transfer then closes normally.
+     - ``reg_ack`` stays high with the read data already given. The access was
+       performed once, and the transfer closes normally when the host drops ``reg_req``.
      - ``reg_ack`` falls at once and ``reg_rdata`` reads 0. The access was performed
        once. A request still high when the port leaves reset is taken as a new transfer.
    * - closing
-     - ``reg_ack`` is forced low. The access is complete, and the port returns to idle.
+     - ``reg_ack`` falls as in any transfer. The access is complete.
      - ``reg_ack`` falls at once.
 
 In every case the host learns of a core reset from STATUS.CORE_RESET. A write

@@ -145,8 +145,8 @@ foreach inst [$block getInsts] {
     incr illegal
   }
   foreach other $macro_boxes {
-    lassign $other lx ly ux uy
-    if {[$box xMin] < $ux && $lx < [$box xMax] && [$box yMin] < $uy && $ly < [$box yMax]} {
+    lassign $other other_lx other_ly other_ux other_uy
+    if {[$box xMin] < $other_ux && $other_lx < [$box xMax] && [$box yMin] < $other_uy && $other_ly < [$box yMax]} {
       incr illegal
     }
   }
@@ -443,8 +443,8 @@ foreach inst [$block getInsts] {
     incr illegal
   }
   foreach other $macro_boxes {
-    lassign $other lx ly ux uy
-    if {[$box xMin] < $ux && $lx < [$box xMax] && [$box yMin] < $uy && $ly < [$box yMax]} {
+    lassign $other other_lx other_ly other_ux other_uy
+    if {[$box xMin] < $other_ux && $other_lx < [$box xMax] && [$box yMin] < $other_uy && $other_ly < [$box yMax]} {
       incr illegal
     }
   }

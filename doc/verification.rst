@@ -1,0 +1,114 @@
+Verification
+============
+
+Pingtung-AF is verified against its specification by a bit-exact reference model and a
+self-checking top-level testbench. The model (``model/pingtung_af_model.py``) computes
+the image, metric and search sequence of a block from the specification's arithmetic.
+``model/gen_cases.py`` writes the testbench's cases into ``tests/cases/``, and with
+``--check`` it fails when a committed case differs from a fresh one.
+
+Testbench runs
+--------------
+
+The testbench (``tb/pingtung_af_tb.sv``) drives the ports only. Every run ends with
+BENCH PASS or BENCH FAIL and carries a watchdog. The figures below come from the run of
+commit 73ce723 (``signoff run --only design,bench,mutants``, all eight runs passing in
+35 s with the build).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Full-scale noise blocks back to back with 16 evaluations and the result never
+       stalled. Measures the candidate period at the ports and checks it against
+       CANDIDATE_CYCLES and TURNAROUND_CYCLES. Prints the power window.
+   * - ``search``
+     - Searches at counts 1, 2 and 16 on the chirp block, followed one evaluation at a
+       time through SEARCH_INDEX, SEARCH_A, SEARCH_B and LAST_*. A single-evaluation
+       search leaves the period registers alone.
+   * - ``bracket``
+     - Counts 11 to 16 on ranges of 1,000, 2^16, 2^20 and the full 32-bit range, with
+       the bracket ordered and never widening, and the reversed and empty brackets.
+   * - ``tone``
+     - The single-tone block at rate 0 and table entry 0 read back as 0x7FFF.
+   * - ``registers``
+     - Reset values and access types, table load and readback with auto-increment,
+       refused counts, refused TABLES_VALID during BIST, writes during a search, and
+       the write-one-to-clear flags.
+   * - ``framing``
+     - Early and missing end marks, a start mark in mid-block and a core reset in
+       mid-block, each followed by a clean block, and a result held by back-pressure
+       while the next block arrives.
+   * - ``resets``
+     - Each reset alone in mid-traffic and both together at the minimum length, from a
+       random start, cut in every ``reg_clk`` cycle of a table write and a read, and an
+       access in the first cycle after each reset.
+   * - ``bist``
+     - A BIST run over every macro with its length of 7,686 cycles, starts refused
+       during a search, a load and a waiting result, the cleared state afterwards and a
+       correct search after the tables are reloaded.
+
+.. list-table:: Figures from the ``workload`` run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``candidate_cycles``
+     - 4,111
+   * - ``turnaround_cycles``
+     - 8
+   * - power window
+     - 101,952 ns to 674,410 ns
+
+Mutants
+-------
+
+The same run drew 30 mutants over all modules and 20 in control logic. Both bars are
+met (14 of 20 control mutants caught). The survivors and the reason each one is left
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Survivor
+     - Reason
+   * - clock gate ``test_en`` inverted (lane 0)
+     - The gate then stays open in functional mode. Only power changes, which no
+       output shows.
+   * - BIST port-A enable of the spectrum and work banks (two mutants)
+     - The march still passes on fault-free memories. The testbench cannot plant a
+       memory fault without reaching inside the design.
+   * - bit 63 of the metric stuck at 0 in the best-metric compare
+     - The metric never exceeds 2^57, so the bit is always 0.
+   * - bit 6 of the turnaround counter stuck at 0
+     - The turnaround is 8 cycles, so the counter never reaches 64.
+   * - ``metric_valid`` stuck at 1 for the best-rate register
+     - Read from the RTL: the best rate is then reloaded only while the compare holds
+       or during the first evaluation, when the rate under evaluation is the one that
+       will be stored anyway. This was not proved.
+   * - search start ignored by the period measurement
+     - Still open. A search of one evaluation after a longer one was expected to show
+       it through CANDIDATE_CYCLES, and does not. The cause has not been found.
+   * - ``bist_done`` stuck at 0 for BIST_RESULT
+     - BIST_RESULT then stays 0, which is also the right value for fault-free memories.
+   * - spectrum read enable held in every pass
+     - It reads a bank whose data no pass after the first uses.
+
+Known weaknesses
+----------------
+
+* Counts 11 to 15 are checked on one range each, not on all four ranges. Count 16 is
+  followed evaluation by evaluation on every range.
+* SEARCH_A and SEARCH_B are not checked after the last evaluation.
+* ``s_axis_tready`` is checked low during BIST only over the part of the run that the
+  STATUS polls confirm.
+* The single tone cannot show a wrong table entry 0, because the impulse uses that
+  entry on every point of every pass and the sign changes cancel. The chirp searches,
+  compared bit for bit, show it.
+
+Not yet run: gate-level simulation, coverage, equivalence and the clock-domain crossing
+check. They belong to the full sign-off run of the routed design.
