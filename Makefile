@@ -66,7 +66,7 @@ model-check:
 	python3 model/gen_cases.py --check
 
 test-function:
-	signoff run signoff/pingtung_af.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/pingtung_af.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 test-flow:
 	$(MAKE) --no-print-directory synth

@@ -110,5 +110,13 @@ Known weaknesses
   entry on every point of every pass and the sign changes cancel. The chirp searches,
   compared bit for bit, show it.
 
-Not yet run: gate-level simulation, coverage, equivalence and the clock-domain crossing
-check. They belong to the full sign-off run of the routed design.
+Coverage
+--------
+
+All runs together reach the line, branch and toggle bars of the sign-off command
+(``signoff run --only coverage`` on commit 381caef: 3 of 3 items passed, with 8 points
+in code that the lane parameter switches off left out). Continuous integration runs it
+with the testbench.
+
+Not yet run: gate-level simulation, equivalence and the clock-domain crossing check.
+They belong to the full sign-off run of the routed design.

@@ -31,11 +31,11 @@ are in place. The clock tree, routing, GDS and the whole sign-off run are still 
 
 Closed: the specification and interface ([doc/](doc/)), the bit-exact model and its
 cases, the full-size RTL with `LANES` set from the trial synthesis counts, the testbench
-(eight runs passing, mutant bars met), constraints for the `func`, `bist` and `shift`
+(eight runs passing, coverage and mutant bars met), constraints for the `func`, `bist` and `shift`
 modes, and the flow through placement with its floorplan check.
 
 Open: scan chain stitching, the clock tree with the macro clock lead, routing, fill and
-GDS, the hand-off views, a whole `signoff` run, coverage and gate-level simulation, and
+GDS, the hand-off views, a whole `signoff` run, gate-level simulation, and
 the project's own scripts for spares, decap, clock lead and the scan shift simulation.
 The open sign-off items are listed in `signoff/pending`.
 
@@ -50,7 +50,7 @@ The test command, which continuous integration runs through `.ci/run`:
     make test
 
 It checks the committed cases against the model, runs `signoff` on the lock, design,
-testbench and mutants, and beside it takes the flow through placement, the floorplan
+testbench, coverage and mutants, and beside it takes the flow through placement, the floorplan
 check (also on a damaged copy, which must fail) and `signoff run --early` on the placed
 database. It takes about 15 minutes on 15 cores.
 
