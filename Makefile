@@ -8,8 +8,10 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(THREADS)
 
 results = build/flow/results/ihp-sg13g2/pingtung_af/base
+checks = build/flow/checks
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-damaged early clean
+.PHONY: synth floorplan place cts route grt detail-route final gds views own-checks own-checks-damaged signoff \
+	check-floorplan check-floorplan-damaged early clean
 
 # flow, each stage from the saved database of the one before
 synth:
@@ -27,8 +29,27 @@ cts:
 route:
 	$(orfs) do-route
 
+# global route alone, to judge congestion and timing before detailed routing
+grt:
+	$(orfs) do-5_1_grt
+
+# detailed routing and fill cells on the saved global route
+detail-route:
+	$(orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
 final:
 	$(orfs) do-finish
+
+gds:
+	$(orfs) do-gds
+
+# hand-off views beside the GDS and the final report's netlist, parasitics and constraints: the abstract
+# LEF and one Liberty view a corner, each written in a session of its own so that no corner takes another's
+# delays
+views:
+	for corner in slow fast; do \
+		$(orfs) do-generate_abstract CORNERS=$$corner && cp $(results)/pingtung_af.lib $(results)/pingtung_af_$$corner.lib || exit 1; \
+	done
 
 # floorplan and scan check on the placed design
 check-floorplan:
@@ -51,6 +72,47 @@ check-floorplan-damaged:
 
 early:
 	signoff run signoff/pingtung_af.toml --early $(results)/3_place.odb --out build/flow/early
+
+# own checks on the final layout: utilization, decap, spares, memory clock lead at both corners
+own-checks:
+	CHECK_DESIGN=$(results)/6_final.odb openroad -no_init -exit scripts/check_utilization.tcl
+	CHECK_DESIGN=$(results)/6_final.odb openroad -no_init -exit scripts/check_decap.tcl
+	CHECK_DESIGN=$(results)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl
+	CHECK_DESIGN=$(results)/6_final.odb CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_lead.tcl
+	CHECK_DESIGN=$(results)/6_final.odb CHECK_CORNER=fast openroad -no_init -exit scripts/check_clock_lead.tcl
+
+# each own check on an input that it must reject: the macros removed, the layout before decap, one spare group
+# removed, and the placed design before the clock tree
+own-checks-damaged:
+	mkdir -p $(checks)
+	printf '%s\n' 'read_db $(results)/6_final.odb' \
+		'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] isBlock]} { odb::dbInst_destroy $$inst } }' \
+		'write_db $(checks)/6_final_without_macros.odb' | openroad -no_init
+	printf '%s\n' 'read_db $(results)/6_final.odb' \
+		'foreach inst [[ord::get_db_block] getInsts] { if {[string match spare_2_* [$$inst getName]]} { $$inst setDoNotTouch 0; foreach iterm [$$inst getITerms] { if {[$$iterm getNet] ne "NULL"} { [$$iterm getNet] setDoNotTouch 0 } }; odb::dbInst_destroy $$inst } }' \
+		'write_db $(checks)/6_final_without_spare_2.odb' | openroad -no_init
+	! CHECK_DESIGN=$(checks)/6_final_without_macros.odb openroad -no_init -exit scripts/check_utilization.tcl
+	! CHECK_DESIGN=$(results)/5_1_grt.odb openroad -no_init -exit scripts/check_decap.tcl
+	! CHECK_DESIGN=$(checks)/6_final_without_spare_2.odb openroad -no_init -exit scripts/check_spares.tcl
+	! CHECK_DESIGN=$(results)/3_place.odb CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_lead.tcl
+	@echo "every own check rejected its damaged input"
+
+# from a clean checkout to the filled GDS, then the sign-off command and the own checks
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory floorplan
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory gds
+	mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/pingtung_af.toml --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks own-checks-damaged || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow

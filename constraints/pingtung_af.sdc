@@ -45,10 +45,18 @@ set_output_delay {*}$port_reference -min 0.0 $register_outputs
 # north edge, test pins
 set_input_delay {*}$port_reference -max 18.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$port_reference -min 0.0 [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_reference -max 18.0 [get_ports scan_in*]
-set_input_delay {*}$core_reference -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_reference -max 18.0 [get_ports scan_out*]
-set_output_delay {*}$core_reference -min 0.0 [get_ports scan_out*]
+
+# scan ports, chains 0 to 6 on clk and chain 7 on reg_clk
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_reference -max 18.0 $core_scan_inputs
+set_input_delay {*}$core_reference -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_reference -max 18.0 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0.0 $core_scan_outputs
+set_input_delay {*}$port_reference -max 18.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$port_reference -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$port_reference -max 18.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$port_reference -min 0.0 [get_ports {scan_out[7]}]
 
 # register crossing, reg_clk to clk
 # The request goes through a two-flop synchronizer, so only its first stage sees the foreign clock.

@@ -49,13 +49,37 @@ export POST_PDN_TCL = $(flow_dir)/supply_pins.tcl
 export PLACE_DENSITY = 0.68
 export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
 
+# scan chains stitched by location and spare groups placed, both after global placement
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(flow_dir)/scan_enable.tcl
+
 # cells added by repair join the supply nets before the placed database is written
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/connect_supplies.tcl
 
 # clock tree, with the SDC read again before repair
+# The arguments are given in full to build the tree without non-default rules, so that repair after the tree
+# does not stop on ODB-0445.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -apply_ndr none
+export PRE_CTS_TCL = $(flow_dir)/macro_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
+export SHIFT_SDC_FILE = $(project)/constraints/shift.sdc
 export HOLD_SLACK_MARGIN = 0.05
 
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl
+
+# A global route that ends with overflow is kept, so that its congestion can be read and judged before
+# detailed routing, instead of stopping the flow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# With overflow left, the incremental global route after repair_design ran for 25 minutes on one thread
+# without finishing, so repair at global route is skipped and the tree stage's repair stands.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(flow_dir)/decap.tcl
+
+# finishing, plain fill after routing and the kit's metal fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL = 1
