@@ -47,3 +47,23 @@ except where a row says otherwise.
      - not routed
      - 0.610 (55.0% of core less macros)
      - place-lanes2
+   * - cts-2
+     - c311c58
+     - clock tree
+     - -0.65
+     - -0.66
+     - +0.02 (fast)
+     - not routed
+     - not routed
+     - 61.0% of core less macros
+     - cts-grt-lanes2
+   * - grt-4
+     - c311c58
+     - global route (failed)
+     - n/a
+     - n/a
+     - n/a
+     - 156
+     - not routed
+     - 61.0% of core less macros
+     - cts-grt-lanes2
