@@ -106,6 +106,11 @@ Known weaknesses
 * SEARCH_A and SEARCH_B are not checked after the last evaluation.
 * ``s_axis_tready`` is checked low during BIST only over the part of the run that the
   STATUS polls confirm.
+* No run shows the request synchronizer's reset value of 1 on the core side. A copy of
+  the design with that value at 0 passed every run, because the register side drops its
+  request during a core reset, so the core never sees the old request after it. The
+  false low that the reset value guards against is therefore closed twice, and only
+  the first guard is tested.
 * The single tone cannot show a wrong table entry 0, because the impulse uses that
   entry on every point of every pass and the sign changes cancel. The chirp searches,
   compared bit for bit, show it.
