@@ -44,7 +44,7 @@ The flow writes every view to ``build/flow/results/ihp-sg13g2/pingtung_af/base``
 
 The flow's own targets are run with the settings of ``flow/config.mk``, for example
 ``make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow
-generate_abstract``. The mode SDC files take their port reference from the helper of
+generate_abstract``. The mode SDC files take their port reference from a procedure of
 the sign-off command (``at_mean_arrival``), so they are read with that command
 installed.
 
