@@ -73,16 +73,27 @@ check-floorplan-damaged:
 early:
 	signoff run signoff/pingtung_af.toml --early $(results)/3_place.odb --out build/flow/early
 
-# own checks on the final layout: utilization, decap, spares, memory clock lead at both corners
+# own checks on the final layout and netlist: utilization, decap, spares, memory clock lead at both corners,
+# scan shift, four-state reset and memory BIST in simulation, and the bench's candidate period
+gate = build/gate
+signoff_report = build/signoff/full/report.json
+
 own-checks:
-	CHECK_DESIGN=$(results)/6_final.odb openroad -no_init -exit scripts/check_utilization.tcl
-	CHECK_DESIGN=$(results)/6_final.odb openroad -no_init -exit scripts/check_decap.tcl
-	CHECK_DESIGN=$(results)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl
-	CHECK_DESIGN=$(results)/6_final.odb CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_lead.tcl
-	CHECK_DESIGN=$(results)/6_final.odb CHECK_CORNER=fast openroad -no_init -exit scripts/check_clock_lead.tcl
+	status=0; \
+	CHECK_DESIGN=$(results)/6_final.odb openroad -no_init -exit scripts/check_utilization.tcl || status=1; \
+	CHECK_DESIGN=$(results)/6_final.odb openroad -no_init -exit scripts/check_decap.tcl || status=1; \
+	CHECK_DESIGN=$(results)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl || status=1; \
+	CHECK_DESIGN=$(results)/6_final.odb CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_lead.tcl || status=1; \
+	CHECK_DESIGN=$(results)/6_final.odb CHECK_CORNER=fast openroad -no_init -exit scripts/check_clock_lead.tcl || status=1; \
+	python3 scripts/scan_shift.py --netlist $(results)/6_final.v --out $(gate)/scan || status=1; \
+	python3 scripts/gate_sim.py reset --netlist $(results)/6_final.v --out $(gate)/reset || status=1; \
+	python3 scripts/gate_sim.py bist --netlist $(results)/6_final.v --out $(gate)/bist || status=1; \
+	python3 scripts/check_bench_period.py $(signoff_report) || status=1; \
+	exit $$status
 
 # each own check on an input that it must reject: the macros removed, the layout before decap, one spare group
-# removed, and the placed design before the clock tree
+# removed, the placed design before the clock tree, a cut scan chain, a control flop without its reset, a stuck
+# memory bit, and a candidate period one cycle over the bound
 own-checks-damaged:
 	mkdir -p $(checks)
 	printf '%s\n' 'read_db $(results)/6_final.odb' \
@@ -95,6 +106,12 @@ own-checks-damaged:
 	! CHECK_DESIGN=$(results)/5_1_grt.odb openroad -no_init -exit scripts/check_decap.tcl
 	! CHECK_DESIGN=$(checks)/6_final_without_spare_2.odb openroad -no_init -exit scripts/check_spares.tcl
 	! CHECK_DESIGN=$(results)/3_place.odb CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_lead.tcl
+	! python3 scripts/scan_shift.py --netlist $(results)/6_final.v --out $(gate)/scan_damaged --damage
+	! python3 scripts/gate_sim.py reset --netlist $(results)/6_final.v --out $(gate)/reset_damaged --damage
+	! python3 scripts/gate_sim.py bist --netlist $(results)/6_final.v --out $(gate)/bist_damaged --inject-fault
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["bench_max_candidate_cycles"] = 4129; json.dump(report, open(sys.argv[2], "w"))' \
+		$(signoff_report) $(checks)/report_slow_candidate.json
+	! python3 scripts/check_bench_period.py $(checks)/report_slow_candidate.json
 	@echo "every own check rejected its damaged input"
 
 # from a clean checkout to the filled GDS, then the sign-off command and the own checks

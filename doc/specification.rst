@@ -615,11 +615,33 @@ TopMetal1.
 
 The macro sizes are 416.64 x 191.34 um (512x32 single-port), 416.64 x 118.78 um (256x32
 single-port) and 702.83 x 136.97 um (256x32 two-port). The ten macros cover
-4 x (79,720 + 96,267) + 2 x 49,488 um^2 = 0.803 mm^2. The first synthesis gives
-0.518 mm^2 of logic at two lanes (13.0 um^2 a cell). Scaled to the placed count under
-Size and LANES, the cells take 0.60 to 0.70 mm^2 and need 1.071 to 1.250 mm^2 at 56%, so
-the core is 1.874 to 2.053 mm^2. At 1.5:1 this gives a core of 1,677 to 1,755 um by
-1,118 to 1,170 um. The exact outline is derived from the netlist at RTL freeze.
+4 x (79,720 + 96,267) + 2 x 49,488 um^2 = 0.803 mm^2.
+
+The outline is derived from the netlist frozen at RTL freeze. With its clock tree,
+scan-enable and hold buffers and spare groups, that netlist places 677,263 um^2 of
+standard cells (run cts-2 in the run records, before the last change to the input
+unit's clock-gate enable, which alters a few cells). At 56% these need 1.209 mm^2 of
+core less macros, so the core is 2.012 mm^2. The core is set to 3,620 sites by 306 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (mm^2)
+   * - core
+     - 1,737.60
+     - 1,156.68
+     - 2.010
+   * - die
+     - 1,756.80
+     - 1,179.36
+     - 2.072
+
+The core's aspect ratio is 1.502:1 and it gives 56.1% on the cts-2 cell area. The die
+adds 9.60 um on the west and east sides and 11.34 um (three rows) on the north and south
+sides for the pins.
 
 Macros stand in four rows, all in R0 or MX, with their pins toward a central datapath
 band. No macro is rotated.
@@ -646,7 +668,7 @@ band. No macro is rotated.
    * - north channel
      - read capture registers, address registers
      -
-     - 49.14
+     - 56.70
      -
    * - inner north
      - work banks W0, W1
@@ -656,7 +678,7 @@ band. No macro is rotated.
    * - band
      - lanes, crossbars, butterfly, metric, search controller, BIST engine
      -
-     - 272 to 324
+     - about 288
      -
    * - inner south
      - work banks W2, W3
@@ -666,7 +688,7 @@ band. No macro is rotated.
    * - south channel
      - read capture registers, input unit's write registers
      -
-     - 49.14
+     - 56.70
      -
    * - outer south
      - spectrum banks S1 to S3
@@ -679,11 +701,13 @@ band. No macro is rotated.
      - 45.36
      -
 
-The strips are twelve rows (45.36 um) and the channels thirteen rows (49.14 um), so the
-fixed rows take 845.62 um of the height and the band takes the rest. The north outer row
+The strips are twelve rows (45.36 um) clear of the macro halo and the channels fifteen
+rows (56.70 um), so the fixed rows take about 868 um of the height and the band takes the
+rest, about 288 um. The channels are two rows wider than first planned, because the
+outer rows' buses run along them to the middle gap (run grt-4). The north outer row
 is as tall as a spectrum bank, because it holds S0.
 
-Each outer row holds three macros, which take 1,249.92 um and leave 427 to 505 um of
+Each outer row holds three macros, which take 1,249.92 um and leave 487.68 um of
 the width for cells. The inner rows take 1,405.66 um, and the space beside the work
 banks holds cells as well.
 
@@ -710,12 +734,19 @@ Spare groups and decap
 ----------------------
 
 A spare group is a scan flop, a mux, a NAND, a NOR and two inverters with their inputs
-tied, about 114 um^2 with its tie cell. Groups stand on a grid of at most 200 um, so no
-point is more than 141 um from a grid point. A grid point that falls on a macro moves to
-the nearest cell area. The farthest point inside a macro is then the middle of a
-spectrum bank, 95.7 um from the strip or channel beside it and at most 100 um along it,
-which is 138 um from a spare and within the specification's 150 um. The grid holds about
-55 to 70 groups, about 1.1% of the cell area against the specification's 2%.
+tied by a tie-low and a tie-high cell, 121.6 um^2 in all. A group stands in one row,
+about 36 um long, except in a capped channel, where it stands one cell a row in a gap
+between two blockage columns, widened by 6 um for the flop.
+
+Groups start on a grid of 10 by 7 points, at most 175 um apart, which puts every core
+point within 121 um of a grid point. A point that falls on a macro or a blockage moves to
+the nearest free place, outside the channels if one lies within 60 um. Groups are then
+added at the free place nearest to the farthest core point until every core point is
+within 145 um of the farthest cell of some group, which leaves 5 um for legalization
+within the specification's 150 um. The channels need groups of their own, because their
+west and east ends lie 200 um or more from the strips and the band. The run records give
+the number of groups and their share of the cell area, which the specification holds to
+2%.
 
 Decap cells go into every row gap of at least 1.92 um (the smallest decap cell) before
 detailed routing, and plain fill takes the rest.
@@ -727,7 +758,7 @@ The core grid has these layers:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 22 46
+   :widths: 18 14 30 38
 
    * - Layer
      - Direction
@@ -739,55 +770,37 @@ The core grid has these layers:
      - cell rails
    * - Metal5
      - horizontal
-     - 3 um per net, one pair every 56.7 um (15 rows)
-     - lateral spread, joins the macros' Metal4 power pins
+     - 3 um per net at 25.2 um, over the memories only
+     - joins the memories' Metal4 power pins, lateral spread along the macro rows
    * - TopMetal1
      - vertical
-     - 10 um per net, one pair every 208.32 um
+     - 6 um per net at 75.6 um, 12 um in the gaps of the outer rows, 20 um under the
+       supply pins
      - main distribution, block supply pins
 
-The Metal5 pitch is below half the height of the lowest macro (59.39 um), so at least two
-pairs cross the power pins of every macro. ``VDDARRAY`` joins ``VDD``. The TopMetal1
-pitch is half a column, which keeps the straps off most of the crossing tracks.
+The memory Metal5 pitch is below half the height of the lowest macro, so several pairs
+cross the power pins of every macro. ``VDDARRAY`` joins ``VDD``. The memory grid keeps
+1 um clear above and below each macro, so that the first cell rail beside an outer row
+still gets its vias. The standard-cell area has no Metal5 straps, because a Metal5
+strap over a cell rail of the other net cuts that rail off from TopMetal1, and because
+Metal5 is the horizontal layer that the crossing buses need near the middle gap.
 
 The block's supply pins are on TopMetal1, three per rail on the north edge and three on
-the south edge, where the chip's TopMetal2 grid lands. The three TopMetal1 pairs under
-the pins, at about a sixth, a half and five sixths of the width, are 20 um wide per net
-and run the full height. The block draws nothing on TopMetal2.
+the south edge, where the chip's TopMetal2 grid lands. They sit on the straps nearest a
+sixth, a half and five sixths of the die width, which run the full height and are 20 um
+wide. Every rail is fed only at those pins, so a third of its current runs along each
+pin strap. The cells in the gaps between the outer rows' macros have no memory Metal5
+beside them, so the straps there are 12 um wide. The block draws nothing on TopMetal2.
 
 The specification's drop limit is 2% per rail at 1.25 times the peak-loop power, so the
-drop at the workload's own power must stay within 1.6%, which is 17.3 mV at 1.08 V.
-There is one level, so the limit is not divided between levels. The workload's power
-window covers the search loop alone, with all lanes busy on full-scale noise spectra.
-Until that power is measured it is taken as 100 mW (an estimate), or 93 mA per rail at
-1.08 V. On the smallest outline the drop then adds up as follows:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Path
-     - Model
-     - Drop (mV)
-   * - wide TopMetal1 strap from a pin to the middle of the band, 15 mA at the pin
-       over 574 um
-     - uniform load
-     - 4.6
-   * - Metal5 spread to 287 um from a wide strap (1.95 ohm/sq effective)
-     - uniform load
-     - 3.8
-   * - Metal1 rail between two TopMetal1 straps
-     - uniform load
-     - 0.6
-   * - via stacks
-     - allowance
-     - 1.0
-   * - total
-     -
-     - 10.0
-
-The estimate leaves room for about 1.7 times the assumed power. The sign-off IR check
-on the routed design with the workload's power decides.
+drop at the workload's own power must stay within 1.6%. There is one level, so the limit
+is not divided between levels. The workload's power window covers the search loop alone,
+with all lanes busy on full-scale noise spectra. An estimate on the placed design, with
+144 mW from an input activity of 0.2 and the voltage sources at the six pins of each
+rail, gave 25.5 mV (2.1%) on VDD with 6 um straps throughout, and 12.6 mV (1.05%) on
+VDD and 12.1 mV (1.01%) on VSS with the widths above. The worst points lie in the gap
+between S2 and S3. The sign-off IR check on the routed design with the workload's power
+decides.
 
 Size and LANES
 ==============
@@ -826,6 +839,17 @@ corrected to about 46,000 cells as placed. The design is never padded or cut to 
 it. With two lanes a radix-4 butterfly takes two cycles, each lane carries two of its
 points, there are two tables, and the outer macro rows hold three macros each (T0, T1
 and S0 in the north, S1 to S3 in the south).
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that first took it through routing and the whole
+sign-off run. The last change before the freeze moved the input unit's clock-gate
+enable off the beat-count compare, because that path missed setup by 0.65 ns after the
+clock tree (run cts-2). A later RTL change needs a reason from a report, a review or a
+failing test, and the outline is derived again if the placed cell area moves by more
+than 2%. From the freeze on, coverage runs in continuous integration beside the
+testbench and the mutants.
 
 Sign-off and checks
 ===================

@@ -66,9 +66,10 @@ commit 73ce723 (``signoff run --only design,bench,mutants``, all eight runs pass
 Mutants
 -------
 
-The same run drew 30 mutants over all modules and 20 in control logic. Both bars are
-met (14 of 20 control mutants caught). The survivors and the reason each one is left
-are:
+The last mutant run (``signoff run --only mutants``, 273 s) drew 30 mutants over all
+modules and 20 in control logic. It caught 27 of the 30 and 14 of the 20, which meets
+both bars. One more mutant in each draw was proved to change no output and was
+replaced. The survivors and the reason each one is left are:
 
 .. list-table::
    :header-rows: 1
@@ -87,12 +88,20 @@ are:
    * - bit 6 of the turnaround counter stuck at 0
      - The turnaround is 8 cycles, so the counter never reaches 64.
    * - ``metric_valid`` stuck at 1 for the best-rate register
-     - Read from the RTL: the best rate is then reloaded only while the compare holds
-       or during the first evaluation, when the rate under evaluation is the one that
-       will be stored anyway. This was not proved.
-   * - search start ignored by the period measurement
-     - Still open. A search of one evaluation after a longer one was expected to show
-       it through CANDIDATE_CYCLES, and does not. The cause has not been found.
+     - The register is then also loaded while an evaluation runs, before the first
+       metric of a search and whenever the running sum in the metric unit exceeds the
+       best metric. That sum never exceeds the finished metric and the rate holds during
+       an evaluation, so after every finished evaluation the register holds the
+       design's value. It is read only when the search ends. A copy of the design that
+       kept both registers side by side differed in thousands of cycles of every run
+       but ``tone``, and never at the end of a search.
+   * - search start ignored by the load of CANDIDATE_CYCLES
+     - The mutant takes the start out of the register's own load condition, and the
+       running count is still cleared at the start. The register loads only at a first
+       spectrum read, and none falls in a start cycle, because a search launches its
+       first candidate about 70 cycles after the start. No input can change the value.
+       A copy of the design that flagged a first read in a start cycle passed every run
+       without a flag.
    * - ``bist_done`` stuck at 0 for BIST_RESULT
      - BIST_RESULT then stays 0, which is also the right value for fault-free memories.
    * - spectrum read enable held in every pass

@@ -30,9 +30,10 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 
-# floorplan: core of 1,692.48 x 1,130.22 um (3,526 sites by 299 rows) inside a 9.6 um and 11.34 um margin
-export DIE_AREA = 0 0 1711.68 1152.90
-export CORE_AREA = 9.60 11.34 1702.08 1141.56
+# floorplan: core of 1,737.60 x 1,156.68 um (3,620 sites by 306 rows) inside a 9.6 um and 11.34 um margin,
+# derived in the specification's Floorplan section
+export DIE_AREA = 0 0 1756.80 1179.36
+export CORE_AREA = 9.60 11.34 1747.20 1168.02
 export MAKE_TRACKS = $(flow_dir)/tracks.tcl
 export FASTROUTE_TCL = $(flow_dir)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -73,7 +73,7 @@ foreach side {west east} {
     incr sum_y [lindex $member 2]
   }
   set count [llength $side_members($side)]
-  set half [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] macro_clock_$side]
+  set half [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] macro_clock_${side}_buffer]
   place_near $half [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   [$half findITerm A] connect $root_net
   set half_net [odb::dbNet_create $block macro_clock_$side]
@@ -81,10 +81,10 @@ foreach side {west east} {
   foreach member $side_members($side) {
     lassign $member name x y
     regsub -all {[^A-Za-z0-9]+} $name _ tag
-    set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] macro_clock_[string trim $tag _]]
+    set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] macro_clock_[string trim $tag _]_buffer]
     place_near $leaf $x $y
     [$leaf findITerm A] connect $half_net
-    set leaf_net [odb::dbNet_create $block [$leaf getName]]
+    set leaf_net [odb::dbNet_create $block macro_clock_[string trim $tag _]]
     [$leaf findITerm X] connect $leaf_net
     foreach pin $memory_pins($name) {
       [[$block findInst $name] findITerm $pin] connect $leaf_net
@@ -111,7 +111,7 @@ set tolerance 0.1
 proc insert_delay {block master name moved clock_net x y} {
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   place_near $delay $x $y
-  set delayed_net [odb::dbNet_create $block $name]
+  set delayed_net [odb::dbNet_create $block ${name}_out]
   foreach iterm $moved {
     $iterm disconnect
     $iterm connect $delayed_net

@@ -38,8 +38,9 @@ if {$lanes == 4} {
 }
 
 # The strips along the north and south edges hold thirteen rows, so twelve stay free of the macro halo.
+# The channels take fifteen, since the outer rows' buses run along them to the middle gap.
 set strip [expr {13 * $row_height}]
-set channel [expr {13 * $row_height}]
+set channel [expr {15 * $row_height}]
 set north_top [expr {$core_uy - $strip}]
 set south_bottom [expr {$core_ly + $strip}]
 set north_bottom $north_top
@@ -49,7 +50,8 @@ foreach row {north_row south_row} orient {R0 MX} {
   foreach inst [set $row] {
     set widths [expr {$widths + ceil([[$inst getMaster] getWidth] / double($dbu) / $site_width) * $site_width}]
   }
-  set gap [expr {floor(($core_ux - $core_lx - $widths) / ([llength [set $row]] - 1) / $site_width) * $site_width}]
+  # two sites of slack, since place_macro may set a macro up to 0.42 um right of its location
+  set gap [expr {floor(($core_ux - $core_lx - $widths - 2 * $site_width) / ([llength [set $row]] - 1) / $site_width) * $site_width}]
   if {$gap < 0} {
     error "the core is narrower than the macros of one outer row"
   }

@@ -83,23 +83,26 @@ for {set k 0} {$k < 7} {incr k} {
 set chain(7) [column_order $flops(reg_clk)]
 
 # A synchronizer's first stage is followed straight by its second stage, so no chain ends on it and its
-# output feeds nothing else.
+# output feeds nothing else. The second stage may have fallen into the next column's chain.
 for {set k 0} {$k < 8} {incr k} {
-  set names [lmap inst $chain($k) {$inst getName}]
   foreach inst $chain($k) {
     if {![regexp {^(.*)\.stage1\$} [$inst getName] -> prefix]} {
       continue
     }
-    set second [lsearch -glob $names "$prefix.stage2\$*"]
-    if {$second < 0} {
-      error "synchronizer $prefix has no second stage in scan chain $k"
+    set partner ""
+    for {set other 0} {$other < 8 && $partner eq ""} {incr other} {
+      set second [lsearch -glob [lmap entry $chain($other) {$entry getName}] "$prefix.stage2\$*"]
+      if {$second >= 0} {
+        set partner [lindex $chain($other) $second]
+        set chain($other) [lreplace $chain($other) $second $second]
+      }
     }
-    set partner [lindex $chain($k) $second]
-    set chain($k) [lreplace $chain($k) $second $second]
-    set names [lreplace $names $second $second]
+    if {$partner eq ""} {
+      error "synchronizer $prefix has no second stage in any scan chain"
+    }
+    set names [lmap entry $chain($k) {$entry getName}]
     set position [lsearch -exact $names [$inst getName]]
     set chain($k) [linsert $chain($k) [expr {$position + 1}] $partner]
-    set names [linsert $names [expr {$position + 1}] [$partner getName]]
   }
 }
 

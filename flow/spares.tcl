@@ -12,74 +12,91 @@ foreach inst [$block getInsts] {
     lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+# The capped channels are built of blockage columns 28 um wide with 12 um between them. Where no other place
+# lies within 60 um, a group stands in a channel all the same, because the band and the strips are too far
+# from parts of the channels. Other blockages always keep groups out.
+set column_width [expr {28 * $dbu}]
+set channel_columns {}
+set channels {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$box xMax] - [$box xMin] <= $column_width} {
+    lappend channel_columns $blockage
+    lappend channels [list [expr {[$box xMin] - 12 * $dbu}] [$box yMin] [expr {[$box xMax] + 12 * $dbu}] [$box yMax]]
+  } else {
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
+# a group stands in one row, about 40 um long and centred on its point
 proc free_point {x y core keepouts} {
+  set half 20000
   set margin 20000
-  if {$x < [$core xMin] + $margin || $x > [$core xMax] - $margin || $y < [$core yMin] + $margin || $y > [$core yMax] - $margin} {
+  if {$x - $half < [$core xMin] + $margin || $x + $half > [$core xMax] - $margin || $y < [$core yMin] + $margin || $y > [$core yMax] - $margin} {
     return 0
   }
   foreach box $keepouts {
     lassign $box x1 y1 x2 y2
-    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+    if {$x + $half >= $x1 && $x - $half <= $x2 && $y >= $y1 && $y <= $y2} {
       return 0
     }
   }
   return 1
 }
 
-# grid of spare groups
-# A grid of 9 by 6 points at under 190 um puts every core point within 134 um of a grid point. A point that
-# falls on a macro or a blockage moves to the nearest free place, found on square rings 2 um apart.
-set columns 9
-set rows 6
-set pitch_x [expr {([$core xMax] - [$core xMin]) / double($columns)}]
-set pitch_y [expr {([$core yMax] - [$core yMin]) / double($rows)}]
-set step [expr {2 * $dbu}]
-set points {}
-for {set i 0} {$i < $columns} {incr i} {
-  for {set j 0} {$j < $rows} {incr j} {
-    set x0 [expr {int([$core xMin] + ($i + 0.5) * $pitch_x)}]
-    set y0 [expr {int([$core yMin] + ($j + 0.5) * $pitch_y)}]
-    set found {}
-    for {set ring 0} {$ring < 200 && $found eq {}} {incr ring} {
+# nearest free place on square rings 2 um apart, outside the channels within 60 um if possible
+proc nearest_free {x0 y0 core keepouts channels dbu} {
+  set step [expr {2 * $dbu}]
+  foreach {rings avoid} [list 30 [concat $keepouts $channels] 200 $keepouts] {
+    for {set ring 0} {$ring < $rings} {incr ring} {
       set best {}
       for {set a -$ring} {$a <= $ring} {incr a} {
         foreach {dx dy} [list $a -$ring $a $ring -$ring $a $ring $a] {
           set x [expr {$x0 + $dx * $step}]
           set y [expr {$y0 + $dy * $step}]
-          if {[free_point $x $y $core $keepouts]} {
-            set distance [expr {hypot($dx, $dy)}]
-            if {$best eq {} || $distance < [lindex $best 0]} {
-              set best [list $distance $x $y]
-            }
+          set distance [expr {hypot($dx, $dy)}]
+          if {($best eq {} || $distance < [lindex $best 0]) && [free_point $x $y $core $avoid]} {
+            set best [list $distance $x $y]
           }
         }
       }
       if {$best ne {}} {
-        set found [lrange $best 1 2]
+        return [lrange $best 1 2]
       }
     }
-    if {$found eq {}} {
-      error "no free place for the spare group near ([expr {$x0 / $dbu}], [expr {$y0 / $dbu}]) um"
-    }
-    lappend points $found
+  }
+  error "no free place for a spare group near ([expr {$x0 / $dbu}], [expr {$y0 / $dbu}]) um"
+}
+
+# grid of spare groups
+# A grid of 10 by 7 points at under 175 um puts every core point within 121 um of a grid point, and points
+# that fall on a macro or a blockage move to the nearest free place.
+set columns 10
+set rows 7
+set pitch_x [expr {([$core xMax] - [$core xMin]) / double($columns)}]
+set pitch_y [expr {([$core yMax] - [$core yMin]) / double($rows)}]
+set points {}
+for {set i 0} {$i < $columns} {incr i} {
+  for {set j 0} {$j < $rows} {incr j} {
+    set x0 [expr {int([$core xMin] + ($i + 0.5) * $pitch_x)}]
+    set y0 [expr {int([$core yMin] + ($j + 0.5) * $pitch_y)}]
+    lappend points [nearest_free $x0 $y0 $core $keepouts $channels $dbu]
   }
 }
 
 # A moved point can leave a corner beside a macro uncovered, so a group is added at the free place nearest
-# to the farthest core point until every point on a 10 um grid is within 135 um of a group. The margin
-# allows for legalization.
+# to the farthest core point until every point on a 10 um grid is within 140 um of a group's farthest
+# cell, taken as 18 um beside and 15 um above or below its point. The margin of 10 um allows for
+# legalization.
 proc farthest_point {points core dbu} {
+  set reach_x [expr {18 * $dbu}]
+  set reach_y [expr {15 * $dbu}]
   set worst {0 0 0}
   for {set x [$core xMin]} {$x <= [$core xMax]} {incr x [expr {10 * $dbu}]} {
     for {set y [$core yMin]} {$y <= [$core yMax]} {incr y [expr {10 * $dbu}]} {
       set nearest 1e12
       foreach point $points {
-        set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+        set distance [expr {hypot(abs($x - [lindex $point 0]) + $reach_x, abs($y - [lindex $point 1]) + $reach_y)}]
         if {$distance < $nearest} {
           set nearest $distance
         }
@@ -91,27 +108,12 @@ proc farthest_point {points core dbu} {
   }
   return $worst
 }
-for {set extra 0} {$extra < 20} {incr extra} {
+for {set extra 0} {$extra < 40} {incr extra} {
   lassign [farthest_point $points $core $dbu] distance x0 y0
-  if {$distance <= 135 * $dbu} {
+  if {$distance <= 140 * $dbu} {
     break
   }
-  set found {}
-  for {set ring 0} {$ring < 200 && $found eq {}} {incr ring} {
-    for {set a -$ring} {$a <= $ring && $found eq {}} {incr a} {
-      foreach {dx dy} [list $a -$ring $a $ring -$ring $a $ring $a] {
-        set x [expr {$x0 + $dx * $step}]
-        set y [expr {$y0 + $dy * $step}]
-        if {$found eq {} && [free_point $x $y $core $keepouts]} {
-          set found [list $x $y]
-        }
-      }
-    }
-  }
-  if {$found eq {}} {
-    error "no free place for a spare group near ([expr {$x0 / $dbu}], [expr {$y0 / $dbu}]) um"
-  }
-  lappend points $found
+  lappend points [nearest_free $x0 $y0 $core $keepouts $channels $dbu]
 }
 
 # Each group is a scan flop, a mux, a NAND, a NOR and two inverters. One tie-low and one tie-high cell hold
@@ -125,13 +127,55 @@ set group {
   inverter_a sg13g2_inv_1   {A high}
   inverter_b sg13g2_inv_1   {A high}
 }
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set index 0
 foreach point $points {
   lassign $point x y
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+
+  # In a channel the group stands one cell a row in the gap nearest to its point, and the column left of
+  # the gap is cut back by 6 um so that the flop fits. Elsewhere it stands in one row.
+  set column ""
+  set offset 1e12
+  foreach blockage $channel_columns {
+    set box [$blockage getBBox]
+    if {[$box yMin] <= $y && [$box yMax] >= $y && abs([$box xMax] + 3 * $dbu - $x) < $offset} {
+      set column $blockage
+      set offset [expr {abs([$box xMax] + 3 * $dbu - $x)}]
+    }
+  }
+  if {$offset > 20 * $dbu} {
+    set column ""
+  }
+  set slots {}
+  if {$column ne ""} {
+    set box [$column getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    odb::dbBlockage_destroy $column
+    set channel_columns [lsearch -all -inline -not -exact $channel_columns $column]
+    set x2 [expr {$x2 - 6 * $dbu}]
+    lappend channel_columns [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    set gap_x [expr {[$core xMin] + (($x2 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set row_y [expr {min(max($y - 4 * $row_height, $y1 + $row_height), $y2 - 9 * $row_height)}]
+    set row_y [expr {[$core yMin] + (($row_y - [$core yMin]) / $row_height) * $row_height}]
+    for {set slot 0} {$slot < 8} {incr slot} {
+      lappend slots [list $gap_x [expr {$row_y + $slot * $row_height}]]
+    }
+  } else {
+    set left [expr {$x - 18 * $dbu}]
+    lappend slots [list $left [expr {$y + $row_height}]] [list [expr {$left + 2 * $dbu}] [expr {$y + $row_height}]]
+    foreach {role master pins} $group {
+      lappend slots [list $left $y]
+      set left [expr {$left + [[$db findMaster $master] getWidth]}]
+    }
+  }
+
   set prefix spare_$index
   foreach {level master pin} {low sg13g2_tielo L_LO high sg13g2_tiehi L_HI} {
     set tie [odb::dbInst_create $block [$db findMaster $master] ${prefix}_tie_$level]
-    $tie setLocation $x $y
+    $tie setLocation {*}[lindex $slots 0]
+    set slots [lrange $slots 1 end]
     $tie setPlacementStatus PLACED
     set net($level) [odb::dbNet_create $block ${prefix}_$level]
     [$tie findITerm $pin] connect $net($level)
@@ -139,7 +183,8 @@ foreach point $points {
   }
   foreach {role master pins} $group {
     set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$role]
-    $inst setLocation $x $y
+    $inst setLocation {*}[lindex $slots 0]
+    set slots [lrange $slots 1 end]
     $inst setPlacementStatus PLACED
     foreach {pin level} $pins {
       [$inst findITerm $pin] connect $net($level)

@@ -39,7 +39,11 @@ module af_input_unit (
   wire        ready_next  = !stored_next && !search_busy && !bist_busy && !hold;
 
   // gated clock
-  wire wake = s_axis_tvalid || (|spec_men) || framing_error || release_block || clear_block || (ready_next != s_axis_tready);
+  // The wake term compares tready with its value on an idle input, not with ready_next, so that the gate
+  // enable does not wait for the beat count compare behind the input ports. Every beat that could end a block
+  // comes with tvalid, which wakes the unit anyway.
+  wire ready_quiet = !block_stored && !search_busy && !bist_busy && !hold;
+  wire wake        = s_axis_tvalid || (|spec_men) || framing_error || release_block || clear_block || (ready_quiet != s_axis_tready);
 
   af_clock_gate u_gate (
     .clk     (clk),

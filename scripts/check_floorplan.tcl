@@ -90,8 +90,10 @@ check [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
 set free_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set with_macros [expr {100.0 * ($cell_area + $macro_area) / ($core_ux - $core_lx) / ($core_uy - $core_ly)}]
-check [expr {$utilization >= 53.0 && $utilization <= 59.0}] \
-  [format "utilization %.1f%% of the core less macros, 56%% planned (%.1f%% with macros)" $utilization $with_macros]
+# The outline puts the cells at 56% once the tree, hold buffers and repair are in, which added 4.5 points to
+# the placed design, so the placed design is held 4.5 points lower.
+check [expr {$utilization >= 48.5 && $utilization <= 54.5}] \
+  [format "utilization %.1f%% of the core less macros at placement, 51.5%% planned for 56%% after the tree (%.1f%% with macros)" $utilization $with_macros]
 set aspect [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}]
 check [expr {$aspect >= 1.4 && $aspect <= 1.6}] [format "core %.2f x %.2f um, aspect %.2f" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $aspect]
 
@@ -118,43 +120,7 @@ set lanes [llength [array names macro table,*]]
 check [expr {$lanes in {2 4} && [array size macro] == 8 + $lanes && [llength $macros] == 8 + $lanes}] \
   "four spectrum banks, four work banks and $lanes tables ([llength $macros] macros)"
 if {[array size macro] != 8 + $lanes || $lanes ni {2 4}} {
-  # supplies
-set floating 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr floating
-    }
-  }
-}
-check [expr {$floating == 0}] "every supply pin on a supply net ($floating unconnected)"
-foreach name {VDD VSS} {
-  set net [$block findNet $name]
-  check [expr {$net ne "NULL" && [$net isSpecial] && [llength [$net getSWires]] > 0}] "$name has a grid"
-}
-
-# macro legality
-set macro_boxes {}
-set illegal 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    incr illegal
-  }
-  foreach other $macro_boxes {
-    lassign $other other_lx other_ly other_ux other_uy
-    if {[$box xMin] < $other_ux && $other_lx < [$box xMax] && [$box yMin] < $other_uy && $other_ly < [$box yMax]} {
-      incr illegal
-    }
-  }
-  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-check [expr {$illegal == 0}] "macros inside the core and apart ($illegal faults)"
-
-puts "check_floorplan: $failures failed"
+  puts "check_floorplan: $failures failed"
   exit 1
 }
 
@@ -403,18 +369,33 @@ for {set k 0} {$k < 8} {incr k} {
       incr ports
     }
   }
+  # back from the port through its buffers to the last flop
   set bterm [$block findBTerm scan_out\[$k\]]
-  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL"} {
-        incr stitched
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
+    }
+    set net "NULL"
+    if {$driver eq ""} {
+      break
+    }
+    if {[[$driver getMaster] findMTerm SCD] ne "NULL"} {
+      incr stitched
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input ne "NULL" && [llength [lsearch -all -inline -exact [lmap term [[$driver getMaster] getMTerms] {$term getIoType}] INPUT]] == 1} {
+      set net [$input getNet]
     }
   }
 }
 check [expr {$ports == 18}] "scan ports declared: scan_en, test_mode, scan_in\[7:0\], scan_out\[7:0\] ($ports of 18)"
 check [expr {$flops > 0 && $scan_flops == $flops}] "every flop a scan flop ($scan_flops of $flops)"
-check [expr {$stitched == 0 || $stitched == 8}] "scan chains stitched: $stitched of 8"
+check [expr {$stitched == 8}] "scan chains stitched: $stitched of 8"
 
 # supplies
 set floating 0

@@ -1,0 +1,206 @@
+`timescale 1ns/1ps
+
+module bist_tb;
+
+  localparam real CLK_PERIOD = 8.695;
+  localparam real REG_PERIOD = 40.0;
+  localparam BIST_CYCLES = 7686;
+  localparam WAIT_LIMIT = 12000;
+
+  reg         clk;
+  reg         reg_clk;
+  reg         rst_n;
+  reg         reg_rst_n;
+  reg         reg_req;
+  reg         reg_we;
+  reg  [7:0]  reg_addr;
+  reg  [31:0] reg_wdata;
+  wire        s_axis_tready;
+  wire [31:0] m_axis_tdata;
+  wire        m_axis_tvalid;
+  wire        m_axis_tlast;
+  wire        reg_ack;
+  wire [31:0] reg_rdata;
+  wire [7:0]  scan_out;
+
+  pingtung_af dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .s_axis_tdata  (32'd0),
+    .s_axis_tvalid (1'b0),
+    .s_axis_tuser  (1'b0),
+    .s_axis_tlast  (1'b0),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (1'b1),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  integer errors;
+  integer cycle;
+  integer request_cycle;
+  integer ack_cycle;
+  integer start_request;
+  integer start_ack;
+  integer done_ack;
+  integer busy_request;
+  reg     busy_seen;
+  reg     done_seen;
+  reg [31:0] status;
+  reg [31:0] result;
+  reg [8*4:1] fault;
+
+  task error;
+    input [8*80:1] message;
+    begin
+      errors = errors + 1;
+      $display("ERROR %0.3f ns: %0s", $realtime, message);
+    end
+  endtask
+
+  initial begin
+    clk = 1'b0;
+    forever #(CLK_PERIOD / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #5.3;
+    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // register host, driving at falling reg_clk edges
+  task access;
+    input         write;
+    input  [7:0]  address;
+    input  [31:0] data;
+    output [31:0] rdata;
+    integer waited;
+    begin
+      @(negedge reg_clk);
+      reg_req = 1'b1;
+      reg_we = write;
+      reg_addr = address;
+      reg_wdata = data;
+      request_cycle = cycle;
+      waited = 0;
+      @(negedge reg_clk);
+      while (reg_ack !== 1'b1 && waited < 64) begin
+        @(negedge reg_clk);
+        waited = waited + 1;
+      end
+      if (reg_ack !== 1'b1) error("no reg_ack within 64 reg_clk cycles");
+      ack_cycle = cycle;
+      rdata = reg_rdata;
+      reg_req = 1'b0;
+      waited = 0;
+      while (reg_ack !== 1'b0 && waited < 64) begin
+        @(negedge reg_clk);
+        waited = waited + 1;
+      end
+      if (reg_ack !== 1'b0) error("reg_ack stayed high after reg_req fell");
+    end
+  endtask
+
+  // one read data bit held at 0 on the chosen macro
+  task inject_fault;
+    begin
+      case (fault)
+        "S0": force dut.\g_spectrum[0].u_bank.u_macro .A_DOUT[13] = 1'b0;
+        "S1": force dut.\g_spectrum[1].u_bank.u_macro .A_DOUT[13] = 1'b0;
+        "S2": force dut.\g_spectrum[2].u_bank.u_macro .A_DOUT[13] = 1'b0;
+        "S3": force dut.\g_spectrum[3].u_bank.u_macro .A_DOUT[13] = 1'b0;
+        "W0": force dut.\g_work[0].u_bank.u_macro .A_DOUT[13] = 1'b0;
+        "W1": force dut.\g_work[1].u_bank.u_macro .A_DOUT[13] = 1'b0;
+        "W2": force dut.\g_work[2].u_bank.u_macro .A_DOUT[13] = 1'b0;
+        "W3": force dut.\g_work[3].u_bank.u_macro .A_DOUT[13] = 1'b0;
+        "W0B": force dut.\g_work[0].u_bank.u_macro .B_DOUT[13] = 1'b0;
+        "W1B": force dut.\g_work[1].u_bank.u_macro .B_DOUT[13] = 1'b0;
+        "W2B": force dut.\g_work[2].u_bank.u_macro .B_DOUT[13] = 1'b0;
+        "W3B": force dut.\g_work[3].u_bank.u_macro .B_DOUT[13] = 1'b0;
+        "T0": force dut.\g_table[0].u_bank.u_macro .A_DOUT[13] = 1'b0;
+        "T1": force dut.\g_table[1].u_bank.u_macro .A_DOUT[13] = 1'b0;
+        default: error("unknown fault location");
+      endcase
+      $display("%0.3f ns: read data bit 13 of %0s held at 0", $realtime, fault);
+    end
+  endtask
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    busy_seen = 1'b0;
+    done_seen = 1'b0;
+    busy_request = 0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 8'd0;
+    reg_wdata = 32'd0;
+
+    // both resets at their minimum lengths
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(4.0 * REG_PERIOD + 1.7);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge reg_clk);
+
+    access(1'b0, 8'h00, 32'd0, result);
+    if (result !== 32'h5041_4631) error("ID does not read 5041_4631");
+    if ($value$plusargs("fault=%s", fault)) inject_fault;
+
+    // start and wait for BIST_DONE
+    access(1'b1, 8'h03, 32'd1, result);
+    start_request = request_cycle;
+    start_ack = ack_cycle;
+    while (!done_seen && cycle - start_request < WAIT_LIMIT) begin
+      access(1'b0, 8'h02, 32'd0, status);
+      if (status[8] === 1'b1) begin
+        done_seen = 1'b1;
+        done_ack = ack_cycle;
+      end else begin
+        if (status[3] === 1'b1) busy_seen = 1'b1;
+        busy_request = request_cycle;
+      end
+    end
+    if (!done_seen) error("BIST_DONE not set within the wait limit");
+    if (!busy_seen) error("BIST_BUSY never seen after the start");
+
+    // the run ended between these bounds, counted from the start access
+    $display("value done_after_min %0d", busy_request - start_ack + 1);
+    $display("value done_after_max %0d", done_ack - start_request);
+    if (done_seen && done_ack - start_request < BIST_CYCLES)
+      error("BIST_DONE set earlier than 7,686 clk cycles after the start");
+    if (done_seen && busy_request - start_ack >= BIST_CYCLES)
+      error("BIST_DONE not set 7,686 clk cycles after the start");
+
+    access(1'b0, 8'h04, 32'd0, result);
+    $display("value bist_result %h", result);
+    access(1'b0, 8'h02, 32'd0, status);
+    $display("value status %h", status);
+    if (status[3] !== 1'b0) error("BIST_BUSY still set after BIST_DONE");
+    if (status[5] !== |result) error("BIST_FAIL differs from the OR of BIST_RESULT");
+    if (status[11] !== 1'b0) error("BIST_REFUSED set");
+    if (result !== 32'd0) error("BIST_RESULT not 0");
+
+    if (errors == 0) $display("BIST PASS");
+    else $display("BIST FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
