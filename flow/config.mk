@@ -76,9 +76,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl
 # detailed routing, instead of stopping the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# With overflow left, the incremental global route after repair_design ran for 25 minutes on one thread
-# without finishing, so repair at global route is skipped and the tree stage's repair stands.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair at global route stopped in its incremental route after the first diodes (no output for
+# 27 minutes), so antennas are repaired after detailed routing alone.
+export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(flow_dir)/decap.tcl
 
 # finishing, plain fill after routing and the kit's metal fill
