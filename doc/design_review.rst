@@ -76,8 +76,9 @@ yet are marked as still to come.
      - The macro clock branch runs about 1.0 ns ahead at the slow corner (0.45 ns at the
        fast corner), delay cells cover the rest and are counted in the size, and the macro
        figures are corrected.
-     - Still to come: the clock advance script (``scripts/check_clock_advance``) on the
-       routed design, and sign-off hold at both corners in every mode
+     - The clock lead script (``scripts/check_clock_lead.tcl``) at both corners on the
+       routed design of run route-1, and sign-off hold at both corners in every mode in
+       the same run (runs/ record route-1)
    * - R6
      - The size estimate counted 31,800 logic cells against a target counted as placed,
        which with tree, delay cells, ties, spares and repair is about 36,500.
@@ -93,8 +94,8 @@ yet are marked as still to come.
      - Medium
      - A strip of twelve rows (45.36 um) between each outer row and the core edge holds
        spare groups.
-     - Still to come: the spare coverage script (``scripts/check_spares``) on the final
-       layout, sampling every core point including those over macros
+     - The spare coverage script (``scripts/check_spares.tcl``) on the routed design of
+       run route-1, sampling every core point on a 5 um grid, over macros too
    * - R8
      - Table entry 0 cannot hold cos 0 = 1.0 in Q1.15. Rounded to 0x8000 it reads as
        -1.0 and negates every lane product that looks up entry 0. On the chirp block at
@@ -127,7 +128,8 @@ yet are marked as still to come.
      - Low
      - The outer rows hold three macros each, T0, T1 and S0 in the north and S1 to S3
        in the south.
-     - The placement run place-lanes2 in runs/
+     - The placement runs place-lanes2 and place-4 in runs/, whose outer rows hold
+       three macros each on the derived outline
    * - R12
      - At 0.60 mm^2 of cells the capped channels and blocked gaps leave the band and the
        areas beside the work banks at 63% to 69%, not the 56% at which congestion was
@@ -135,8 +137,9 @@ yet are marked as still to come.
      - Medium
      - The channel width and cap are fixed, and crossbar congestion is judged at the
        band's own density.
-     - Density and congestion maps of the trial placement in runs/. Still to come: the
-       global-route overflow of the first full pass
+     - Density and congestion maps of the trial placement in runs/, and the global
+       route of the first full pass: 156 overflows at the middle gap in grt-4, none in
+       grt-7 after the channels were widened (runs/ record outline-grt)
    * - A
      - A core reset during a register access could hang the port or replay the access,
        and a request synchronizer cleared to 0 by the reset shows a false low.

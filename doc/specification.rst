@@ -894,23 +894,34 @@ its figure.
    * - DRC and LVS on the filled GDS, fill and density
      - sign-off command
      - full run
-   * - turnaround and candidate period limits
-     - sign-off command, figures of the workload run
+   * - turnaround limit
+     - sign-off command, figure of the workload run
      - full run
-   * - scan shift simulation through every chain
-     - project script
+   * - candidate period against the two-lane bound of 4,128 cycles
+     - ``scripts/check_bench_period.py`` on the sign-off run's workload figure, because
+       the locked goal of 2,080 cycles is the four-lane bound
      - full run
-   * - four-state reset simulation (Icarus), no control output unknown after reset
-     - project script
+   * - scan shift simulation through every chain of the final netlist
+     - ``scripts/scan_shift.py``
+     - full run
+   * - four-state reset simulation (Icarus) of the final netlist, no control output
+       unknown after reset
+     - ``scripts/gate_sim.py reset``
+     - full run
+   * - memory BIST simulated on the final netlist
+     - ``scripts/gate_sim.py bist``
+     - full run
+   * - utilization of the final layout
+     - ``scripts/check_utilization.tcl``
      - full run
    * - decap in every row gap wide enough for one
-     - project script
+     - ``scripts/check_decap.tcl``
      - full run
-   * - spare coverage over every core point, including those over macros
-     - project script
+   * - spare coverage over every core point, including those over macros, and share
+     - ``scripts/check_spares.tcl``
      - full run
-   * - macro clock advance and register skew
-     - project script
+   * - macro clock lead and register skew at both corners
+     - ``scripts/check_clock_lead.tcl``
      - full run
    * - bit-exact agreement of the RTL with the reference model
      - test cases written by ``model/gen_cases.py``, checked by the testbench

@@ -132,5 +132,50 @@ All runs together reach the line, branch and toggle bars of the sign-off command
 in code that the lane parameter switches off left out). Continuous integration runs it
 with the testbench.
 
-Not yet run: gate-level simulation, equivalence and the clock-domain crossing check.
-They belong to the full sign-off run of the routed design.
+Gate-level simulation
+---------------------
+
+Three scripts of the project's own simulate the netlist in Icarus Verilog 13 with the
+kit's cell and SRAM models. Every flop and latch output is given 0.1 ns of delay in a
+copy of the netlist, because in zero time a flop behind more clock buffers takes data
+that another flop has already changed (without the delay, six of the eight chains lost
+bits). Clock gates keep their own models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Script
+     - What it checks
+     - Bad input that it rejects
+   * - ``scripts/scan_shift.py``
+     - traces every chain from ``scan_in`` to ``scan_out`` in the netlist, then shifts
+       a pattern through all eight chains with ``test_mode`` and ``scan_en`` high and
+       compares each output with its input delayed by the traced length
+     - one flop's scan enable tied low (``--damage``), or one scan input cut
+   * - ``scripts/gate_sim.py reset``
+     - from unknown inputs and clocks, both resets at their minimum length, alone and
+       together: ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``reg_ack``
+       are never unknown after reset, and the documented reset values and register
+       reads hold
+     - the reset pin of the flop behind one control output tied inactive
+       (``--damage``)
+   * - ``scripts/gate_sim.py bist``
+     - starts the memory BIST through the register port and checks BIST_DONE, the
+       busy flag, BIST_RESULT 0 and a run length of about 7,686 cycles
+     - bit 13 of one macro's read data held at 0 (``--inject-fault``), which must set
+       exactly that macro's result bit
+
+On the clock-tree netlist of run cts-4 (commit 1c2f126) the three pass: eight chains of
+471, 471, 472, 471, 472, 471, 472 and 85 flops in 536 shift cycles, the reset check over
+470 cycles, and the BIST done after 7,636 to 7,723 cycles (the polling bounds it) with
+BIST_RESULT 0. Each fails on its bad input. The checks on the final netlist are part of
+``make signoff``.
+
+Known weaknesses of these scripts: a swap of two flops inside one chain passes, because
+the netlist is the only reference for the order. The reset check covers an idle host,
+not resets during traffic, which the RTL testbench covers. The BIST fault is forced on a
+macro's output pin, not inside its array.
+
+Equivalence and the clock-domain crossing check belong to the full sign-off run of the
+routed design.

@@ -67,3 +67,53 @@ except where a row says otherwise.
      - not routed
      - 61.0% of core less macros
      - cts-grt-lanes2
+   * - cts-3
+     - before 1c2f126
+     - clock tree
+     - met (flow)
+     - met (flow)
+     - met (flow)
+     - not routed
+     - not routed
+     - 55.8% of core less macros
+     - outline-grt
+   * - grt-5, grt-6
+     - before 1c2f126
+     - global route (failed)
+     - n/a
+     - n/a
+     - n/a
+     - 2
+     - not routed
+     - 55.8% of core less macros
+     - outline-grt
+   * - cts-4
+     - 1c2f126
+     - clock tree
+     - met (flow)
+     - met (flow)
+     - met (flow)
+     - not routed
+     - not routed
+     - 56.2% of core less macros
+     - outline-grt
+   * - grt-7
+     - 1c2f126
+     - global route, repair, stopped in antenna repair
+     - +0.001 after repair (-2.29 before)
+     - 0.0 after repair
+     - met (flow)
+     - 0
+     - not routed
+     - 56.2% of core less macros before repair
+     - outline-grt
+   * - grt-8
+     - 6c438de
+     - global route with repair
+     - -0.19
+     - -0.44
+     - met (flow)
+     - 0
+     - not routed
+     - see route-1
+     - route-1

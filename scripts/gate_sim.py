@@ -162,10 +162,12 @@ def prepare(netlist, out, damage=None):
 def simulate(testbench, top, out, plusargs=()):
     models = [require(stdcell_dir / name, "cell models") for name in ("sg13g2_stdcell.v", "sg13g2_udp.v")]
     models += [require(sram_dir / name, "SRAM model") for name in sram_models]
-    sources = [root / "tb/gate" / testbench, out / "cell_delay.v", out / "netlist.v"] + models
+    testbenches = root / "tb/gate"
+    sources = [testbenches / testbench, out / "cell_delay.v", out / "netlist.v"] + models
 
     compile_log = out / "compile.log"
-    command = ["iverilog", "-g2005", "-DFUNCTIONAL", "-s", top, "-o", str(out / "sim.vvp")] + [str(path) for path in sources]
+    command = ["iverilog", "-g2005", "-DFUNCTIONAL", "-I", str(testbenches), "-s", top, "-o", str(out / "sim.vvp")]
+    command += [str(path) for path in sources]
     with open(compile_log, "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:

@@ -2,57 +2,12 @@
 
 module bist_tb;
 
-  localparam real CLK_PERIOD = 8.695;
-  localparam real REG_PERIOD = 40.0;
   localparam BIST_CYCLES = 7686;
   localparam WAIT_LIMIT = 12000;
+  localparam IDLE_BUS_UNKNOWN = 0;
 
-  reg         clk;
-  reg         reg_clk;
-  reg         rst_n;
-  reg         reg_rst_n;
-  reg         reg_req;
-  reg         reg_we;
-  reg  [7:0]  reg_addr;
-  reg  [31:0] reg_wdata;
-  wire        s_axis_tready;
-  wire [31:0] m_axis_tdata;
-  wire        m_axis_tvalid;
-  wire        m_axis_tlast;
-  wire        reg_ack;
-  wire [31:0] reg_rdata;
-  wire [7:0]  scan_out;
+  `include "gate_host.vh"
 
-  pingtung_af dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .reg_clk       (reg_clk),
-    .reg_rst_n     (reg_rst_n),
-    .s_axis_tdata  (32'd0),
-    .s_axis_tvalid (1'b0),
-    .s_axis_tuser  (1'b0),
-    .s_axis_tlast  (1'b0),
-    .s_axis_tready (s_axis_tready),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tready (1'b1),
-    .reg_req       (reg_req),
-    .reg_we        (reg_we),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack),
-    .reg_rdata     (reg_rdata),
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       (8'd0),
-    .scan_out      (scan_out)
-  );
-
-  integer errors;
-  integer cycle;
-  integer request_cycle;
-  integer ack_cycle;
   integer start_request;
   integer start_ack;
   integer done_ack;
@@ -82,41 +37,6 @@ module bist_tb;
     forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
   end
 
-  always @(posedge clk) cycle <= cycle + 1;
-
-  // register host, driving at falling reg_clk edges
-  task access;
-    input         write;
-    input  [7:0]  address;
-    input  [31:0] data;
-    output [31:0] rdata;
-    integer waited;
-    begin
-      @(negedge reg_clk);
-      reg_req = 1'b1;
-      reg_we = write;
-      reg_addr = address;
-      reg_wdata = data;
-      request_cycle = cycle;
-      waited = 0;
-      @(negedge reg_clk);
-      while (reg_ack !== 1'b1 && waited < 64) begin
-        @(negedge reg_clk);
-        waited = waited + 1;
-      end
-      if (reg_ack !== 1'b1) error("no reg_ack within 64 reg_clk cycles");
-      ack_cycle = cycle;
-      rdata = reg_rdata;
-      reg_req = 1'b0;
-      waited = 0;
-      while (reg_ack !== 1'b0 && waited < 64) begin
-        @(negedge reg_clk);
-        waited = waited + 1;
-      end
-      if (reg_ack !== 1'b0) error("reg_ack stayed high after reg_req fell");
-    end
-  endtask
-
   // one read data bit held at 0 on the chosen macro
   task inject_fault;
     begin
@@ -142,15 +62,21 @@ module bist_tb;
   endtask
 
   initial begin
-    errors = 0;
-    cycle = 0;
     busy_seen = 1'b0;
     done_seen = 1'b0;
     busy_request = 0;
+    s_axis_tdata = 32'd0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b1;
     reg_req = 1'b0;
     reg_we = 1'b0;
     reg_addr = 8'd0;
     reg_wdata = 32'd0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
 
     // both resets at their minimum lengths
     rst_n = 1'b0;
