@@ -2,13 +2,14 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-# threads for every step
+# threads for every step, and the flow's work folder
 THREADS ?= 7
+WORK ?= build/flow
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(THREADS)
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(THREADS)
 
-results = build/flow/results/ihp-sg13g2/pingtung_af/base
-checks = build/flow/checks
+results = $(WORK)/results/ihp-sg13g2/pingtung_af/base
+checks = $(WORK)/checks
 
 .PHONY: synth floorplan place cts route grt detail-route final gds views own-checks own-checks-damaged signoff \
 	check-floorplan check-floorplan-damaged early clean
@@ -34,8 +35,11 @@ grt:
 	$(orfs) do-5_1_grt
 
 # detailed routing and fill cells on the saved global route
+# ROUTE_ITERATIONS=N ends the router after N iterations and skips its antenna repair, for a trial layout that
+# reaches sign-off while the full route is not yet clean.
 detail-route:
-	$(orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(orfs) $(if $(ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1) \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
 	$(orfs) do-finish
@@ -56,7 +60,7 @@ check-floorplan:
 	CHECK_DESIGN=$(results)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 # the same check on a copy with work bank W2 turned by 90 degrees, which it must reject
-damaged = build/flow/damaged/3_place_rotated.def
+damaged = $(WORK)/damaged/3_place_rotated.def
 
 check-floorplan-damaged:
 	mkdir -p $(dir $(damaged))
@@ -71,7 +75,7 @@ check-floorplan-damaged:
 	fi
 
 early:
-	signoff run signoff/pingtung_af.toml --early $(results)/3_place.odb --out build/flow/early
+	signoff run signoff/pingtung_af.toml --early $(results)/3_place.odb --out $(WORK)/early
 
 # own checks on the final layout and netlist: utilization, decap, spares, memory clock lead at both corners,
 # scan shift, four-state reset and memory BIST in simulation, and the bench's candidate period
@@ -127,12 +131,12 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/pingtung_af.toml --out build/signoff/full || status=1; \
+	signoff run signoff/pingtung_af.toml -D flow=$(WORK) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks own-checks-damaged || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow
+	rm -rf $(WORK)
 
 # bench and tests
 .PHONY: test test-function test-flow model-check

@@ -2,10 +2,13 @@ include = "signoff/pingtung_af.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/pingtung_af/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/pingtung_af/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/pingtung_af/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/pingtung_af/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/pingtung_af/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/pingtung_af/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
