@@ -117,3 +117,23 @@ except where a row says otherwise.
      - not routed
      - see route-1
      - route-1
+   * - route-1
+     - 6c438de
+     - detailed route, stopped at iteration 14
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 474
+     - see route-trial
+     - route-1
+   * - route-trial
+     - af6a39b
+     - six router iterations, fill, GDS, sign-off run cut off in DRC
+     - -1.778 (sign-off, func)
+     - see route-1
+     - met (sign-off)
+     - 0
+     - 1,195
+     - 0.681 (56.5% of core less macros)
+     - route-1

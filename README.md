@@ -7,41 +7,52 @@ and sums the image intensity squared. A golden-section search over the rate retu
 best rate and its metric. The block is one flat level, `pingtung_af`, in IHP SG13G2 at
 115 MHz, with two lanes and ten SRAM macros.
 
-![Placed design, commit ed274d7](runs/place-lanes2.png)
+![Trial routed layout, run route-trial, commit af6a39b](runs/route-trial.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and flow through the clock
-tree are in place. Global routing still overflows, so detailed routing, GDS and the whole
-sign-off run are still to come. Figures below come from commits ed274d7 (placement run
-place-lanes2), c311c58 (clock tree run cts-2) and 73ce723 (testbench).
+**Status: not signed off.** The RTL is frozen (Pingtung-AF specification, section RTL
+freeze) and the outline is derived from it. The design is placed, has its clock tree and
+routes globally without overflow. The full detailed route (route-1) did not converge
+within the session and stopped at 474 violations. A trial route ended after six
+iterations (route-trial, 1,195 violations) was filled, streamed to GDS and taken
+through a `signoff` run that was cut off in its DRC group when the machine stopped, so it
+has no verdict. Every miss that it reported is listed in `signoff/pending`. Figures below come from commits 1c2f126 (runs cts-4 and grt-7),
+af6a39b (runs route-1 and route-trial, and the sign-off run on route-trial) and the
+testbench as run by that sign-off run.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | WNS -0.05 ns after placement (ideal clocks); -0.65 ns after the tree, one path | place-lanes2, ed274d7; cts-2, c311c58 |
-| Hold, slow and fast | no violation | +0.24 ns slow, +0.02 ns fast after the tree (placement parasitics) | cts-2, c311c58 |
-| Macro clock lead | about 1.0 ns slow, 0.45 ns fast | 1.072 ns slow, 0.423 ns fast | cts-2, c311c58 |
-| Routing | no overflow, DRC clean | global route overflow 156 | grt-4, c311c58 |
-| Search turnaround | at most 12 cycles | 8 cycles | bench `workload`, 73ce723 |
-| Candidate period | 2,048 cycles a candidate at four lanes, 4,096 at two | 4,111 cycles at two lanes; the sign-off goal of 2,080 is the four-lane figure and is pending | bench `workload`, 73ce723 |
-| Utilization | 56% (cells over core less macros) | 55.0% placed, 61.0% after the tree | place-lanes2, ed274d7; cts-2, c311c58 |
-| Outline | rectangle near 1.5:1 | core 1,692.48 x 1,130.22 um | place-lanes2, ed274d7 |
-| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 45,001 | place-lanes2, ed274d7 |
-| Static IR drop | 2% per rail at 1.25 x peak-loop power | not run | |
-| Antennas, fill, DRC, LVS | clean on the filled GDS | not run | |
-| Decap, spares | every row gap; within 150 um, at most 2% | decap not run on the design; spares 1.2% of cell area but 222.9 um from the farthest point | cts-2, c311c58 |
+| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | sign-off setup -1.78 ns in func and bist (register-port read path into the core), 242 endpoints | route-trial, af6a39b |
+| Hold, slow and fast | no violation | met in every mode and corner (sign-off) | route-trial, af6a39b |
+| Macro clock lead | about 1.0 ns slow, 0.45 ns fast | 1.273 ns slow, 0.560 ns fast (extracted); 0.992 ns slow after the tree on placement parasitics | route-trial, af6a39b; cts-4, 1c2f126 |
+| Routing | no overflow, DRC clean | global route overflow 0; detailed route 474 violations when stopped, 1,195 in the trial route | grt-7, grt-8, route-1, route-trial |
+| Search turnaround | at most 12 cycles | 8 cycles | sign-off bench run, af6a39b |
+| Candidate period | 2,048 cycles a candidate at four lanes, 4,096 at two | 4,111 cycles at two lanes (bound 4,128); the locked goal of 2,080 is the four-lane figure and is pending | sign-off bench run, af6a39b |
+| Utilization | 56% (cells over core less macros) | 56.5% on the routed layout | route-trial, af6a39b |
+| Outline | rectangle near 1.5:1 | core 1,737.60 x 1,156.68 um, die 1,756.80 x 1,179.36 um (2.072 mm2) | derived at RTL freeze |
+| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 47,756 | route-trial, af6a39b |
+| Static IR drop | 2% per rail at 1.25 x peak-loop power | see `signoff/pending` | route-trial, af6a39b |
+| Antennas, fill, DRC, LVS | clean on the filled GDS | 153 antenna nets; DRC and LVS in `signoff/pending` | route-trial, af6a39b |
+| Decap | every row gap wide enough | no gap left, 26,521 decap cells | route-trial, af6a39b |
+| Spares | within 150 um, at most 2% | 145.0 um, 1.86% (104 groups) | route-trial, af6a39b |
 
 ## Closed and open
 
 Closed: the specification and interface ([doc/](doc/)), the bit-exact model and its
-cases, the full-size RTL with `LANES` set from the trial synthesis counts, the testbench
-(eight runs passing, coverage and mutant bars met), constraints for the `func`, `bist` and `shift`
-modes, and the flow through placement with its floorplan check.
+cases, the full-size RTL (frozen), the testbench (eight runs passing, coverage and
+mutant bars met, all three in CI), constraints for the `func`, `bist` and `shift` modes,
+the derived outline, the flow through global routing without overflow, the floorplan
+check in CI, and the project's own scripts: utilization, decap, spare coverage, clock
+lead, scan shift through every chain, four-state reset simulation and memory BIST on
+the final netlist, and the two-lane candidate period. Each own script is seen to fail on
+a bad input (`make own-checks-damaged`).
 
-Open: the global-route overflow at the gap between the south work banks, the input
-unit's clock-gate enable (-0.65 ns), utilization after the tree, spare coverage, detailed
-routing, fill and GDS, the hand-off views, a whole `signoff` run, gate-level simulation,
-the scan shift simulation and RTL freeze. The open items are listed in `signoff/pending`,
+Open: a clean detailed route (the wide pin straps' via arrays block the lower layers),
+setup on the register-port read path, clock slew at the typical corner, slew and
+capacitance repair on the routed layout, antennas, the clock-domain crossing list, the
+macro clock lead on extracted parasitics, IR drop, DRC and LVS as the sign-off run
+reports them, and the hand-off views. The open items are listed in `signoff/pending`,
 and the run records in [runs/](runs/) give the figures.
 
 ## Use
@@ -59,8 +70,11 @@ testbench, coverage and mutants, and beside it takes the flow through placement,
 check (also on a damaged copy, which must fail) and `signoff run --early` on the placed
 database. It takes about 15 minutes on 15 cores.
 
-Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make final`, each starting from the database that the stage before saved.
+Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
+`make detail-route`, `make final`, `make gds`, each starting from the database that the
+stage before saved, in `build/flow` or the folder given as `WORK=`. `make signoff`
+rebuilds from a clean checkout to the GDS and runs `signoff` and the own scripts
+(`make own-checks`). The gate-level scripts need Icarus Verilog 13 or later.
 
 ## Layout
 
