@@ -64,10 +64,11 @@ set_output_delay {*}$port_reference -min 0.0 [get_ports {scan_out[7]}]
 set request_sync [get_pins u_reg_bank.u_req_sync.stage1*/D]
 set_max_delay -ignore_clock_latency $crossing_delay -from [get_clocks reg_clk] -to $request_sync
 set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
-# The holding registers load with the request and stay stable until the core has acknowledged it, which takes
-# at least the two synchronizer cycles, so one core period bounds their wires.
+# The holding registers load with the request and stay stable until the core has acknowledged it. The core
+# uses them first on the step out of idle, one core cycle after the second synchronizer stage, so two core
+# periods pass between the first stage seeing the request and that read, and two periods bound their wires.
 set held_request [get_cells {u_reg_port.hold_we* u_reg_port.hold_addr* u_reg_port.hold_wdata*}]
-set_max_delay -ignore_clock_latency $crossing_delay -from $held_request -to [get_clocks clk]
+set_max_delay -ignore_clock_latency [expr {2 * $crossing_delay}] -from $held_request -to [get_clocks clk]
 set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # register crossing, clk to reg_clk

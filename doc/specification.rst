@@ -537,8 +537,12 @@ The only crossing is between ``clk`` and ``reg_clk``, through the register port:
      - reg to core
      - reset synchronizer in the ``clk`` domain
 
-The held buses are bounded by a maximum delay of one period of the receiving clock,
-because they are stable for at least two receiving edges before they are used.
+The read data is bounded by a maximum delay of one core period, because it is stable
+for at least two ``reg_clk`` edges before the register port uses it. The request's
+address, write enable and write data are bounded by two core periods. The core uses
+them first on its step out of idle, one core cycle after the request has left the second
+synchronizer stage, so at least two core periods pass between the first stage seeing the
+request and that use.
 
 Resets
 ------
@@ -595,6 +599,11 @@ corner. The advance shortens the read paths, leaving about 2.8 ns for the wire f
 512x32 DOUT to its capture register, and costs setup on the enables, where about
 5.8 ns remain. Delay cells cover the hold that the advance leaves, and they are counted
 in the size.
+
+The clock tree stage sets the lead with delay cells at the root of the branch, measured
+on placement parasitics. Those read the register tree later than the routed layout
+does. The first routed layout, set to 0.99 ns at the tree stage, led by 1.27 ns once
+extracted, so the tree stage aims 0.25 ns short, at 0.75 ns.
 
 Scan
 ----
@@ -791,6 +800,9 @@ sixth, a half and five sixths of the die width, which run the full height and ar
 wide. Every rail is fed only at those pins, so a third of its current runs along each
 pin strap. The cells in the gaps between the outer rows' macros have no memory Metal5
 beside them, so the straps there are 12 um wide. The block draws nothing on TopMetal2.
+Each cell rail joins a TopMetal1 strap through a via stack four cuts wide, whatever the
+strap's width, because a stack as wide as a 20 um strap walls off Metal2 to Metal5 under
+it and left the first full route with 802 supply shorts in those columns.
 
 The specification's drop limit is 2% per rail at 1.25 times the peak-loop power, so the
 drop at the workload's own power must stay within 1.6%. There is one level, so the limit

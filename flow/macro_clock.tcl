@@ -95,7 +95,7 @@ foreach side {west east} {
 puts "memory clock branch: [llength $side_pins] pins on [llength [array names memory_pins]] memories"
 
 # lead of the memories over the registers at the slow corner
-# The branch is shorter than the register tree, and the gap is set to about 1.0 ns by delay cells at the
+# The branch is shorter than the register tree, and the gap is set by delay cells at the
 # root of whichever side arrives too early: the memory branch when the lead is too long, the register tree
 # when it is too short.
 set register_pins {}
@@ -105,7 +105,10 @@ foreach inst [$block getInsts] {
   }
 }
 set pin_y [expr {[$core yMax] - 30 * $dbu}]
-set target 1.0
+
+# Placement parasitics read the register tree late. The first routed layout was set to 0.99 ns here and led
+# by 1.27 ns once extracted, so the branch is set 0.25 ns short of the 1.0 ns wanted.
+set target 0.75
 set tolerance 0.1
 
 proc insert_delay {block master name moved clock_net x y} {

@@ -62,7 +62,10 @@ foreach net {VSS VDD} first {18.9 56.7} {
     add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $width -pitch $pitch -number_of_straps 1 -offset $offset -extend_to_boundary
   }
 }
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# A via array as wide as a 20 um strap at every rail walls off Metal2 to Metal5 under the strap, and the
+# first full route left 802 supply shorts in those columns. Four columns of cuts carry the rail current.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # memories
 # Their supply pins run upright on Metal4, VDD only over the lower 39 um, so Metal5 straps at a 25.2 um pitch

@@ -36,3 +36,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
+
+# register crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_int*", "u_reg_bank.ack_int*"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_*", "u_reg_bank.core_rdata*"]
+reason = "held address, write data and read data, stable while the request or acknowledge is high and used only after it has passed its synchronizer"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset asserts asynchronously and is released through a synchronizer in every domain that it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset synchronizers are bypassed, so that every reset is driven from its pin during scan"
