@@ -739,6 +739,13 @@ pins on the east edge, both at the height of the band. The register port, the te
 the clocks and the resets are at the middle of the north edge, and the clock trunk drops
 to the centre of the band before it branches.
 
+The tree builder leaves some registers on branch nets that also feed the next level's
+buffers, and some leaf buffers of the gated branches far from their registers. Both
+give a clock slew above the 150 ps allowed at the typical corner. After the tree is
+built, each such register moves to the nearest leaf buffer on its net that has room
+under the fanout limit of 8, and each leaf buffer more than 50 um from its registers'
+centre moves to that centre.
+
 Spare groups and decap
 ----------------------
 

@@ -72,6 +72,11 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl
 
+# Repair keeps 20% below the slew and capacitance limits, so that they still hold once the routed wires are
+# extracted. The first routed layout broke 92 slew and 43 capacitance limits after repair at global route.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # A global route that ends with overflow is kept, so that its congestion can be read and judged before
 # detailed routing, instead of stopping the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
