@@ -6,3 +6,28 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5-TopMetal1 0.0
+
+# routing blockages over the memories
+# The memories' own obstructions leave gaps on Metal2 to Metal4, and the router threaded wires through them
+# into the Metal4 supply bars along the work banks' far edge: 423 of the 591 violations after ten router
+# iterations. Metal2 to Metal4 are blocked over every macro but a 2 um strip along its pin edge, where the
+# signal pins reach 0.26 um in.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set pin_strip [expr {2 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set bottom [$box yMin]
+  set top [$box yMax]
+  if {[$inst getOrient] eq "MX"} {
+    set top [expr {$top - $pin_strip}]
+  } else {
+    set bottom [expr {$bottom + $pin_strip}]
+  }
+  foreach layer {Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $bottom [$box xMax] $top
+  }
+}
