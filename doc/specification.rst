@@ -716,6 +716,14 @@ rest, about 288 um. The channels are two rows wider than first planned, because 
 outer rows' buses run along them to the middle gap (run grt-4). The north outer row
 is as tall as a spectrum bank, because it holds S0.
 
+A row of macros then moves away from the core edge by whole cell rows until each of its
+edges leaves at least 2 um of the global route's tile (7.2 um, 15 Metal2 pitches)
+outside the macro. Where an edge left less, the router placed that tile's vias inside
+the macro, and routes route-2 and route-3 left over 400 shorts along the south rows'
+edges. The rule moves the south outer row and the south work banks up by one row each
+(S1 to S3 at y = 64.26 um, W2 and W3 at 313.74 um), so the south strip holds thirteen
+free rows and the band is 3.78 um shorter. The north rows already meet it.
+
 Each outer row holds three macros, which take 1,249.92 um and leave 487.68 um of
 the width for cells. The inner rows take 1,405.66 um, and the space beside the work
 banks holds cells as well.

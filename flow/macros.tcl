@@ -37,6 +37,29 @@ if {$lanes == 4} {
   set south_row [list $macro(spectrum,1) $macro(spectrum,2) $macro(spectrum,3)]
 }
 
+# edges against the global route's tiles
+# Where a macro edge cuts a tile of the global route (15 Metal2 pitches, 7.2 um) with less than 2 um of the
+# tile outside the macro, the router's vias for that tile fall inside the macro: the first routes left over 400
+# shorts along such edges of the south rows. A row of macros moves away from the core edge by whole cell rows
+# until both its edges leave 2 um.
+set tile 7.2
+proc clear_of_tiles {bottom top tile} {
+  set below [expr {fmod($bottom, $tile)}]
+  set above [expr {fmod($top, $tile)}]
+  set below_free [expr {$below < 0.01 ? $tile : $below}]
+  set above_free [expr {$above < 0.01 ? $tile : $tile - $above}]
+  return [expr {$below_free >= 2.0 && $above_free >= 2.0}]
+}
+proc tile_clear_y {y tall step tile} {
+  for {set moves 0} {$moves <= 6} {incr moves} {
+    if {[clear_of_tiles $y [expr {$y + $tall}] $tile]} {
+      return $y
+    }
+    set y [expr {$y + $step}]
+  }
+  error "no row within six of y = $y leaves both macro edges 2 um clear of the route tiles"
+}
+
 # The strips along the north and south edges hold thirteen rows, so twelve stay free of the macro halo.
 # The channels take fifteen, since the outer rows' buses run along them to the middle gap.
 set strip [expr {13 * $row_height}]
@@ -61,9 +84,10 @@ foreach row {north_row south_row} orient {R0 MX} {
     set tall [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     if {$orient eq "R0"} {
       set y [expr {$core_ly + floor(($north_top - $tall - $core_ly) / $row_height) * $row_height}]
+      set y [tile_clear_y $y $tall -$row_height $tile]
       set north_bottom [expr {min($north_bottom, $y)}]
     } else {
-      set y $south_bottom
+      set y [tile_clear_y $south_bottom $tall $row_height $tile]
       set south_top [expr {max($south_top, $y + $tall)}]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
@@ -74,6 +98,8 @@ foreach row {north_row south_row} orient {R0 MX} {
 # work rows, on the row grid, each a channel away from its outer row
 set north_work_y [expr {$core_ly + floor(($north_bottom - $channel - $height(work) - $core_ly) / $row_height) * $row_height}]
 set south_work_y [expr {$core_ly + ceil(($south_top + $channel - $core_ly) / $row_height) * $row_height}]
+set north_work_y [tile_clear_y $north_work_y $height(work) -$row_height $tile]
+set south_work_y [tile_clear_y $south_work_y $height(work) $row_height $tile]
 if {$south_work_y + $height(work) >= $north_work_y} {
   error "the core is too short for four macro rows and a band"
 }

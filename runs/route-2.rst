@@ -1,0 +1,78 @@
+Second detailed route: supply via stacks and routing over the memories
+=====================================================================
+
+Run route-1 had left 802 of its shorts between signals and the supply under the 20 um
+TopMetal1 pin straps, where pdngen's via arrays from Metal1 to TopMetal1 were as wide as
+the strap. The grid now joins each cell rail to a strap with a stack four cuts wide
+(1.52 um on Metal2 to Metal4, 3.14 um on Metal5), whatever the strap's width. The same
+commit bounds the register request's held buses by two core periods, aims the macro
+clock lead at 0.75 ns on placement parasitics, and moves registers off branch nets of the
+clock tree. The flow ran again from synthesis (commit e0ec244, runs cts-5, grt-9 and
+route-2, in a work folder of their own).
+
+Clock tree and global route
+---------------------------
+
+The tree stage moved 58 registers from branch nets to leaf buffers and 81 leaf buffers
+to their registers' centre. On placement parasitics the worst clock-pin slew at the
+typical corner fell from 258 ps (16 pins over 150 ps) to 98 ps. The memory branch was
+set to lead by 0.696 ns with one ``sg13g2_dlygate4sd1_1`` cell::
+
+    memory clock lead 1.034 ns before delay cells (slow)
+    memory clock lead 0.696 ns with sg13g2_dlygate4sd1_1 added to the memory branch (slow)
+    clock leaves: 58 registers moved from branch nets to leaf buffers
+    clock leaves: 81 leaf buffers moved to their registers' centre
+
+The global route (grt-9) ends with an overflow of 2, one track in each of two Metal5
+gcells at x = 706 to 713 um, y = 259 to 274 um, in the channel south of the work
+banks. Repair at global route, with 20% slew and capacitance margin, found 49 slew and
+32 capacitance faults and inserted 84 buffers. Timing repair then brought 87 failing
+setup endpoints to a flow WNS of +0.001 ns and added 89 hold buffers.
+
+Detailed route
+--------------
+
+The supply shorts under the straps are gone, and iterations ran about a minute each
+at first, against up to 18 minutes in route-1. The count still fell slowly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 3
+     - 5
+     - 8
+     - 10
+     - 12
+   * - route-1
+     - 24,615
+     - 2,504
+     - 1,195
+     - 1,079
+     - 641
+     - n/a
+   * - route-2
+     - 18,067
+     - 1,401
+     - 963
+     - 728
+     - 591
+     - 472
+
+The router's report after the tenth iteration places 588 of the 591 violations inside
+macro outlines, 423 of them Metal4 shorts with VDD along the far (south) edge of the
+work banks W2 and W3, at y = 310 to 316 um::
+
+    Viol/Layer      Metal4   Via4 Metal5 To..l1
+    Cut Spacing          0      4      0      0
+    Metal Spacing       19      0     12     20
+    Short              419      0    104     13
+
+    Short  net:_011046_ net:VDD  (1262.78, 311.92) - (1262.98, 315.99) on Metal4
+
+The memories' LEF obstructions are drawn shape by shape and leave gaps on Metal2 to
+Metal4, and the router threads wires through them into the Metal4 supply bars inside
+the macro. The flow now blocks Metal2 to Metal4 over every macro except a 2 um strip
+along its pin edge (the signal pins reach 0.26 um in), at the start of the global route
+stage, so that the global and detailed routers both see it (run route-3).
