@@ -76,3 +76,43 @@ Metal4, and the router threads wires through them into the Metal4 supply bars in
 the macro. The flow now blocks Metal2 to Metal4 over every macro except a 2 um strip
 along its pin edge (the signal pins reach 0.26 um in), at the start of the global route
 stage, so that the global and detailed routers both see it (run route-3).
+
+Route-3: blockages over the memories
+------------------------------------
+
+Run route-3 took the same clock tree through a new global route with the blockages
+(commit d835f86). It did not do better, and was stopped after eight iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 3
+     - 5
+     - 8
+   * - route-3
+     - 18,419
+     - 1,726
+     - 1,455
+     - 1,296
+
+::
+
+    Viol/Layer      Metal2 Metal4 Metal5 To..a1 To..l1
+    Metal Spacing        2      9     47      0    386
+    Short                0    370    256      3    223
+
+The Metal4 shorts now met the blockage as well as VDD, on the same south edges of W2
+and W3 (y = 309.96 um). That edge lay 0.36 um above a line of the global route's
+7.2 um tiles, so the tile that holds it is 95% macro. The global route counts the tile's
+remaining Metal4 capacity and ends guides in it, and the detailed router can only
+place their vias inside the macro. The same holds for the pin edges of S1 to S3
+(0.18 um of the tile outside). The macro rows now keep 2 um of every tile outside their
+edges (commit 7926ce7).
+
+The TopMetal1 faults grew from 33 to 609 with the blockages, because the crossing
+traffic moved up. The kit's technology LEF gives TopMetal1 a pitch of 2.28 um, but its
+width and spacing are both 1.64 um, so no two neighbouring tracks can be used together.
+The global route had counted 44% more TopMetal1 tracks than fit. The flow's tracks for
+TopMetal1 are now 3.28 um apart.
