@@ -77,8 +77,8 @@ yet are marked as still to come.
        fast corner), delay cells cover the rest and are counted in the size, and the macro
        figures are corrected.
      - The clock lead script (``scripts/check_clock_lead.tcl``) at both corners on the
-       routed design of run route-1, and sign-off hold at both corners in every mode in
-       the same run (runs/ record route-1)
+       routed design of run route-trial-2, and sign-off hold at both corners in every
+       mode in the same run (runs/ record route-trial-2)
    * - R6
      - The size estimate counted 31,800 logic cells against a target counted as placed,
        which with tree, delay cells, ties, spares and repair is about 36,500.
@@ -95,7 +95,7 @@ yet are marked as still to come.
      - A strip of twelve rows (45.36 um) between each outer row and the core edge holds
        spare groups.
      - The spare coverage script (``scripts/check_spares.tcl``) on the routed design of
-       run route-1, sampling every core point on a 5 um grid, over macros too
+       run route-trial-2, sampling every core point on a 5 um grid, over macros too
    * - R8
      - Table entry 0 cannot hold cos 0 = 1.0 in Q1.15. Rounded to 0x8000 it reads as
        -1.0 and negates every lane product that looks up entry 0. On the chirp block at
@@ -139,7 +139,9 @@ yet are marked as still to come.
        band's own density.
      - Density and congestion maps of the trial placement in runs/, and the global
        route of the first full pass: 156 overflows at the middle gap in grt-4, none in
-       grt-7 after the channels were widened (runs/ record outline-grt)
+       grt-7 after the channels were widened (runs/ record outline-grt), 2 in grt-9 and
+       137 and 152 in grt-11 and grt-12, where the south rows were moved and TopMetal1
+       counted at its true pitch (runs/ record route-2)
    * - A
      - A core reset during a register access could hang the port or replay the access,
        and a request synchronizer cleared to 0 by the reset shows a false low.

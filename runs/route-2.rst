@@ -116,3 +116,64 @@ traffic moved up. The kit's technology LEF gives TopMetal1 a pitch of 2.28 um, b
 width and spacing are both 1.64 um, so no two neighbouring tracks can be used together.
 The global route had counted 44% more TopMetal1 tracks than fit. The flow's tracks for
 TopMetal1 are now 3.28 um apart.
+
+Global routes grt-11 and grt-12: macro rows against the route tiles
+-------------------------------------------------------------------
+
+Run grt-11 (commit 7926ce7) moved S1 to S3 and W2, W3 up one cell row, so that every
+macro edge leaves 2 um of its tile outside, and run grt-12 added the TopMetal1 tracks at
+3.28 um (commit 0a3473b). Both global routes overflowed, where grt-10 with the old
+positions had ended at 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+     - Total
+   * - grt-10 (blockages, old rows)
+     - 0
+     - 0
+     - 2
+     - 0
+     - 2
+   * - grt-11 (rows moved)
+     - 15
+     - 8
+     - 111
+     - 3
+     - 137
+   * - grt-12 (rows moved, TopMetal1 at 3.28 um)
+     - 7
+     - 62
+     - 60
+     - 23
+     - 152
+   * - grt-13 (old rows, TopMetal1 at 3.28 um)
+     - 21
+     - 14
+     - 79
+     - 2
+     - 116
+
+grt-11 overflows horizontally where the south channel meets the middle gap (x = 650 to
+712 um and 1,000 to 1,087 um, y = 200 to 350 um). grt-12 adds vertical overflow over the
+top of S2 (x = 700 to 1,000 um, y = 245 to 252 um), where only TopMetal1 crosses the
+macro, and it now has a third fewer tracks.
+
+Run grt-13 (commit 0a3473b with the macro placement script of d835f86, in a work tree
+of its own) put the rows back and kept the true TopMetal1 pitch. It overflowed at the
+same channel ends (97 tiles), so the rule for the rows is not the cause. grt-10 counted
+TopMetal1 capacity that does not exist. With the tracks counted as they can be used,
+the traffic between the south channel and the band no longer fits over W2 and W3 and
+crowds the channel's ends at the middle gap. This is the crossing congestion that the
+specification names as the main risk, and the floorplan must give it room. 1,417 cells
+lie in the south strip (y < 64 um), 150 of them from the butterfly unit, and their nets
+cross the south outer row as well.
+
+In grt-11 and grt-12 the incremental global route after repair at global route ran for
+over 25 minutes without output, as it had in grt-7, and the runs were stopped there.
+grt-13 was stopped once its first global route had reported.
