@@ -169,8 +169,9 @@ of its own) put the rows back and kept the true TopMetal1 pitch. It overflowed a
 same channel ends (97 tiles), so the rule for the rows is not the cause. grt-10 counted
 TopMetal1 capacity that does not exist. With the tracks counted as they can be used,
 the traffic between the south channel and the band no longer fits over W2 and W3 and
-crowds the channel's ends at the middle gap. This is the crossing congestion that the
-specification names as the main risk, and the floorplan must give it room. 1,417 cells
+crowds the channel's ends at the middle gap. This is the crossbar congestion that the
+floorplan was planned around (Pingtung-AF specification, section Floorplan), and the
+floorplan must give it room. 1,417 cells
 lie in the south strip (y < 64 um), 150 of them from the butterfly unit, and their nets
 cross the south outer row as well.
 
