@@ -53,20 +53,3 @@ foreach left $macros {
     create_blockage -region [list [expr {[$a xMax] / double($dbu)}] $y1 [expr {[$b xMin] / double($dbu)}] $y2]
   }
 }
-
-# south strip
-# Cells in the strip under the south outer row reach the band only over that row, where TopMetal1 alone
-# crosses, and 1,417 of them had been placed there. Under each south outer macro the strip is capped like the
-# channels, so that it holds the spare groups and little else.
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[$box yMin] > $core_my || [[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
-    continue
-  }
-  set y1 [expr {[$core yMin] / double($dbu)}]
-  set y2 [expr {[$box yMin] / double($dbu)}]
-  set x_end [expr {[$box xMax] / double($dbu)}]
-  for {set x [expr {[$box xMin] / double($dbu)}]} {$x < $x_end} {set x [expr {$x + 40.0}]} {
-    create_blockage -region [list $x $y1 [expr {min($x + 28.0, $x_end)}] $y2]
-  }
-}
