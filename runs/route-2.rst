@@ -158,6 +158,12 @@ positions had ended at 2:
      - 79
      - 2
      - 116
+   * - grt-14 (as grt-12, south strip capped)
+     - 20
+     - 29
+     - 120
+     - 10
+     - 180
 
 grt-11 overflows horizontally where the south channel meets the middle gap (x = 650 to
 712 um and 1,000 to 1,087 um, y = 200 to 350 um). grt-12 adds vertical overflow over the
@@ -173,7 +179,10 @@ crowds the channel's ends at the middle gap. This is the crossbar congestion tha
 floorplan was planned around (Pingtung-AF specification, section Floorplan), and the
 floorplan must give it room. 1,417 cells
 lie in the south strip (y < 64 um), 150 of them from the butterfly unit, and their nets
-cross the south outer row as well.
+cross the south outer row as well. Run grt-14 (commit 1c0f994) capped the strip under
+the south outer row with blockage columns like the channels, and overflowed by 180 at
+the same places, so the strip's cells are not the cause either, and the cap was taken
+out again.
 
 In grt-11 and grt-12 the incremental global route after repair at global route ran for
 over 25 minutes without output, as it had in grt-7, and the runs were stopped there.

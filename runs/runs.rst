@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row per decisive run. Times are slow-corner figures from the flow's own reports,
+One row per decisive run. ``runs/signoff.csv`` holds the main figures of the sign-off run
+on route-trial-2 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
 except where a row says otherwise.
 
 .. list-table::
@@ -137,3 +138,93 @@ except where a row says otherwise.
      - 1,195
      - 0.681 (56.5% of core less macros)
      - route-1
+   * - cts-5
+     - e0ec244
+     - clock tree, registers moved off branch nets
+     - met (flow)
+     - met (flow)
+     - met (flow)
+     - not routed
+     - not routed
+     - see grt-9
+     - route-2
+   * - grt-9
+     - e0ec244
+     - global route with repair
+     - +0.001
+     - 0.0
+     - met (flow)
+     - 2
+     - not routed
+     - 0.682 (56.5% of core less macros)
+     - route-2
+   * - route-2
+     - e0ec244
+     - detailed route, stopped at iteration 17
+     - n/a
+     - n/a
+     - n/a
+     - 2
+     - 388 at iteration 16
+     - see grt-9
+     - route-2
+   * - grt-10, route-3
+     - d835f86
+     - detailed route, stopped at iteration 8
+     - n/a
+     - n/a
+     - n/a
+     - 2
+     - 1,296
+     - see grt-9
+     - route-2
+   * - grt-11
+     - 7926ce7
+     - global route, stopped in the incremental route after repair
+     - n/a
+     - n/a
+     - n/a
+     - 137
+     - not routed
+     - n/a
+     - route-2
+   * - grt-12
+     - 0a3473b
+     - global route, stopped in the incremental route after repair
+     - n/a
+     - n/a
+     - n/a
+     - 152
+     - not routed
+     - n/a
+     - route-2
+   * - grt-13
+     - 0a3473b with the rows of d835f86
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 116
+     - not routed
+     - n/a
+     - route-2
+   * - grt-14
+     - 1c0f994
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 180
+     - not routed
+     - n/a
+     - route-2
+   * - route-trial-2
+     - e0ec244
+     - 17 router iterations, fill, GDS, whole sign-off run
+     - -1.280 (sign-off, func)
+     - -20.06 (sign-off, func)
+     - -0.012 (sign-off, fast)
+     - 2
+     - 1,070
+     - 0.682 (56.5% of core less macros)
+     - route-trial-2

@@ -7,53 +7,58 @@ and sums the image intensity squared. A golden-section search over the rate retu
 best rate and its metric. The block is one flat level, `pingtung_af`, in IHP SG13G2 at
 115 MHz, with two lanes and ten SRAM macros.
 
-![Trial routed layout, run route-trial, commit af6a39b](runs/route-trial.png)
+![Trial routed layout, run route-trial-2, commit e0ec244](runs/route-trial-2.png)
 
 **Status: not signed off.** The RTL is frozen (Pingtung-AF specification, section RTL
-freeze) and the outline is derived from it. The design is placed, has its clock tree and
-routes globally without overflow. The full detailed route (route-1) did not converge
-within the session and stopped at 474 violations. A trial route ended after six
-iterations (route-trial, 1,195 violations) was filled, streamed to GDS and taken
-through a `signoff` run that was cut off in its DRC group when the machine stopped, so it
-has no verdict. Every miss that it reported is listed in `signoff/pending`. Figures below come from commits 1c2f126 (runs cts-4 and grt-7),
-af6a39b (runs route-1 and route-trial, and the sign-off run on route-trial) and the
-testbench as run by that sign-off run.
+freeze) and the outline is derived from it. No layout routes clean yet. The figures
+below come from run route-trial-2: commit e0ec244 taken through the clock tree
+(cts-5), a global route with an overflow of 2 (grt-9), 17 detailed router iterations,
+fill and GDS, and a whole `signoff` run on that layout, whose verdict is SIGNOFF OPEN:
+21 checks pass and every miss is listed in `signoff/pending`. The flow at the head of the repository adds routing blockages over
+the memories, macro rows kept clear of the global route's tiles and TopMetal1 tracks at
+their true pitch. With the tracks counted as they can be used, the global route
+overflows by 116 to 152 at the ends of the south channel (runs grt-11 to grt-13), so
+the floorplan must make room for the traffic between the south rows and the band before
+a clean route is possible. The run records in [runs/](runs/) give the details.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | sign-off setup -1.78 ns in func and bist (register-port read path into the core), 242 endpoints | route-trial, af6a39b |
-| Hold, slow and fast | no violation | met in every mode and corner (sign-off) | route-trial, af6a39b |
-| Macro clock lead | about 1.0 ns slow, 0.45 ns fast | 1.273 ns slow, 0.560 ns fast (extracted); 0.992 ns slow after the tree on placement parasitics | route-trial, af6a39b; cts-4, 1c2f126 |
-| Routing | no overflow, DRC clean | global route overflow 0; detailed route 474 violations when stopped, 1,195 in the trial route | grt-7, grt-8, route-1, route-trial |
-| Search turnaround | at most 12 cycles | 8 cycles | sign-off bench run, af6a39b |
-| Candidate period | 2,048 cycles a candidate at four lanes, 4,096 at two | 4,111 cycles at two lanes (bound 4,128); the locked goal of 2,080 is the four-lane figure and is pending | sign-off bench run, af6a39b |
-| Utilization | 56% (cells over core less macros) | 56.5% on the routed layout | route-trial, af6a39b |
+| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | sign-off setup -1.280 ns in func and bist, 49 endpoints, butterfly into metric over the unfinished route; flow +0.001 ns at global route | route-trial-2, grt-9 |
+| Hold, slow and fast | no violation | -0.012 ns at fast, 5 endpoints (lane 1 into the butterfly) | route-trial-2 |
+| Macro clock lead | about 1.0 ns slow, 0.45 ns fast | 1.031 ns slow, 0.463 ns fast, extracted | route-trial-2 |
+| Clock slew at typical | 150 ps at registers | 240.0 ps worst, 9 of 3,385 pins | route-trial-2 |
+| Routing | no overflow, DRC clean | global route overflow 2 (grt-9); 1,070 router violations when ended | grt-9, route-trial-2 |
+| Search turnaround | at most 12 cycles | 8 cycles | sign-off bench run, route-trial-2 |
+| Candidate period | 2,048 cycles a candidate at four lanes, 4,096 at two | 4,111 cycles at two lanes (bound 4,128); the locked goal of 2,080 is the four-lane figure and is pending | sign-off bench run, route-trial-2 |
+| Utilization | 56% (cells over core less macros) | 56.5% on the routed layout | route-trial-2 |
 | Outline | rectangle near 1.5:1 | core 1,737.60 x 1,156.68 um, die 1,756.80 x 1,179.36 um (2.072 mm2) | derived at RTL freeze |
-| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 47,756 | route-trial, af6a39b |
-| Static IR drop | 2% per rail at 1.25 x peak-loop power | see `signoff/pending` | route-trial, af6a39b |
-| Antennas, fill, DRC, LVS | clean on the filled GDS | 153 antenna nets; DRC and LVS in `signoff/pending` | route-trial, af6a39b |
-| Decap | every row gap wide enough | no gap left, 26,521 decap cells | route-trial, af6a39b |
-| Spares | within 150 um, at most 2% | 145.0 um, 1.86% (104 groups) | route-trial, af6a39b |
+| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 47,691 | route-trial-2 |
+| Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.61% on VDD (7.38 mV), 0.42% on VSS | route-trial-2 |
+| Antennas | none | 131 nets, router repair skipped in the trial | route-trial-2 |
+| Fill, DRC, LVS | clean on the filled GDS | LVS: 2 shorts of the unfinished route; DRC: 16 rules, the route's spacing faults, NW.b1 along the north row and Metal2 to Metal5 density under 35% | route-trial-2 |
+| Decap | every row gap wide enough | no gap left, 26,342 decap cells | route-trial-2 |
+| Spares | within 150 um, at most 2% | 149.2 um, 1.85% (104 groups) | route-trial-2 |
 
 ## Closed and open
 
 Closed: the specification and interface ([doc/](doc/)), the bit-exact model and its
 cases, the full-size RTL (frozen), the testbench (eight runs passing, coverage and
-mutant bars met, all three in CI), constraints for the `func`, `bist` and `shift` modes,
-the derived outline, the flow through global routing without overflow, the floorplan
-check in CI, and the project's own scripts: utilization, decap, spare coverage, clock
-lead, scan shift through every chain, four-state reset simulation and memory BIST on
-the final netlist, and the two-lane candidate period. Each own script is seen to fail on
-a bad input (`make own-checks-damaged`).
+mutant bars met, all three in CI), constraints for the `func`, `bist` and `shift`
+modes with every clock-domain crossing listed by scheme, the derived outline, the
+floorplan check in CI, the macro clock lead, the drop, and the project's own scripts:
+utilization, decap, spare coverage, clock lead, scan shift through every chain,
+four-state reset simulation and memory BIST on the final netlist, and the two-lane
+candidate period. Each own script is seen to fail on a bad input
+(`make own-checks-damaged`).
 
-Open: a clean detailed route (the wide pin straps' via arrays block the lower layers),
-setup on the register-port read path, clock slew at the typical corner, slew and
-capacitance repair on the routed layout, antennas, the clock-domain crossing list, the
-macro clock lead on extracted parasitics, IR drop, DRC and LVS as the sign-off run
-reports them, and the hand-off views. The open items are listed in `signoff/pending`,
-and the run records in [runs/](runs/) give the figures.
+Open: a floorplan whose global route fits with TopMetal1 counted at its true pitch,
+then a clean detailed route with antenna repair, and with it setup, hold, slew and
+capacitance on the routed layout (the memory outputs' 64 fF limit among them), the
+clock slew at typical on 9 pins, DRC (metal density and NW.b1 besides the route's own
+faults) and LVS, and the hand-off views. The open items
+are listed in `signoff/pending`.
 
 ## Use
 
