@@ -169,8 +169,9 @@ bits). Clock gates keep their own models.
 On the clock-tree netlist of run cts-4 (commit 1c2f126) the three pass: eight chains of
 471, 471, 472, 471, 472, 471, 472 and 85 flops in 536 shift cycles, the reset check over
 470 cycles, and the BIST done after 7,636 to 7,723 cycles (the polling bounds it) with
-BIST_RESULT 0. Each fails on its bad input. The checks on the final netlist are part of
-``make signoff``.
+BIST_RESULT 0. Each fails on its bad input. On the final netlist of the trial layout
+route-trial-2 (commit e0ec244) the three pass with the same figures. The checks on the
+final netlist are part of ``make signoff``.
 
 Known weaknesses of these scripts: a swap of two flops inside one chain passes, because
 the netlist is the only reference for the order. The reset check covers an idle host,

@@ -79,7 +79,11 @@ Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt
 `make detail-route`, `make final`, `make gds`, each starting from the database that the
 stage before saved, in `build/flow` or the folder given as `WORK=`. `make signoff`
 rebuilds from a clean checkout to the GDS and runs `signoff` and the own scripts
-(`make own-checks`). The gate-level scripts need Icarus Verilog 13 or later.
+(`make own-checks`). At this commit its global route overflows and its detailed route
+does not converge (runs/ record route-2), so it does not yet reach a GDS in useful
+time. A trial layout is made with `make detail-route ROUTE_ITERATIONS=N`, which ends
+the router after N iterations, followed by `make final gds` (runs/ record
+route-trial-2). The gate-level scripts need Icarus Verilog 13 or later.
 
 ## Layout
 
