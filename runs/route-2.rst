@@ -182,7 +182,11 @@ lie in the south strip (y < 64 um), 150 of them from the butterfly unit, and the
 cross the south outer row as well. Run grt-14 (commit 1c0f994) capped the strip under
 the south outer row with blockage columns like the channels, and overflowed by 180 at
 the same places, so the strip's cells are not the cause either, and the cap was taken
-out again.
+out again. A global route of grt-12's clock tree with the Metal3 adjustment lowered from
+0.4 to 0.2 (a copy of the hook, in the scratch folder, not committed) overflowed by 164,
+94 of it on Metal5, so the Metal3 derating is not the cause either. The overflow is the
+crossing demand itself: the south channel's traffic into the band needs more vertical
+room over W2 and W3, or wider mouths into the middle gap, than the floorplan gives.
 
 In grt-11 and grt-12 the incremental global route after repair at global route ran for
 over 25 minutes without output, as it had in grt-7, and the runs were stopped there.
