@@ -90,7 +90,11 @@ VSS (0.42%), against 1.6%. The narrow via stacks raised it from 3.16 mV on route
 The density faults count the memories, which the deck reads as black boxes, as empty,
 and the flow's fill (OpenROAD's density fill with the platform's rules) leaves the
 standard-cell area below 35% on Metal2 to Metal5. The NW.b1 faults stand along the
-north outer row's top edge and were not examined further in this run.
+north outer row's top edge. The first cell row above T1 (``ROW_293_1``, MX, at
+1,118.88 um) turns its NWell toward the macro's top edge at 1,116.70 um, 2.18 um away,
+and the flagged edge lies at 1,117.60 um. That first row must either face the other way
+or start further from the macro. This was read from the database and the deck's report
+only, and is not changed in this run.
 
 The setup misses at slow follow the unfinished route: the flow's own timing after
 repair at global route was +0.001 ns, and the failing paths cross the crowded area over
