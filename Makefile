@@ -52,7 +52,7 @@ gds:
 # delays
 views:
 	for corner in slow fast; do \
-		$(orfs) do-generate_abstract CORNERS=$$corner && cp $(results)/pingtung_af.lib $(results)/pingtung_af_$$corner.lib || exit 1; \
+		$(orfs) do-generate_abstract CORNERS=$$corner || exit 1; \
 	done
 
 # floorplan and scan check on the placed design

@@ -57,7 +57,9 @@ Open: a floorplan whose global route fits with TopMetal1 counted at its true pit
 then a clean detailed route with antenna repair, and with it setup, hold, slew and
 capacitance on the routed layout (the memory outputs' 64 fF limit among them), the
 clock slew at typical on 9 pins, DRC (metal density and NW.b1 besides the route's own
-faults) and LVS, and the hand-off views. The open items
+faults) and LVS, and hand-off views of a signed-off layout. `make views` writes the
+abstract LEF and a slow and a fast Liberty view, one session a corner, and has done so
+for route-trial-2. The open items
 are listed in `signoff/pending`.
 
 ## Use
