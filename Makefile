@@ -62,7 +62,7 @@ check-floorplan:
 # the same check on a copy with work bank W2 turned by 90 degrees, which it must reject
 damaged = $(WORK)/damaged/3_place_rotated.def
 
-check-floorplan-damaged:
+check-floorplan-damaged: check-floorplan-cut-chain
 	mkdir -p $(dir $(damaged))
 	printf '%s\n' 'read_db $(results)/3_place.odb' \
 		'set macro [[ord::get_db_block] findInst {g_work\[2\].u_bank.u_macro}]' \
@@ -73,6 +73,24 @@ check-floorplan-damaged:
 	else \
 		echo "check_floorplan rejected the damaged floorplan"; \
 	fi
+
+# and on a copy with the scan data input of one flop, the 200th outside the spare groups, disconnected, which
+# it must reject for that chain alone
+.PHONY: check-floorplan-cut-chain
+
+cut_chain = build/tests/floorplan/3_place_cut_chain.odb
+
+check-floorplan-cut-chain:
+	mkdir -p $(dir $(cut_chain))
+	printf '%s\n' 'read_db $(results)/3_place.odb' 'set count 0' \
+		'foreach inst [[ord::get_db_block] getInsts] { set scd [$$inst findITerm SCD]; if {$$scd ne "NULL" && ![string match spare* [$$inst getName]] && [incr count] == 200} { puts "cut before [$$inst getName]"; $$scd disconnect } }' \
+		'write_db $(cut_chain)' | openroad -no_init
+	if CHECK_DESIGN=$(cut_chain) openroad -no_init -exit scripts/check_floorplan.tcl > $(cut_chain:.odb=.log); then \
+		echo "check_floorplan passed a cut scan chain"; exit 1; \
+	fi
+	grep '^FAIL' $(cut_chain:.odb=.log)
+	test "$$(grep -c '^FAIL' $(cut_chain:.odb=.log))" = 2 && test "$$(grep -c '^FAIL  scan chain' $(cut_chain:.odb=.log))" = 2
+	echo "check_floorplan rejected the cut scan chain"
 
 early:
 	signoff run signoff/pingtung_af.toml --early $(results)/3_place.odb --out $(WORK)/early
@@ -141,8 +159,8 @@ clean:
 # bench and tests
 .PHONY: test test-function test-flow model-check
 
-# what continuous integration runs: function checks beside the flow through placement
-test: model-check
+# what continuous integration runs: function checks and the memory fault test beside the flow through placement
+test: model-check memory-fault
 	$(MAKE) --no-print-directory -j2 test-function test-flow
 
 model-check:
@@ -156,6 +174,17 @@ test-flow:
 	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory -j1 check-floorplan check-floorplan-damaged early
+
+# memory fault test, then every testbench run, each with the assertions of tb/assertions bound in, which the
+# sign-off bench may not carry; FAULT_RTL=DIR takes the RTL from a copy
+.PHONY: memory-fault
+
+FAULT_RTL ?= rtl
+FAULT_OUT ?= build/tests/memory_fault
+
+memory-fault:
+	rm -rf $(FAULT_OUT)
+	python3 tests/faults/memory_fault.py --rtl $(FAULT_RTL) --out $(FAULT_OUT)
 
 # layout picture of a database: make picture DB=... PNG=...
 picture:

@@ -54,7 +54,9 @@ yet are marked as still to come.
        block and TABLES_VALID. MEN and BIST_MEN are low around every BIST_EN edge, and
        each macro wrapper asserts it.
      - ``bist`` run (start during a search, during a load and when idle, then a correct
-       search after reloading), wrapper assertion in every run
+       search after reloading), wrapper assertion in every run, and the memory fault test
+       (38 BIST runs through the register port, each stuck bit flagged for its macro
+       alone)
    * - R4
      - A table write at index 100 is performed, then ``rst_n`` alone asserts before
        ``reg_clk`` samples the acknowledge. The index resets while the request is still

@@ -208,6 +208,10 @@ lanes they are spread over the two cycles of the butterfly, two in each.
 In pass 1, point j of butterfly b is bin 64 j + rev3(b), so point j is always read from
 spectrum bank j at address {line, rev3(b)} and needs no crossbar.
 
+A spectrum bank is enabled only for these pass-1 reads of a search, for the input unit's
+writes outside a search and during a BIST run (BIST_MEN, while BIST_EN is high). Its
+enables stay low in passes 2 to 4, between candidates and while the block is idle.
+
 The four points of a work-bank butterfly differ only in base-4 digit s, which is j,
 because base has digit s equal to 0. Their digit sums are therefore r + j, where r is
 the digit sum of base, and they lie in banks (r + j) mod 4, which are four different

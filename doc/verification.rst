@@ -63,6 +63,69 @@ commit 73ce723 (``signoff run --only design,bench,mutants``, all eight runs pass
    * - power window
      - 101,952 ns to 674,410 ns
 
+Memory fault test
+-----------------
+
+The memory fault test (``tb/memory_fault_tb.sv``) plants one stuck bit at a time in the
+kit's simulation model of a macro and runs the BIST through the register port, as a host
+would. The bit is written into the model's array at every falling ``clk`` edge, between
+the macro's rising edges, so every read after a write sees the stuck value. The two-port
+model has one array for both ports, so a fault that only one port sees is planted in that
+port's read data register after each read of the faulty word. Every macro is covered:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 26 22
+
+   * - Fault
+     - Macros
+     - BIST runs
+   * - one bit of one word stuck at 0, then at 1, in the array
+     - S0 to S3, W0 to W3, T0, T1
+     - 20
+   * - one bit of one word stuck at 0, then at 1, in reads through port A
+     - W0 to W3
+     - 8
+   * - the same through port B
+     - W0 to W3
+     - 8
+   * - none, before and after the faults
+     - all
+     - 2
+
+The word and the bit change from run to run, and the spectrum banks have faults above
+word 255 as well. A run passes when BIST_RESULT holds exactly the faulty macro's bit
+(none without a fault), STATUS.BIST_FAIL equals the OR of BIST_RESULT, BIST_DONE is set
+within twice the run length, the start is not refused and the fault took effect.
+
+Both this bench and the testbench are built with the assertions of
+``tb/assertions/af_checks.sv`` bound in:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Assertion
+     - Rule
+   * - ``af_gate_check``, in every ``af_clock_gate``
+     - The gated clock rises only when the enable or the test enable was high at the
+       rising ``clk`` edge, as a model of the gate's latch gives it. In functional mode
+       a gate whose enable is low therefore never toggles.
+   * - ``af_spectrum_check``, on the four spectrum banks
+     - A bank is read only during a search and only in pass 1 of each group, counted
+       from its first read in a candidate (512 cycles from cycle 0 and from cycle 2,048
+       at two lanes). It is written only outside a search, and BIST_MEN is high only
+       with BIST_EN. The rule is given in Pingtung-AF specification, section Bank
+       addressing.
+
+The testbench of the sign-off command cannot carry them, because a ``bind`` reaches
+inside the design. With the assertions in the testbench's file list,
+``signoff run --only design,bench`` failed the design check on exactly that (2 places
+where the bench reaches inside the design), while all twelve bench items passed.
+``make memory-fault`` (``tests/faults/memory_fault.py``) therefore builds both benches
+itself with Verilator and runs the memory fault test and the testbench's eight runs, three
+at a time. On the RTL of commit f3e24be it passed all nine runs in 20 s, builds included.
+
 Mutants
 -------
 
@@ -79,10 +142,11 @@ replaced. The survivors and the reason each one is left are:
      - Reason
    * - clock gate ``test_en`` inverted (lane 0)
      - The gate then stays open in functional mode. Only power changes, which no
-       output shows.
+       output shows. The gate assertion catches it.
    * - BIST port-A enable of the spectrum and work banks (two mutants)
      - The march still passes on fault-free memories. The testbench cannot plant a
-       memory fault without reaching inside the design.
+       memory fault without reaching inside the design. The memory fault test catches
+       both.
    * - bit 63 of the metric stuck at 0 in the best-metric compare
      - The metric never exceeds 2^57, so the bit is always 0.
    * - bit 6 of the turnaround counter stuck at 0
@@ -104,8 +168,42 @@ replaced. The survivors and the reason each one is left are:
        without a flag.
    * - ``bist_done`` stuck at 0 for BIST_RESULT
      - BIST_RESULT then stays 0, which is also the right value for fault-free memories.
+       The memory fault test catches it.
    * - spectrum read enable held in every pass
-     - It reads a bank whose data no pass after the first uses.
+     - It reads a bank whose data no pass after the first uses. The spectrum enable
+       assertion catches it.
+
+Five of these survivors are reproduced as patches on a copy of the RTL
+(``tests/mutants/``, each marked in its first line as a deliberate test bug).
+``python3 tests/mutants/run_mutants.py`` runs the memory fault test and the testbench
+with the assertions on an unpatched copy, where all nine runs pass, and then on each
+patched copy (117 s in all). The sign-off
+mutant run cannot count these catches, because it runs its own testbench alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Patch
+     - Memory fault test
+     - Testbench with the assertions
+   * - ``bist_spectrum_port_a_enable``
+     - killed, the 8 spectrum bank faults are not flagged
+     - survived
+   * - ``bist_work_port_a_enable``
+     - killed, the 8 port-A faults are not flagged (the array faults still are, through
+       port B)
+     - survived
+   * - ``bist_result_never_loaded``
+     - killed, none of the 36 faults is flagged
+     - survived
+   * - ``clock_gate_test_en_lane0``
+     - killed by ``af_gate_check``
+     - killed by ``af_gate_check`` in all eight runs
+   * - ``spectrum_enable_every_pass``
+     - survived, no search runs
+     - killed by ``af_spectrum_check`` in all eight runs (bank 0 read 512 cycles after
+       the first read of a candidate)
 
 Known weaknesses
 ----------------
@@ -123,6 +221,18 @@ Known weaknesses
 * The single tone cannot show a wrong table entry 0, because the impulse uses that
   entry on every point of every pass and the sign changes cancel. The chirp searches,
   compared bit for bit, show it.
+* The memory fault test plants single stuck bits only. Coupling, transition and
+  address-decoder faults, and a fault on one port's write path, are not planted.
+* The two assertions run only in ``make memory-fault``, so the sign-off mutant run still
+  lists the clock gate and spectrum enable survivors.
+* ``af_spectrum_check`` takes any read a whole candidate (4,096 cycles at two lanes) after
+  the last first read as the start of a new candidate. A stray read after such a pause
+  is caught only by the rule that reads belong to a search.
+* ``af_gate_check`` is silent while the test enable is high and before the first falling
+  ``clk`` edge, where its model of the latch and the cell can differ.
+* The scan trace of ``scripts/check_floorplan.tcl`` passes through buffers and delay
+  cells only, so an inverter in a chain counts as a cut. It checks neither the clock
+  domain of a chain nor that no chain ends on a synchronizer's first stage.
 
 Coverage
 --------

@@ -362,40 +362,109 @@ foreach name {scan_en test_mode} {
     incr ports
   }
 }
-set stitched 0
 for {set k 0} {$k < 8} {incr k} {
   foreach name [list scan_in\[$k\] scan_out\[$k\]] {
     if {[$block findBTerm $name] ne "NULL"} {
       incr ports
     }
   }
-  # back from the port through its buffers to the last flop
-  set bterm [$block findBTerm scan_out\[$k\]]
-  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    set net "NULL"
-    if {$driver eq ""} {
-      break
-    }
-    if {[[$driver getMaster] findMTerm SCD] ne "NULL"} {
-      incr stitched
-      break
-    }
-    set input [$driver findITerm A]
-    if {$input ne "NULL" && [llength [lsearch -all -inline -exact [lmap term [[$driver getMaster] getMTerms] {$term getIoType}] INPUT]] == 1} {
-      set net [$input getNet]
-    }
-  }
 }
 check [expr {$ports == 18}] "scan ports declared: scan_en, test_mode, scan_in\[7:0\], scan_out\[7:0\] ($ports of 18)"
 check [expr {$flops > 0 && $scan_flops == $flops}] "every flop a scan flop ($scan_flops of $flops)"
-check [expr {$stitched == 8}] "scan chains stitched: $stitched of 8"
+
+# scan data inputs and scan outputs that a net reaches, through buffers and delay cells
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend loads [list flop $inst]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# whether a net is driven from scan_en, through buffers
+proc from_scan_enable {net} {
+  global enabled
+  if {![info exists enabled($net)]} {
+    set enabled($net) [expr {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_en] >= 0}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set input [$inst findITerm A]
+        set enabled($net) [expr {$input ne "NULL" && [$input getNet] ne "NULL" && [from_scan_enable [$input getNet]]}]
+      }
+    }
+  }
+  return $enabled($net)
+}
+
+# each chain from its scan input, one flop at a time through the scan data input and Q, to its scan output
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && [string match spare* [$inst getName]]} {
+    incr spare_flops
+  }
+}
+set stitched 0
+set chained 0
+for {set k 0} {$k < 8} {incr k} {
+  set bterm [$block findBTerm scan_in\[$k\]]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set disabled 0
+  set ending "cut at the port"
+  while {$net ne "NULL"} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set ending "cut, [llength $loads] scan loads follow"
+      break
+    }
+    lassign [lindex $loads 0] kind load
+    if {$kind eq "port"} {
+      set ending "to $load"
+      break
+    }
+    if {[info exists chain_of($load)]} {
+      set ending "cut, [$load getName] follows again"
+      break
+    }
+    set chain_of($load) $k
+    incr length
+    set sce [[$load findITerm SCE] getNet]
+    if {$sce eq "NULL" || ![from_scan_enable $sce]} {
+      incr disabled
+    }
+    set net [[$load findITerm Q] getNet]
+    set ending "cut, [$load getName] has no Q net"
+  }
+  set whole [expr {$ending eq "to scan_out\[$k\]" && $disabled == 0}]
+  if {$whole} {
+    incr stitched
+    incr chained $length
+  }
+  check $whole "scan chain $k: $length flops from scan_in\[$k\] $ending, $disabled without scan_en"
+}
+check [expr {$stitched == 8 && $chained == $scan_flops - $spare_flops}] \
+  "scan chains stitched: $stitched of 8, holding $chained of the [expr {$scan_flops - $spare_flops}] scan flops outside the spare groups"
 
 # supplies
 set floating 0

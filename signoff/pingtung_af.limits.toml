@@ -68,7 +68,14 @@ load_ff = 20.0
 figure = "bench_turnaround_cycles"
 max = 12
 
-# candidate period at four lanes: 2,048 butterflies, at most 20 cycles of pipeline, 12 of turnaround
+# candidate period at two lanes, the lane count set from the trial synthesis:
+# 4,096 butterfly cycles, at most 20 cycles of pipeline, 12 of turnaround
 [[goal]]
 figure = "bench_candidate_cycles"
-max = 2080
+max = 4128
+
+# outline derived at RTL freeze: 56% standard-cell utilization of the core less the
+# macros, near 1.5:1 (die 1,756.80 x 1,179.36 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2072000
