@@ -19,6 +19,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# power and drop over the recompress-measure loop alone, both lanes busy on full-scale noise: the
+# workload bench's loop_start_ns and loop_end_ns figures
+[power]
+mode = "func"
+from_ns = 101952
+to_ns = 674410
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
