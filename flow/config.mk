@@ -47,7 +47,11 @@ export PDN_TCL = $(flow_dir)/pdn.tcl
 export POST_PDN_TCL = $(flow_dir)/supply_pins.tcl
 
 # placement
-export PLACE_DENSITY = 0.68
+# The placer's target density sets how far the logic spreads. At 0.68 it filled 82% of the free area, a
+# sixth of the band's logic went south of the work banks, and 870 nets crossed the south work row where
+# the middle gap and the TopMetal1 tracks over W2 and W3 offer about 1,140 (run grt-15). At 0.80 the logic
+# holds together in the band and the middle gaps.
+export PLACE_DENSITY = 0.80
 export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
 
 # scan chains stitched by location and spare groups placed, both after global placement
@@ -67,7 +71,8 @@ export PRE_CTS_TCL = $(flow_dir)/macro_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 export SHIFT_SDC_FILE = $(project)/constraints/shift.sdc
-export HOLD_SLACK_MARGIN = 0.05
+# 0.05 ns left five register paths 12 ps short of hold at the fast corner in route-trial-2
+export HOLD_SLACK_MARGIN = 0.08
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl

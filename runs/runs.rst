@@ -228,3 +228,23 @@ except where a row says otherwise.
      - 1,070
      - 0.682 (56.5% of core less macros)
      - route-trial-2
+   * - grt-15
+     - f3e24be
+     - global route, first route only
+     - n/a
+     - n/a
+     - n/a
+     - 152
+     - not routed
+     - n/a
+     - grt-16
+   * - grt-16
+     - f3e24be with placement density 0.80
+     - global route with repair
+     - -0.33
+     - -2.49
+     - n/a
+     - 0 (1 before repair)
+     - not routed
+     - n/a
+     - grt-16
