@@ -779,6 +779,63 @@ the number of groups and their share of the cell area, which the specification h
 Decap cells go into every row gap of at least 1.92 um (the smallest decap cell) before
 detailed routing, and plain fill takes the rest.
 
+Fill and density
+----------------
+
+Metal, Activ and top-metal fill is added to the streamed GDS by ``scripts/fill.py``, as
+shapes on the fill datatype in the top cell. The filled GDS must meet the kit's density
+rules, taken over the die with the memories' own shapes counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Over the die
+     - In every 800 um window, stepped by 400 um
+   * - Activ
+     - 35% to 55%
+     - 25% to 65%
+   * - GatPoly
+     - at least 15%
+     -
+   * - Metal1 to Metal5
+     - 35% to 60%
+     - 25% to 75%
+   * - TopMetal1, TopMetal2
+     - 25% to 70%
+     -
+
+The memories cover 39% of the die. They hold 37% to 48% on Metal1 to Metal4 and nothing
+above, so Metal1 to Metal4 are not filled over them, while Metal5 and both top metals
+are. Activ fill is placed only where no cell stands (the die margin and the blocked
+columns of the channels), because no device layer may lie over a cell. GatPoly is not
+filled, since the decap cells carry it.
+
+The die is filled in tiles of 80 um, each up to half its area with its drawn shapes
+counted, so that sparse tiles stay far below the maxima.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fill shapes
+     - Clearance to drawn shapes
+   * - Metal1 to Metal3
+     - the free area cut into pieces of 1.0 to 4.5 um, 0.5 um apart
+     - 0.5 um
+   * - Metal4, Metal5
+     - 3 um squares, then strips of 1.2 x 4.0 um and 1.0 x 1.6 um along the routing
+       direction, 0.5 um apart
+     - 0.5 um
+   * - TopMetal1, TopMetal2
+     - 6 um squares, 3 um apart
+     - 3.0 um
+   * - Activ
+     - 3.0 um and 1.2 um squares, 0.5 um apart
+     - 0.5 um to Activ, 1.1 um to GatPoly and Cont, 1.0 um to NWell
+
+Run drc-fill in the run records gives the densities that this fill reaches.
+
 Power
 =====
 

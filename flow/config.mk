@@ -71,8 +71,7 @@ export PRE_CTS_TCL = $(flow_dir)/macro_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 export SHIFT_SDC_FILE = $(project)/constraints/shift.sdc
-# 0.05 ns left five register paths 12 ps short of hold at the fast corner in route-trial-2
-export HOLD_SLACK_MARGIN = 0.08
+export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl
@@ -91,6 +90,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(flow_dir)/decap.tcl
 
-# finishing, plain fill after routing and the kit's metal fill
+# repair on the extracted routed wires, where they still miss
+export POST_DETAIL_ROUTE_TCL = $(flow_dir)/eco.tcl
+
+# finishing: plain fill cells after routing; metal, Activ and top-metal fill is added to the GDS by
+# scripts/fill.py
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export USE_FILL = 1
+export USE_FILL = 0

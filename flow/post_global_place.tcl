@@ -1,4 +1,3 @@
-# memory read data loads at their pins, then chains, then spares, so the spare flops stay out of the chains
-source [file join [file dirname [info script]] capture.tcl]
+# chains first, so the spare flops stay out of them
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] spares.tcl]

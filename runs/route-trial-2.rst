@@ -87,9 +87,9 @@ VSS (0.42%), against 1.6%. The narrow via stacks raised it from 3.16 mV on route
        of the north outer row, pSD.k once, global density under 35% on Metal2 to
        Metal5 and coverage under 25% in 800 um windows on Metal2 to Metal4
 
-The density faults count the memories, which the deck reads as black boxes, as empty,
-and the flow's fill (OpenROAD's density fill with the platform's rules) leaves the
-standard-cell area below 35% on Metal2 to Metal5. The NW.b1 faults stand along the
+The density deck counts the memories' own shapes (run drc-fill measured them later), so
+the faults come from the standard-cell area, which the flow's fill (OpenROAD's density
+fill with the platform's rules) leaves below 35% on Metal2 to Metal5. The NW.b1 faults stand along the
 north outer row's top edge. The first cell row above T1 (``ROW_293_1``, MX, at
 1,118.88 um) turns its NWell toward the macro's top edge at 1,116.70 um, 2.18 um away,
 and the flagged edge lies at 1,117.60 um. That first row must either face the other way

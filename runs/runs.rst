@@ -248,3 +248,13 @@ except where a row says otherwise.
      - not routed
      - n/a
      - grt-16
+   * - drc-fill
+     - f977c9d
+     - fill added to route-trial-2's GDS and to a streamed placement, density deck
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - density and fill rules clean on every filled layout
+     - n/a
+     - drc-fill
