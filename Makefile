@@ -11,8 +11,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(WORK)/results/ihp-sg13g2/pingtung_af/base
 checks = $(WORK)/checks
 
-.PHONY: synth floorplan place cts route grt detail-route final gds views own-checks own-checks-damaged signoff \
-	check-floorplan check-floorplan-damaged early clean
+.PHONY: synth floorplan place cts route grt detail-route final gds views final-sims final-sims-damaged own-checks \
+	own-checks-damaged signoff check-floorplan check-floorplan-damaged early clean
 
 # flow, each stage from the saved database of the one before
 synth:
@@ -46,14 +46,65 @@ final:
 
 gds:
 	$(orfs) do-gds
+	python3 scripts/fill.py $(results)/6_1_merged.gds $(results)/6_final.gds pingtung_af --jobs $(THREADS)
 
-# hand-off views beside the GDS and the final report's netlist, parasitics and constraints: the abstract
-# LEF and one Liberty view a corner, each written in a session of its own so that no corner takes another's
-# delays
+# hand-off views of the final layout in build/views, each corner's timing in an openroad session of its own
+# The small views are committed under views/ as copies of these. views_run names the layout in the generated
+# figures of the integration notes, and the abstract check must reject a copy with a supply pin on TopMetal2.
+views_dir = build/views
+views_run ?= the final layout at commit $(shell git rev-parse --short HEAD)
+views_design = $(results)/6_final.odb
+views_tool = VIEWS_DESIGN=$(views_design) VIEWS_OUT=$(views_dir) openroad -no_init -exit scripts/views.tcl
+abstract_check = ABSTRACT_DESIGN=$(views_design) openroad -python -no_init -exit scripts/abstract_lef.py
+
 views:
-	for corner in slow fast; do \
-		$(orfs) do-generate_abstract CORNERS=$$corner || exit 1; \
+	mkdir -p $(views_dir)
+	cp $(results)/6_final.gds $(views_dir)/pingtung_af.gds
+	cp $(results)/6_final.v $(views_dir)/pingtung_af.v
+	VIEWS_STEP=parasitics $(views_tool)
+	VIEWS_STEP=abstract $(views_tool)
+	ABSTRACT_RAW=$(views_dir)/pingtung_af_abstract.lef ABSTRACT_OUT=$(views_dir)/pingtung_af.lef $(abstract_check)
+	sed '0,/LAYER TopMetal1 ;/s//LAYER TopMetal2 ;/' $(views_dir)/pingtung_af_abstract.lef \
+		> $(views_dir)/damaged_abstract.lef
+	! ABSTRACT_RAW=$(views_dir)/damaged_abstract.lef ABSTRACT_OUT=$(views_dir)/damaged.lef $(abstract_check)
+	for mode in func bist shift; do VIEWS_STEP=constraints VIEWS_MODE=$$mode $(views_tool) || exit 1; done
+	for corner in slow typ fast; do VIEWS_STEP=corner VIEWS_CORNER=$$corner $(views_tool) || exit 1; done
+	for corner in slow typ fast; do \
+		for step in arcs budgets; do \
+			COMPARE_STEP=$$step COMPARE_CORNER=$$corner COMPARE_DESIGN=$(views_design) COMPARE_VIEWS=$(views_dir) \
+				openroad -no_init -exit scripts/compare_liberty.tcl || exit 1; \
+		done; \
 	done
+	python3 scripts/integration_doc.py --run "$(views_run)" --check checksums pins supply clocks budgets liberty
+
+# memory BIST and scan shift on the final netlist with the delays of the slow and the fast view
+sims = $(views_dir)/sims
+
+final-sims:
+	mkdir -p $(sims)
+	status=0; \
+	for corner in slow fast; do \
+		python3 scripts/gate_sim.py bist --netlist $(results)/6_final.v --sdf $(views_dir)/pingtung_af_$$corner.sdf \
+			--out $(sims)/bist_$$corner > $(sims)/bist_$$corner.log || status=1; \
+		cat $(sims)/bist_$$corner.log; \
+		python3 scripts/scan_shift.py --netlist $(results)/6_final.v --sdf $(views_dir)/pingtung_af_$$corner.sdf \
+			--out $(sims)/scan_$$corner > $(sims)/scan_$$corner.log || status=1; \
+		tail -n 1 $(sims)/scan_$$corner.log; \
+	done; \
+	python3 scripts/integration_doc.py --run "$(views_run)" chains simulations || status=1; \
+	exit $$status
+
+# the same on a planted memory fault, a chain cut by a scan enable tied low and an SDF file left unread, each of
+# which must fail
+final-sims-damaged:
+	mkdir -p $(sims)
+	! python3 scripts/gate_sim.py bist --netlist $(results)/6_final.v --sdf $(views_dir)/pingtung_af_slow.sdf \
+		--out $(sims)/bist_slow_fault --inject-fault W2B
+	! python3 scripts/scan_shift.py --netlist $(results)/6_final.v --sdf $(views_dir)/pingtung_af_slow.sdf \
+		--out $(sims)/scan_slow_cut --damage enable
+	! python3 scripts/scan_shift.py --netlist $(results)/6_final.v --sdf $(views_dir)/pingtung_af_slow.sdf \
+		--out $(sims)/scan_slow_unread --damage annotation
+	@echo "every final-netlist simulation rejected its damaged input"
 
 # floorplan and scan check on the placed design
 check-floorplan:

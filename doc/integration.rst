@@ -11,42 +11,374 @@ specification.
 Views
 =====
 
-The flow writes every view to ``build/flow/results/ihp-sg13g2/pingtung_af/base``.
+``make views`` writes every view of the final layout to ``build/views``. The small views
+are also committed under ``views/``, and the sign-off command checks that the committed
+copies equal the ones just built. They are refreshed by copying the built files over them
+after the layout changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 36 46
+   :widths: 22 34 12 32
 
    * - View
      - File
-     - Built by
+     - Committed
+     - Contents
+   * - layout
+     - ``pingtung_af.gds``
+     - no
+     - the flow's filled GDS, copied
    * - netlist
-     - ``6_final.v``
-     - ``make final``
-   * - SPEF
-     - ``6_final.spef``
-     - ``make final``, extraction with the kit's RCX rules
-   * - SDC, functional mode
-     - ``6_final.sdc``, from ``constraints/func.sdc``
-     - ``make final``
-   * - SDC, every mode
-     - ``constraints/func.sdc``, ``constraints/bist.sdc``, ``constraints/shift.sdc``
-     - sources, each reading ``constraints/pingtung_af.sdc``
-   * - GDS
-     - ``6_final.gds``
-     - the flow's ``gds`` target, which the Makefile does not call
-   * - LEF
+     - ``pingtung_af.v``
+     - no
+     - the flow's final netlist, without supply pins or fill cells
+   * - netlist with supplies
+     - ``pingtung_af_pg.v``
+     - no
+     - every cell of the final database with its ``VDD`` and ``VSS`` pins
+   * - parasitics
+     - ``pingtung_af_slow.spef``, ``_typ``, ``_fast``
+     - no
+     - extracted with the kit's rules, capacitance scaled by 1.12 at slow and 0.88 at fast
+       as in sign-off
+   * - delays
+     - ``pingtung_af_slow.sdf``, ``_typ``, ``_fast``
+     - no
+     - cell and wire delays for gate-level simulation
+   * - abstract
      - ``pingtung_af.lef``
-     - the flow's ``generate_abstract`` target, which the Makefile does not call
-   * - Liberty
-     - ``pingtung_af_slow.lib``, ``pingtung_af_fast.lib``
-     - the flow's ``generate_abstract`` target, which the Makefile does not call
+     - yes
+     - outline, pins and obstructions
+   * - timing models
+     - ``pingtung_af_slow.lib``, ``_typ``, ``_fast``
+     - yes
+     - one Liberty view a corner, at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C, memories at -55 C)
+   * - constraints
+     - ``pingtung_af_func.sdc``, ``_bist``, ``_shift``
+     - yes
+     - each mode as the block was signed off with it
 
-The flow's own targets are run with the settings of ``flow/config.mk``, for example
-``make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow
-generate_abstract``. The mode SDC files take their port reference from a procedure of
-the sign-off command (``at_mean_arrival``), so they are read with that command
-installed.
+Abstract
+--------
+
+The abstract is OpenROAD's, with an obstruction over the whole block on every layer from
+Metal1 to TopMetal1. TopVia2 and TopMetal2 are free. A script checks the outline, every
+signal pin of the design on a block edge, and the six TopMetal1 pins of each supply, then
+cuts the obstruction back to the shape of each pin, so that no pin lies under an
+obstruction of its own layer. The cut is not widened, because the block's own wires pass
+within one spacing of the edge pins (on route-trial-2, ``reg_rdata[9]`` runs 0.23 um
+beside ``reg_addr[2]`` on Metal2). The script fails where a cut would uncover another
+net.
+
+The abstract carries no antenna areas. A top-level antenna check therefore does not see
+the gates behind the block's inputs, so the integrator places an ``sg13g2_antennanp``
+beside each input pin and beside each gate that an output drives.
+
+Timing models
+-------------
+
+Each corner's model is written by ``write_timing_model`` in an OpenROAD session of its
+own, with that corner's cell and memory views and parasitics, because a session with
+several corners gives the fast view slow delays. The model is of the functional mode.
+It is written without driving cells, loads, derates, uncertainty and port delays, since
+the top applies its own and a driving cell would be counted into every arc. The cell
+views are the flow platform's, which the sign-off command reads too, and not the kit's
+later revision (0.1.4 against 0.1.3), whose tables differ. The scan
+ports therefore carry hold arcs alone, and ``test_mode`` and ``scan_en`` none, so scan
+shift is timed at the top on the netlist and parasitics with the shift constraints.
+
+``write_timing_model`` drives each output buffer with the external load alone and leaves
+out the buffer's wire to the pin. On route-trial-2, whose output buffers stand up to
+712 um from their pins, its clock-to-output of ``s_axis_tready`` was 0.69 ns short at
+slow. Every output table is therefore timed again on the flat design at each load of the
+table, and the model's area is set to the outline. The flow's own abstract target, run on
+route-trial-2 with the driving cells of the functional SDC, gave setups up to 0.25 ns
+(17.6%) away from flat timing as well.
+
+Constraints
+-----------
+
+Each mode's SDC contains the common constraints, and each port reference is the
+register clock pin nearest the mean clock arrival at all three corners. The sign-off
+command picks that register at each corner on its own, so its reference may be another
+register of nearly the same arrival. The files name the block's instances flat, and the
+integrator prefixes them with the block's instance path.
+
+Checksums
+---------
+
+The views that stay in the build are identified by their SHA-256, which
+``scripts/integration_doc.py`` writes here when ``make views`` runs. The parasitics carry
+the date at which they were written, so their checksums change with every run.
+
+.. generated checksums
+
+From route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - SHA-256
+   * - ``build/views/pingtung_af.gds``
+     - ``e1fa8bba3374f679204483ca8996319af07c13c3076e0472ca65196bbab83a84``
+   * - ``build/views/pingtung_af.v``
+     - ``074da0fb960303b5968a6e1c232d96f07e85d6bdb90776d7bdee8c24bfb7fd73``
+   * - ``build/views/pingtung_af_pg.v``
+     - ``014357b268db2674fc44e5900dc816aff2ee2b6eb70e6dd716bf635166b89cdd``
+   * - ``build/views/pingtung_af_slow.spef``
+     - ``967e220a612664ad461bd4dbe5aeda64acd8dc1e03d5dcf522364fab791dce1c``
+   * - ``build/views/pingtung_af_typ.spef``
+     - ``290b195cad310ee750dd84042d640a62e4a3f6341a3fdf0e4de547f9f21015ce``
+   * - ``build/views/pingtung_af_fast.spef``
+     - ``8707fdeccf9d387936cb88ae98af1435cb2a0b4564eefe68c42f963b054ba23d``
+
+.. end generated checksums
+
+Pins
+====
+
+The table is generated from the abstract by ``scripts/integration_doc.py``. A position is
+the centre of the pin along its edge, measured from the block's lower left corner.
+
+.. generated pins
+
+Generated from the abstract of route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 14 30 8
+
+   * - Edge
+     - Pins
+     - Layer
+     - Centre positions (um)
+     - Axis
+   * - west
+     - ``s_axis_tdata[31:0]``
+     - Metal3
+     - 700.14 to 729.54
+     - y
+   * - west
+     - ``s_axis_tvalid``
+     - Metal3
+     - 706.02
+     - y
+   * - west
+     - ``s_axis_tready``
+     - Metal3
+     - 716.10
+     - y
+   * - west
+     - ``s_axis_tlast``
+     - Metal3
+     - 722.82
+     - y
+   * - west
+     - ``s_axis_tuser``
+     - Metal3
+     - 723.66
+     - y
+   * - north
+     - ``reg_wdata[31:0]``
+     - Metal2
+     - 729.12 to 1027.68
+     - x
+   * - north
+     - ``reg_we``
+     - Metal2
+     - 742.56
+     - x
+   * - north
+     - ``scan_en``
+     - Metal2
+     - 743.52
+     - x
+   * - north
+     - ``scan_out[7:0]``
+     - Metal2
+     - 744.48 to 751.20
+     - x
+   * - north
+     - ``reg_rdata[31:0]``
+     - Metal2
+     - 752.16 to 1026.72
+     - x
+   * - north
+     - ``reg_addr[7:0]``
+     - Metal2
+     - 756.96 to 828.00
+     - x
+   * - north
+     - ``rst_n``
+     - Metal2
+     - 872.64
+     - x
+   * - north
+     - ``clk``
+     - Metal2
+     - 876.48
+     - x
+   * - north
+     - ``reg_clk``
+     - Metal2
+     - 880.32
+     - x
+   * - north
+     - ``reg_rst_n``
+     - Metal2
+     - 884.16
+     - x
+   * - north
+     - ``scan_in[7:0]``
+     - Metal2
+     - 994.08 to 1000.80
+     - x
+   * - north
+     - ``reg_ack``
+     - Metal2
+     - 1001.76
+     - x
+   * - north
+     - ``reg_req``
+     - Metal2
+     - 1013.28
+     - x
+   * - north
+     - ``test_mode``
+     - Metal2
+     - 1025.76
+     - x
+   * - east
+     - ``m_axis_tdata[31:0]``
+     - Metal3
+     - 700.14 to 728.70
+     - y
+   * - east
+     - ``m_axis_tvalid``
+     - Metal3
+     - 700.98
+     - y
+   * - east
+     - ``m_axis_tready``
+     - Metal3
+     - 701.82
+     - y
+   * - east
+     - ``m_axis_tlast``
+     - Metal3
+     - 702.66
+     - y
+
+.. end generated pins
+
+Supply pins
+===========
+
+``VDD`` and ``VSS`` are pins on TopMetal1, three per rail on the north edge and three on
+the south edge. They sit on the 20 um vertical TopMetal1 straps nearest a sixth, a half
+and five sixths of the width, which run the full height, and they reach 10 um into the
+block. The chip's TopMetal2 grid lands on these pins. The macros' array supply is joined
+to ``VDD`` inside the block, and the block draws nothing on TopMetal2. The table is
+generated from the abstract.
+
+.. generated supply
+
+Generated from the abstract of route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 30 30
+
+   * - Net
+     - Edge
+     - Layer
+     - x (um)
+     - y (um)
+   * - VDD
+     - north
+     - TopMetal1
+     - 283.10 to 303.10
+     - 1169.36 to 1179.36
+   * - VDD
+     - north
+     - TopMetal1
+     - 887.90 to 907.90
+     - 1169.36 to 1179.36
+   * - VDD
+     - north
+     - TopMetal1
+     - 1417.10 to 1437.10
+     - 1169.36 to 1179.36
+   * - VDD
+     - south
+     - TopMetal1
+     - 283.10 to 303.10
+     - 0.00 to 10.00
+   * - VDD
+     - south
+     - TopMetal1
+     - 887.90 to 907.90
+     - 0.00 to 10.00
+   * - VDD
+     - south
+     - TopMetal1
+     - 1417.10 to 1437.10
+     - 0.00 to 10.00
+   * - VSS
+     - north
+     - TopMetal1
+     - 245.30 to 265.30
+     - 1169.36 to 1179.36
+   * - VSS
+     - north
+     - TopMetal1
+     - 850.10 to 870.10
+     - 1169.36 to 1179.36
+   * - VSS
+     - north
+     - TopMetal1
+     - 1454.90 to 1474.90
+     - 1169.36 to 1179.36
+   * - VSS
+     - south
+     - TopMetal1
+     - 245.30 to 265.30
+     - 0.00 to 10.00
+   * - VSS
+     - south
+     - TopMetal1
+     - 850.10 to 870.10
+     - 0.00 to 10.00
+   * - VSS
+     - south
+     - TopMetal1
+     - 1454.90 to 1474.90
+     - 0.00 to 10.00
+
+.. end generated supply
+
+The block's own static drop at the workload's power is given below, with the pins as the
+only sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Rail
+     - Drop
+     - Limit
+     - Run
+   * - ``VDD``
+     - 0.62% (7.38 mV)
+     - 1.6%
+     - route-trial-2, to be replaced by the sign-off run of the final layout
+   * - ``VSS``
+     - 0.42% (4.98 mV)
+     - 1.6%
+     - route-trial-2, to be replaced by the sign-off run of the final layout
 
 Clocks and resets
 =================
@@ -71,59 +403,591 @@ Clocks and resets
      - asynchronous, active low
      - register-port reset, at least 4 ``reg_clk`` cycles
 
-The block contains its own clock tree, clock gates and reset synchronizers. Both resets
-assert asynchronously and are released inside the block at the second edge of their own
-clock, and the clocks must run for a domain to leave reset. ``clk`` and ``reg_clk`` are
-unrelated, and the only paths between them are the register crossing and the reset
-synchronizers, which the block's SDC bounds to one receiving period. The clock and reset
-pins stand together at the middle of the north edge.
+The block contains its own clock tree, clock gates and reset synchronizers. ``clk`` and
+``reg_clk`` are unrelated, and the only paths between them are the register crossing
+and the reset synchronizers, which the block's SDC bounds to one receiving period. The
+clock and reset pins stand together at the middle of the north edge.
+
+The insertion delays below are measured from each clock pin to the registers' clock
+pins, and the memory clock lead is the registers' mean less the memory clock pins' mean.
+They are taken from the same flat timing as the models.
+
+.. generated clocks
+
+From route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 24 20 20
+
+   * - Corner
+     - ``clk`` registers, least / mean / most (ns)
+     - ``reg_clk`` registers (ns)
+     - ``clk`` memory pins, mean (ns)
+     - Memory clock lead (ns)
+   * - slow
+     - 1.895 / 2.067 / 2.328
+     - 0.473 / 0.497 / 0.538
+     - 1.167
+     - 0.900
+   * - typ
+     - 1.245 / 1.364 / 1.585
+     - 0.305 / 0.321 / 0.352
+     - 0.779
+     - 0.585
+   * - fast
+     - 0.877 / 0.971 / 1.170
+     - 0.215 / 0.226 / 0.249
+     - 0.549
+     - 0.422
+
+.. end generated clocks
+
+The resets need no order. Each asserts asynchronously and is released inside the block
+at the second edge of its own clock, and each clock must run for its domain to leave
+reset. After the later of the two releases, the register port takes no request before the
+third ``reg_clk`` edge, and ``s_axis_tready`` rises no earlier than the third ``clk``
+edge after ``rst_n`` rises.
 
 Port budgets
 ============
 
-Every budget is the input and the output delay on its edge, against the clock named.
-Every minimum delay is 0 ns, every input is driven by ``sg13g2_buf_4``, every output
-drives 20 fF, and every output comes straight from a flip-flop.
+Every budget is the input and the output delay on its edge, against the mean clock
+arrival at the block's registers. Every minimum delay is 0 ns, every input is driven by
+``sg13g2_buf_4``, every output drives 20 fF, and every output comes straight from a
+flip-flop. The block's share of a period is what the budget leaves, and the used part
+of it is that share less the worst setup slack at slow in the functional mode, timed as
+in sign-off with derates and uncertainty. The worst slacks over every path are given as
+well, and on route-trial-2 they equal those of its sign-off run.
+
+.. generated budgets
+
+From route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 46 14 14 14
+   :widths: 8 26 8 9 10 11 14 11
 
    * - Edge
      - Ports
      - Clock
-     - Budget
-     - Placement
+     - Budget (ns)
+     - Block's share (ns)
+     - Setup slack, slow (ns)
+     - Used of the share (ns)
+     - Hold slack, fast (ns)
    * - west
-     - ``s_axis_*``
-     - ``clk``
-     - 3.5 ns
-     - at the height of the band
+     - ``s_axis_t*`` in
+     - clk
+     - 3.5
+     - 5.195
+     - 0.115
+     - 5.080 (98%)
+     - 0.038
+   * - west
+     - ``s_axis_tready``
+     - clk
+     - 3.5
+     - 5.195
+     - 3.604
+     - 1.591 (31%)
+     - 0.337
    * - east
-     - ``m_axis_*``
-     - ``clk``
-     - 4.3 ns
-     - at the height of the band
+     - ``m_axis_t*`` out
+     - clk
+     - 4.3
+     - 4.395
+     - 2.204
+     - 2.191 (50%)
+     - 0.156
+   * - east
+     - ``m_axis_tready``
+     - clk
+     - 4.3
+     - 4.395
+     - -0.499
+     - 4.894 (111%)
+     - 0.477
    * - north
-     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
-       ``test_mode``, ``scan_en``
-     - ``reg_clk``
-     - 18 ns
-     - within 150 um of the middle
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - reg_clk
+     - 18
+     - 22.000
+     - 17.768
+     - 4.232 (19%)
+     - 0.117
    * - north
-     - ``scan_in``, ``scan_out``
+     - ``reg_ack``, ``reg_rdata``
+     - reg_clk
+     - 18
+     - 22.000
+     - 20.675
+     - 1.325 (6%)
+     - 0.152
+
+Over every path the worst setup slack is -1.280 ns at slow and the worst hold slack -0.012 ns at fast.
+
+.. end generated budgets
+
+Models against flat timing
+==========================
+
+Each model is compared with flat timing of the block at its corner, on the final database
+with that corner's parasitics and the model's own constraints. Setup and hold are given
+against the clock edge at the block's clock pin, clock-to-output at the model's second
+load point (23.4 fF), and the latencies to every register and memory clock pin. A
+difference above 2% fails ``make views``.
+
+.. generated liberty
+
+From route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 18 20 20 20
+
+   * - Corner
+     - Check
+     - Port
+     - Liberty rise / fall (ns)
+     - Flat timing rise / fall (ns)
+     - Worst difference
+   * - slow
+     - setup
+     - ``s_axis_tdata[0]``
+     - -1.442 / -1.438
+     - -1.442 / -1.438
+     - -0 ps (0.0%)
+   * - slow
+     - hold
+     - ``s_axis_tdata[0]``
+     - 1.520 / 1.545
+     - 1.520 / 1.545
+     - -0 ps (0.0%)
+   * - slow
+     - setup
+     - ``s_axis_tdata[31]``
+     - -0.754 / -0.869
+     - -0.754 / -0.869
+     - +0 ps (0.0%)
+   * - slow
+     - hold
+     - ``s_axis_tdata[31]``
+     - 0.828 / 0.972
+     - 0.828 / 0.972
+     - +0 ps (0.0%)
+   * - slow
+     - setup
+     - ``s_axis_tvalid``
+     - 0.130 / 1.176
+     - 0.130 / 1.176
+     - +0 ps (0.0%)
+   * - slow
+     - hold
+     - ``s_axis_tvalid``
+     - 1.287 / 1.337
+     - 1.287 / 1.337
+     - -0 ps (0.0%)
+   * - slow
+     - setup
+     - ``s_axis_tlast``
+     - -0.177 / -0.230
+     - -0.177 / -0.230
+     - +0 ps (0.0%)
+   * - slow
+     - hold
+     - ``s_axis_tlast``
+     - 1.080 / 1.059
+     - 1.080 / 1.059
+     - -0 ps (0.0%)
+   * - slow
+     - setup
+     - ``m_axis_tready``
+     - 2.119 / 1.375
+     - 2.119 / 1.375
+     - -0 ps (0.0%)
+   * - slow
+     - hold
+     - ``m_axis_tready``
+     - -0.579 / 0.153
+     - -0.579 / 0.152
+     - +0 ps (0.0%)
+   * - slow
+     - setup
+     - ``reg_req``
+     - 3.051 / 3.077
+     - 3.051 / 3.077
+     - -0 ps (0.0%)
+   * - slow
+     - hold
+     - ``reg_req``
+     - -0.132 / -0.170
+     - -0.132 / -0.171
+     - -0 ps (0.0%)
+   * - slow
+     - setup
+     - ``reg_addr[0]``
+     - 0.056 / 0.111
+     - 0.056 / 0.112
+     - -0 ps (0.0%)
+   * - slow
+     - hold
+     - ``reg_addr[0]``
+     - 0.029 / 0.008
+     - 0.029 / 0.008
+     - -0 ps (0.5%)
+   * - slow
+     - setup
+     - ``reg_wdata[31]``
+     - 0.271 / 0.492
+     - 0.271 / 0.492
+     - +0 ps (0.0%)
+   * - slow
+     - hold
+     - ``reg_wdata[31]``
+     - -0.138 / -0.370
+     - -0.138 / -0.370
+     - +0 ps (0.0%)
+   * - slow
+     - clock to output
+     - ``s_axis_tready``
+     - 3.348 / 3.219
+     - 3.348 / 3.219
+     - -0 ps (0.0%)
+   * - slow
+     - clock to output
+     - ``m_axis_tdata[0]``
+     - 2.600 / 2.586
+     - 2.600 / 2.586
+     - +0 ps (0.0%)
+   * - slow
+     - clock to output
+     - ``m_axis_tdata[31]``
+     - 3.021 / 2.972
+     - 3.021 / 2.972
+     - -0 ps (0.0%)
+   * - slow
+     - clock to output
+     - ``m_axis_tvalid``
+     - 2.971 / 2.908
+     - 2.971 / 2.908
+     - +0 ps (0.0%)
+   * - slow
+     - clock to output
+     - ``reg_ack``
+     - 1.430 / 1.358
+     - 1.430 / 1.358
+     - +0 ps (0.0%)
+   * - slow
+     - clock to output
+     - ``reg_rdata[0]``
+     - 1.228 / 1.192
+     - 1.228 / 1.192
+     - -0 ps (0.0%)
+   * - slow
+     - min latency
      - ``clk``
-     - 18 ns
-     - within 150 um of the middle
+     - 1.079 / 1.079
+     - 1.079 / 1.079
+     - -0 ps (0.0%)
+   * - slow
+     - max latency
+     - ``clk``
+     - 2.328 / 2.328
+     - 2.328 / 2.328
+     - +0 ps (0.0%)
+   * - typ
+     - setup
+     - ``s_axis_tdata[0]``
+     - -0.982 / -0.970
+     - -0.982 / -0.970
+     - +0 ps (0.0%)
+   * - typ
+     - hold
+     - ``s_axis_tdata[0]``
+     - 1.026 / 1.033
+     - 1.026 / 1.033
+     - -0 ps (0.0%)
+   * - typ
+     - setup
+     - ``s_axis_tdata[31]``
+     - -0.590 / -0.674
+     - -0.590 / -0.674
+     - -0 ps (0.0%)
+   * - typ
+     - hold
+     - ``s_axis_tdata[31]``
+     - 0.632 / 0.732
+     - 0.632 / 0.732
+     - -0 ps (0.0%)
+   * - typ
+     - setup
+     - ``s_axis_tvalid``
+     - -0.010 / 0.581
+     - -0.010 / 0.581
+     - -0 ps (0.4%)
+   * - typ
+     - hold
+     - ``s_axis_tvalid``
+     - 0.854 / 0.893
+     - 0.854 / 0.893
+     - -0 ps (0.0%)
+   * - typ
+     - setup
+     - ``s_axis_tlast``
+     - -0.205 / -0.245
+     - -0.205 / -0.245
+     - -0 ps (0.0%)
+   * - typ
+     - hold
+     - ``s_axis_tlast``
+     - 0.745 / 0.748
+     - 0.745 / 0.748
+     - +0 ps (0.0%)
+   * - typ
+     - setup
+     - ``m_axis_tready``
+     - 1.096 / 0.699
+     - 1.096 / 0.700
+     - -0 ps (0.0%)
+   * - typ
+     - hold
+     - ``m_axis_tready``
+     - -0.127 / 0.245
+     - -0.127 / 0.245
+     - -0 ps (0.0%)
+   * - typ
+     - setup
+     - ``reg_req``
+     - 1.798 / 1.867
+     - 1.798 / 1.867
+     - -0 ps (0.0%)
+   * - typ
+     - hold
+     - ``reg_req``
+     - -0.070 / -0.105
+     - -0.070 / -0.105
+     - +0 ps (0.0%)
+   * - typ
+     - setup
+     - ``reg_addr[0]``
+     - 0.016 / 0.057
+     - 0.016 / 0.057
+     - +0 ps (0.2%)
+   * - typ
+     - hold
+     - ``reg_addr[0]``
+     - 0.033 / 0.011
+     - 0.033 / 0.011
+     - -0 ps (0.2%)
+   * - typ
+     - setup
+     - ``reg_wdata[31]``
+     - 0.132 / 0.267
+     - 0.132 / 0.267
+     - +0 ps (0.0%)
+   * - typ
+     - hold
+     - ``reg_wdata[31]``
+     - -0.053 / -0.197
+     - -0.053 / -0.197
+     - +0 ps (0.1%)
+   * - typ
+     - clock to output
+     - ``s_axis_tready``
+     - 2.125 / 2.028
+     - 2.125 / 2.027
+     - +0 ps (0.0%)
+   * - typ
+     - clock to output
+     - ``m_axis_tdata[0]``
+     - 1.700 / 1.690
+     - 1.700 / 1.690
+     - -0 ps (0.0%)
+   * - typ
+     - clock to output
+     - ``m_axis_tdata[31]``
+     - 1.969 / 1.933
+     - 1.969 / 1.933
+     - +0 ps (0.0%)
+   * - typ
+     - clock to output
+     - ``m_axis_tvalid``
+     - 1.912 / 1.867
+     - 1.912 / 1.867
+     - -0 ps (0.0%)
+   * - typ
+     - clock to output
+     - ``reg_ack``
+     - 0.885 / 0.832
+     - 0.885 / 0.832
+     - -0 ps (0.0%)
+   * - typ
+     - clock to output
+     - ``reg_rdata[0]``
+     - 0.771 / 0.742
+     - 0.771 / 0.742
+     - +0 ps (0.0%)
+   * - typ
+     - min latency
+     - ``clk``
+     - 0.716 / 0.716
+     - 0.716 / 0.716
+     - +0 ps (0.0%)
+   * - typ
+     - max latency
+     - ``clk``
+     - 1.585 / 1.585
+     - 1.585 / 1.585
+     - +0 ps (0.0%)
+   * - fast
+     - setup
+     - ``s_axis_tdata[0]``
+     - -0.712 / -0.712
+     - -0.713 / -0.712
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``s_axis_tdata[0]``
+     - 0.739 / 0.748
+     - 0.740 / 0.749
+     - -0 ps (0.0%)
+   * - fast
+     - setup
+     - ``s_axis_tdata[31]``
+     - -0.508 / -0.556
+     - -0.508 / -0.556
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``s_axis_tdata[31]``
+     - 0.534 / 0.589
+     - 0.534 / 0.589
+     - -0 ps (0.0%)
+   * - fast
+     - setup
+     - ``s_axis_tvalid``
+     - -0.096 / 0.289
+     - -0.096 / 0.289
+     - -0 ps (0.0%)
+   * - fast
+     - hold
+     - ``s_axis_tvalid``
+     - 0.622 / 0.640
+     - 0.622 / 0.640
+     - +0 ps (0.0%)
+   * - fast
+     - setup
+     - ``s_axis_tlast``
+     - -0.216 / -0.234
+     - -0.216 / -0.234
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``s_axis_tlast``
+     - 0.567 / 0.566
+     - 0.567 / 0.566
+     - -0 ps (0.0%)
+   * - fast
+     - setup
+     - ``m_axis_tready``
+     - 0.574 / 0.314
+     - 0.574 / 0.314
+     - -0 ps (0.0%)
+   * - fast
+     - hold
+     - ``m_axis_tready``
+     - 0.058 / 0.305
+     - 0.059 / 0.305
+     - -0 ps (0.1%)
+   * - fast
+     - setup
+     - ``reg_req``
+     - 1.149 / 1.149
+     - 1.149 / 1.149
+     - -0 ps (0.0%)
+   * - fast
+     - hold
+     - ``reg_req``
+     - -0.036 / -0.056
+     - -0.036 / -0.056
+     - -0 ps (0.1%)
+   * - fast
+     - setup
+     - ``reg_addr[0]``
+     - -0.001 / 0.014
+     - -0.001 / 0.014
+     - -0 ps (0.3%)
+   * - fast
+     - hold
+     - ``reg_addr[0]``
+     - 0.033 / 0.025
+     - 0.033 / 0.025
+     - +0 ps (0.2%)
+   * - fast
+     - setup
+     - ``reg_wdata[31]``
+     - 0.067 / 0.129
+     - 0.067 / 0.129
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``reg_wdata[31]``
+     - -0.015 / -0.089
+     - -0.015 / -0.089
+     - +0 ps (0.3%)
+   * - fast
+     - clock to output
+     - ``s_axis_tready``
+     - 1.428 / 1.380
+     - 1.428 / 1.380
+     - +0 ps (0.0%)
+   * - fast
+     - clock to output
+     - ``m_axis_tdata[0]``
+     - 1.198 / 1.193
+     - 1.198 / 1.193
+     - +0 ps (0.0%)
+   * - fast
+     - clock to output
+     - ``m_axis_tdata[31]``
+     - 1.379 / 1.361
+     - 1.379 / 1.361
+     - -0 ps (0.0%)
+   * - fast
+     - clock to output
+     - ``m_axis_tvalid``
+     - 1.322 / 1.300
+     - 1.323 / 1.300
+     - -0 ps (0.0%)
+   * - fast
+     - clock to output
+     - ``reg_ack``
+     - 0.579 / 0.554
+     - 0.579 / 0.554
+     - -0 ps (0.0%)
+   * - fast
+     - clock to output
+     - ``reg_rdata[0]``
+     - 0.513 / 0.499
+     - 0.513 / 0.499
+     - -0 ps (0.0%)
+   * - fast
+     - min latency
+     - ``clk``
+     - 0.500 / 0.500
+     - 0.500 / 0.500
+     - -0 ps (0.0%)
+   * - fast
+     - max latency
+     - ``clk``
+     - 1.170 / 1.170
+     - 1.170 / 1.170
+     - -0 ps (0.0%)
 
-Supply pins
-===========
+Every figure agrees within 2%.
 
-``VDD`` and ``VSS`` are pins on TopMetal1, three per rail on the north edge and three on
-the south edge. They sit on the vertical TopMetal1 straps nearest a sixth, a half and
-five sixths of the width, which run the full height, and they reach 10 um into the
-block. The chip's TopMetal2 grid lands on these pins. The macros' array supply is joined
-to ``VDD`` inside the block, and the block draws nothing on TopMetal2.
+.. end generated liberty
 
 Register port
 =============
@@ -136,8 +1000,8 @@ rises while the core is in reset, and STATUS.CORE_RESET tells the host that a co
 reset has occurred. The outcome of a transfer cut by either reset is given in
 Pingtung-AF interface, section Resets and register transfers.
 
-Test pins and modes
-===================
+Test
+====
 
 .. list-table::
    :header-rows: 1
@@ -154,14 +1018,151 @@ Test pins and modes
    * - bist
      - 0
      - 0
-     - memory BIST at 115 MHz, started by a write to BIST_START, 7,686 ``clk`` cycles
+     - memory BIST at 115 MHz, started by a write to BIST_START
    * - shift
      - 1
      - 1
      - scan shift at 40 ns on both clocks, the reset pins drive the resets directly
 
-Scan is full and muxed-D in eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, each
-within one clock domain. ``scan_en`` is also the test enable of every clock gate.
+Memory BIST
+-----------
+
+The BIST runs March C- on all ten macros at once from the register port:
+
+1. Wait until STATUS reads SEARCH_BUSY, RESULT_PENDING and BIST_BUSY low and INPUT_IDLE
+   high, then write 0x1 to BIST_START (0x03).
+2. Poll STATUS (0x02) until BIST_DONE (bit 8) is set, 7,686 ``clk`` cycles after the
+   accepted start. BIST_REFUSED (bit 11) set instead means the start was refused.
+3. Read BIST_RESULT (0x04) and write 0x100 to STATUS to clear BIST_DONE.
+
+A good block reads BIST_RESULT 0x000 and STATUS 0x2110 after a run from reset (CORE_RESET,
+BIST_DONE and INPUT_IDLE set, BIST_FAIL clear). A set bit of BIST_RESULT names the failing
+macro: bits 0 to 3 the spectrum banks S0 to S3, bits 4 to 7 the work banks W0 to W3
+(either port), bits 8 and 9 the tables T0 and T1. The run destroys the memory contents
+and clears TABLES_VALID and any stored block, so the host loads the tables again.
+
+Scan
+----
+
+Scan is full and muxed-D in eight chains. In shift mode both clocks run at 40 ns,
+``rst_n`` and ``reg_rst_n`` drive every reset directly and are held high, and
+``scan_in`` is changed and ``scan_out`` sampled at the falling clock edge. ``scan_en`` is
+also the test enable of every clock gate. The chains have no lockup latches, and each
+holds flops of one clock domain:
+
+.. generated chains
+
+Traced in the netlist of route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` carries
+   * - ``scan_in[0]`` to ``scan_out[0]``
+     - clk
+     - 471
+     - as shifted in
+   * - ``scan_in[1]`` to ``scan_out[1]``
+     - clk
+     - 471
+     - as shifted in
+   * - ``scan_in[2]`` to ``scan_out[2]``
+     - clk
+     - 472
+     - as shifted in
+   * - ``scan_in[3]`` to ``scan_out[3]``
+     - clk
+     - 471
+     - as shifted in
+   * - ``scan_in[4]`` to ``scan_out[4]``
+     - clk
+     - 472
+     - as shifted in
+   * - ``scan_in[5]`` to ``scan_out[5]``
+     - clk
+     - 471
+     - as shifted in
+   * - ``scan_in[6]`` to ``scan_out[6]``
+     - clk
+     - 472
+     - as shifted in
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - reg_clk
+     - 85
+     - as shifted in
+
+.. end generated chains
+
+A bit shifted into ``scan_in[n]`` appears unchanged on ``scan_out[n]`` after as many
+shift cycles as chain n has flops, which is the flush signature that the gate-level
+simulation checks.
+
+Gate-level simulations
+======================
+
+``make final-sims`` runs the memory BIST and a scan flush of every chain on the final
+netlist in Icarus Verilog, with the delays of the slow and of the fast SDF file.
+``make final-sims-damaged`` runs them on a held read data bit of W2, on a flop of chain 0
+whose scan enable is tied low, which cuts the chain in shift, and on an SDF file left
+unread, and each must fail.
+
+Icarus reads neither escaped names nor bus bits from an SDF file and stops reading the
+file at the first construct that it does not parse. The scripts therefore give the
+simulation copy of the netlist plain instance names, turn every wire delay into a
+delayed assign in the netlist, and pass the cells' unconditional paths to
+``$sdf_annotate``, with each memory's data outputs at the mean of their bits. The
+memories' Liberty has no arc from the BIST clock, which shares the functional clock's net,
+so the BIST clock takes the functional clock's path. Wire delays to the output ports are
+left out, and the scan run keeps port models of the memories, so their delays are not
+annotated there. A run fails on any SDF message from the simulator, and a few flops and a
+memory are probed to show that their delays in the simulation are the annotated ones.
+Icarus performs no timing checks, so a setup or hold miss shows only where it changes a
+result.
+
+.. generated simulations
+
+From route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Simulation
+     - Result
+   * - memory BIST, slow
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 45777 cells and 104071 wire delays from pingtung_af_slow.sdf, 76 wire delays to output ports left out, 8 probed transitions as annotated (336 s)
+   * - memory BIST, fast
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 45777 cells and 104071 wire delays from pingtung_af_fast.sdf, 76 wire delays to output ports left out, 8 probed transitions as annotated (282 s)
+   * - scan shift, slow
+     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 45767 cells and 104071 wire delays from pingtung_af_slow.sdf, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 4 probed transitions as annotated, 346 s
+   * - scan shift, fast
+     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 45767 cells and 104071 wire delays from pingtung_af_fast.sdf, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 4 probed transitions as annotated, 312 s
+
+.. end generated simulations
+
+Fill and density
+================
+
+The flow places decap and fill cells in every row gap and adds the kit's metal fill. The
+sign-off DRC run of route-trial-2 found the global density of Metal2 to Metal5 under the
+kit's 35% and the coverage of Metal2 to Metal4 under 25% in some 800 um windows. These
+figures are to be replaced by the sign-off run of the final layout.
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - open items of the block
+     - listed in the sign-off pending list, ``signoff/pending``
 
 Restrictions
 ============

@@ -8,6 +8,8 @@ import sys
 import time
 from pathlib import Path
 
+from sdf_annotation import AnnotationError, Simulation, picosecond_models
+
 root = Path(__file__).resolve().parent.parent
 final_netlist = root / "build/flow/results/ihp-sg13g2/pingtung_af/base/6_final.v"
 pdk_root = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -26,7 +28,12 @@ sram_models = [
 
 control_outputs = ["s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "reg_ack"]
 
-# BIST_RESULT bit of each macro, work banks by port
+# BIST_RESULT bit of each macro, work banks by port, and the read data of each
+fault_sites = {f"S{index}": (f"g_spectrum[{index}].u_bank.u_macro", "A_DOUT") for index in range(4)}
+fault_sites.update({f"W{index}": (f"g_work[{index}].u_bank.u_macro", "A_DOUT") for index in range(4)})
+fault_sites.update({f"W{index}B": (f"g_work[{index}].u_bank.u_macro", "B_DOUT") for index in range(4)})
+fault_sites.update({f"T{index}": (f"g_table[{index}].u_bank.u_macro", "A_DOUT") for index in range(2)})
+fault_bit = 13
 fault_bits = {f"S{index}": index for index in range(4)}
 fault_bits.update({f"W{index}": 4 + index for index in range(4)})
 fault_bits.update({f"W{index}B": 4 + index for index in range(4)})
@@ -38,6 +45,11 @@ fault_bits.update({"T0": 8, "T1": 9})
 # skew the clocks that they drive.
 flop_delay_ns = 0.1
 run_limit_s = 900
+sdf_run_limit_s = 3600
+
+
+# instances whose delays the BIST run must show
+bist_probes = [("u_bist.addr[0]$_DFFE_PN0P_", "CLK", "Q"), ("g_spectrum[0].u_bank.u_macro", "A_CLK", "A_DOUT")]
 
 
 class Failure(Exception):
@@ -125,7 +137,7 @@ def rename_instance(match, nets):
     return match.group(0)[:start - offset] + name + "_cell " + match.group(0)[end - offset:]
 
 
-def prepare(netlist, out, damage=None):
+def prepare(netlist, out, damage=None, sdf=None, probes=()):
     for tool in ("iverilog", "vvp"):
         if not shutil.which(tool):
             raise Failure(f"{tool} is not installed")
@@ -143,44 +155,72 @@ def prepare(netlist, out, damage=None):
         text, flop = remove_reset(text, damage, outputs, sequential)
         note = f", reset removed from {flop} behind {damage}"
 
-    # an instance named like a net is illegal and Icarus stops on it, so the copy renames the instance
-    nets = set(re.findall(r"^\s*wire\s+(?:\[[^]]*\]\s*)?(\S+)\s*;", text, re.M))
-    text = instance_pattern.sub(lambda match: rename_instance(match, nets), text)
-
+    out.mkdir(parents=True, exist_ok=True)
     used = {cell for cell in sequential if re.search(rf"^\s*{cell}\s", text, re.M)}
     if not used:
         raise Failure(f"{netlist} contains no flop of the kit")
+
+    # with an SDF file the cells keep their own delays, and the copy gets plain instance names and wire delays
+    if sdf:
+        simulation = Simulation(text, require(sdf, "SDF file"))
+        try:
+            summary = simulation.prepare(probes)
+        except AnnotationError as error:
+            raise Failure(f"SDF {sdf}: {error}")
+        (out / "sdf_probes.vh").write_text(simulation.probe_text)
+        (out / "netlist.v").write_text(simulation.text)
+        (out / "annotate.sdf").write_text(simulation.sdf)
+        (out / "cell_delay.v").write_text("")
+        return note, simulation, summary
+
+    # an instance named like a net is illegal and Icarus stops on it, so the copy renames the instance
+    nets = set(re.findall(r"^\s*wire\s+(?:\[[^]]*\]\s*)?(\S+)\s*;", text, re.M))
+    text = instance_pattern.sub(lambda match: rename_instance(match, nets), text)
     for cell in used:
         text = re.sub(rf"^(\s*){cell}(\s)", rf"\1delayed_{cell}\2", text, flags=re.M)
-
-    out.mkdir(parents=True, exist_ok=True)
     (out / "netlist.v").write_text(text)
     (out / "cell_delay.v").write_text(delay_wrappers(used, ports, outputs))
-    return note
+    return note, None, ""
 
 
-def simulate(testbench, top, out, plusargs=()):
+def simulate(testbench, top, out, simulation=None):
     models = [require(stdcell_dir / name, "cell models") for name in ("sg13g2_stdcell.v", "sg13g2_udp.v")]
-    models += [require(sram_dir / name, "SRAM model") for name in sram_models]
+    srams = [require(sram_dir / name, "SRAM model") for name in sram_models]
     testbenches = root / "tb/gate"
-    sources = [testbenches / testbench, out / "cell_delay.v", out / "netlist.v"] + models
+    command = ["iverilog", "-g2005", "-I", str(out), "-I", str(testbenches), "-s", top, "-o", str(out / "sim.vvp")]
+    limit = run_limit_s
+
+    # The memory models follow the cells' time scale and take their paths from the SDF file, where the
+    # functional ones have none.
+    if simulation:
+        models = picosecond_models(models, out)
+        command += ["-gspecify", f"-DSDF_FILE=\"{out / 'annotate.sdf'}\""]
+        limit = sdf_run_limit_s
+    else:
+        command.append("-DFUNCTIONAL")
+    sources = [testbenches / testbench, out / "cell_delay.v", out / "netlist.v"] + models + srams
+    command += [str(path) for path in sources]
 
     compile_log = out / "compile.log"
-    command = ["iverilog", "-g2005", "-DFUNCTIONAL", "-I", str(testbenches), "-s", top, "-o", str(out / "sim.vvp")]
-    command += [str(path) for path in sources]
     with open(compile_log, "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         raise Failure(f"iverilog failed, see {compile_log}")
 
     sim_log = out / "sim.log"
-    command = ["vvp", "-n", str(out / "sim.vvp")] + list(plusargs)
     with open(sim_log, "w") as log:
         try:
-            subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=out, timeout=run_limit_s)
+            subprocess.run(["vvp", "-n", str(out / "sim.vvp")], stdout=log, stderr=subprocess.STDOUT, cwd=out,
+                           timeout=limit)
         except subprocess.TimeoutExpired:
-            raise Failure(f"simulation ran past {run_limit_s} s, see {sim_log}")
-    return sim_log.read_text()
+            raise Failure(f"simulation ran past {limit} s, see {sim_log}")
+    text = sim_log.read_text()
+    if simulation:
+        try:
+            simulation.check_log(text)
+        except AnnotationError as error:
+            raise Failure(f"annotation: {error}")
+    return text
 
 
 def verdict(log, name):
@@ -199,7 +239,7 @@ def values(log):
 
 def run_reset(args):
     out = Path(args.out).resolve()
-    note = prepare(Path(args.netlist), out, args.damage)
+    note, _, _ = prepare(Path(args.netlist), out, args.damage)
     log = simulate("reset_tb.v", "reset_tb", out)
     try:
         verdict(log, "RESET")
@@ -212,9 +252,17 @@ def run_reset(args):
 
 def run_bist(args):
     out = Path(args.out).resolve()
-    prepare(Path(args.netlist), out)
-    plusargs = [f"+fault={args.inject_fault}"] if args.inject_fault else []
-    log = simulate("bist_tb.v", "bist_tb", out, plusargs)
+    _, simulation, annotation = prepare(Path(args.netlist), out, sdf=args.sdf, probes=bist_probes)
+    site = ""
+    if args.inject_fault:
+        instance, port = fault_sites[args.inject_fault]
+        path = simulation.names[instance] if simulation else f"\\{instance} "
+        site = (f"force dut.{path}.{port}[{fault_bit}] = 1'b0;\n"
+                f"$display(\"%0.3f ns: read data bit {fault_bit} of {args.inject_fault} held at 0\", $realtime);\n")
+    (out / "fault_site.vh").write_text(site)
+    log = simulate("bist_tb.v", "bist_tb", out, simulation)
+    if simulation:
+        annotation = f", {annotation}, {simulation.observed} probed transitions as annotated"
     figures = values(log)
     if "bist_result" not in figures:
         verdict(log, "BIST")
@@ -227,11 +275,12 @@ def run_bist(args):
         expected = fault_bits[args.inject_fault]
         if result == 1 << expected:
             raise Failure(f"BIST_RESULT 0x{result:03x} flags {', '.join(flagged)}, where the fault was injected "
-                          f"({args.inject_fault}), done after {window}")
+                          f"({args.inject_fault}), done after {window}{annotation}")
         raise Failure(f"fault injected on {args.inject_fault}, but BIST_RESULT reads 0x{result:03x}")
 
     verdict(log, "BIST")
-    return f"March C- on {sum(macro_counts.values())} macros, BIST_DONE after {window}, BIST_RESULT 0x{result:03x}"
+    return (f"March C- on {sum(macro_counts.values())} macros, BIST_DONE after {window}, BIST_RESULT 0x{result:03x}"
+            f"{annotation}")
 
 
 def main():
@@ -249,6 +298,7 @@ def main():
     bist.add_argument("--out", default=str(root / "build/gate/bist"))
     bist.add_argument("--inject-fault", nargs="?", const="W2B", choices=sorted(fault_bits),
                       help="hold one read data bit of this macro at 0 (W0B to W3B: port B)")
+    bist.add_argument("--sdf", help="annotate the delays of this SDF file, written for the same netlist")
 
     args = parser.parse_args()
     started = time.time()

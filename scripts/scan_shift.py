@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: python3 scripts/scan_shift.py --netlist FILE.v [--out DIR] [--damage [enable|link]]
+# usage: python3 scripts/scan_shift.py --netlist FILE.v [--out DIR] [--sdf FILE.sdf] [--damage [enable|link|annotation]]
 import argparse
 import os
 import random
@@ -10,6 +10,8 @@ import sys
 import time
 from pathlib import Path
 
+from sdf_annotation import AnnotationError, Simulation, picosecond_models
+
 repository = Path(__file__).resolve().parent.parent
 testbench = repository / "tb" / "gate" / "scan_shift_tb.sv"
 top = "pingtung_af"
@@ -17,6 +19,7 @@ chain_count = 8
 flush_cycles = 64
 seed = 20241
 simulation_timeout = 1200
+sdf_simulation_timeout = 3600
 
 buffer_cell = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 inverter_cell = re.compile(r"sg13g2_inv_\d+$")
@@ -506,7 +509,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--out", type=Path, default=repository / "build" / "gate" / "scan")
-    parser.add_argument("--damage", nargs="?", const="enable", choices=["enable", "link"])
+    parser.add_argument("--damage", nargs="?", const="enable", choices=["enable", "link", "annotation"],
+                        help="tie a chain flop's scan enable or scan input low, or leave the SDF file unread")
+    parser.add_argument("--sdf", type=Path, help="annotate the delays of this SDF file, written for the same netlist")
     arguments = parser.parse_args()
     began = time.time()
     damage_note = None
@@ -541,7 +546,11 @@ def main():
         design = Design(netlist, models)
 
         # damaged copy
-        if arguments.damage:
+        if arguments.damage == "annotation":
+            if not arguments.sdf:
+                raise Failure("an unread SDF file needs --sdf")
+            damage_note = "SDF file left unread"
+        elif arguments.damage:
             if netlist.module != top:
                 raise Failure(f"netlist module is {netlist.module}, expected {top}")
             chains = [design.trace(chain) for chain in range(chain_count)]
@@ -587,25 +596,54 @@ def main():
         pattern = ["".join(generator.choice("01") for chain in range(chain_count)) for cycle in range(cycles)]
         (out / "pattern.mem").write_text("\n".join(pattern) + "\n")
         used_cells = {instance.cell for instance in netlist.instances.values()}
-        delayed_cells(cell_library / "sg13g2_stdcell.v", out / "cells_delayed.v", used_cells)
         macro_stubs(macros, out / "macro_stubs.v")
-
-        # compile and shift
-        simulated, clashes = simulation_copy(netlist, out / f"{netlist.path.stem}_simulated.v")
-        if clashes:
-            print(f"note: {len(clashes)} instances share their name with a net (first {clashes[0].name}),"
-                  f" renamed in {simulated}")
         executable = out / "scan_shift.vvp"
         trace_file = out / "trace.txt"
         trace_file.unlink(missing_ok=True)
-        run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(executable), str(testbench),
-             str(simulated), str(out / "cells_delayed.v"), str(cell_library / "sg13g2_udp.v"),
-             str(out / "macro_stubs.v")], out / "compile.log", 600)
+        flags = ["-g2012"]
+        timeout = simulation_timeout
+        annotation = None
+        annotated = ""
+
+        # with an SDF file the cells keep their own delays, and the copy gets plain instance names and wire delays
+        if arguments.sdf:
+            if not arguments.sdf.is_file():
+                raise Failure(f"no SDF file {arguments.sdf}")
+            annotation = Simulation(netlist.text, arguments.sdf, skipped_cells=macros)
+            try:
+                summary = annotation.prepare([(chains[0][0][0].name.lstrip("\\"), "CLK", "Q")])
+            except AnnotationError as error:
+                raise Failure(f"SDF {arguments.sdf}: {error}")
+            (out / "sdf_probes.vh").write_text(annotation.probe_text)
+            simulated = out / f"{netlist.path.stem}_annotated.v"
+            simulated.write_text(annotation.text)
+            (out / "annotate.sdf").write_text(annotation.sdf)
+            cell_models = picosecond_models([cell_library / "sg13g2_stdcell.v", cell_library / "sg13g2_udp.v"], out)
+            flags += ["-gspecify", f"-DSDF_FILE=\"{out / 'annotate.sdf'}\"", "-I", str(out)]
+            timeout = sdf_simulation_timeout
+        else:
+            delayed_cells(cell_library / "sg13g2_stdcell.v", out / "cells_delayed.v", used_cells)
+            cell_models = [out / "cells_delayed.v", cell_library / "sg13g2_udp.v"]
+            simulated, clashes = simulation_copy(netlist, out / f"{netlist.path.stem}_simulated.v")
+            if clashes:
+                print(f"note: {len(clashes)} instances share their name with a net (first {clashes[0].name}),"
+                      f" renamed in {simulated}")
+
+        # compile and shift
+        run(["iverilog", *flags, "-s", "scan_shift_tb", "-o", str(executable), str(testbench), str(simulated),
+             *map(str, cell_models), str(out / "macro_stubs.v")], out / "compile.log", 600)
         if "will not be driven" in (out / "compile.log").read_text():
             raise Failure(f"{shutil.which('iverilog')} leaves the delayed clock and data of the cell models"
                           " undriven, Icarus 13 or later is needed")
+        plusargs = ["+skip_annotation"] if arguments.damage == "annotation" else []
         run(["vvp", "-n", str(executable), f"+pattern={out / 'pattern.mem'}", f"+trace={trace_file}",
-             f"+cycles={cycles}"], out / "simulation.log", simulation_timeout)
+             f"+cycles={cycles}", *plusargs], out / "simulation.log", timeout)
+        if annotation:
+            try:
+                probed = annotation.check_log((out / "simulation.log").read_text())
+            except AnnotationError as error:
+                raise Failure(f"annotation: {error}")
+            annotated = f", {summary}, {probed} probed transitions as annotated"
 
         # compare against the traced lengths
         if not trace_file.is_file():
@@ -643,7 +681,8 @@ def main():
     clocks = " and ".join(f"{' '.join(members)} on {domain}" for domain, members in groups.items())
     print(f"PASS  scan shift: {chain_count} chains, {sum(lengths)} flops,"
           f" traced and observed lengths {' '.join(map(str, lengths))}, chains {clocks},"
-          f" {latch_count} lockup latches, {cycles} shift cycles, {time.time() - began:.0f} s")
+          f" {latch_count} lockup latches, {cycles} shift cycles{annotated},"
+          f" {time.time() - began:.0f} s")
     return 0
 
 

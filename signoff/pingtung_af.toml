@@ -67,3 +67,24 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "with test_mode high the reset synchronizers are bypassed, so that every reset is driven from its pin during scan"
+
+# hand-off views, committed as copies of what make views writes
+[[rebuilt]]
+committed = "views/pingtung_af.lef"
+built = "build/views/pingtung_af.lef"
+
+[[rebuilt]]
+committed = "views/pingtung_af_*.lib"
+built = "build/views/pingtung_af_*.lib"
+
+[[rebuilt]]
+committed = "views/pingtung_af_func.sdc"
+built = "build/views/pingtung_af_func.sdc"
+
+[[rebuilt]]
+committed = "views/pingtung_af_bist.sdc"
+built = "build/views/pingtung_af_bist.sdc"
+
+[[rebuilt]]
+committed = "views/pingtung_af_shift.sdc"
+built = "build/views/pingtung_af_shift.sdc"

@@ -16,7 +16,6 @@ module bist_tb;
   reg     done_seen;
   reg [31:0] status;
   reg [31:0] result;
-  reg [8*4:1] fault;
 
   task error;
     input [8*80:1] message;
@@ -37,29 +36,17 @@ module bist_tb;
     forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
   end
 
-  // one read data bit held at 0 on the chosen macro
+  // one read data bit held at 0 on the chosen macro, or nothing, as the script writes it
   task inject_fault;
     begin
-      case (fault)
-        "S0": force dut.\g_spectrum[0].u_bank.u_macro .A_DOUT[13] = 1'b0;
-        "S1": force dut.\g_spectrum[1].u_bank.u_macro .A_DOUT[13] = 1'b0;
-        "S2": force dut.\g_spectrum[2].u_bank.u_macro .A_DOUT[13] = 1'b0;
-        "S3": force dut.\g_spectrum[3].u_bank.u_macro .A_DOUT[13] = 1'b0;
-        "W0": force dut.\g_work[0].u_bank.u_macro .A_DOUT[13] = 1'b0;
-        "W1": force dut.\g_work[1].u_bank.u_macro .A_DOUT[13] = 1'b0;
-        "W2": force dut.\g_work[2].u_bank.u_macro .A_DOUT[13] = 1'b0;
-        "W3": force dut.\g_work[3].u_bank.u_macro .A_DOUT[13] = 1'b0;
-        "W0B": force dut.\g_work[0].u_bank.u_macro .B_DOUT[13] = 1'b0;
-        "W1B": force dut.\g_work[1].u_bank.u_macro .B_DOUT[13] = 1'b0;
-        "W2B": force dut.\g_work[2].u_bank.u_macro .B_DOUT[13] = 1'b0;
-        "W3B": force dut.\g_work[3].u_bank.u_macro .B_DOUT[13] = 1'b0;
-        "T0": force dut.\g_table[0].u_bank.u_macro .A_DOUT[13] = 1'b0;
-        "T1": force dut.\g_table[1].u_bank.u_macro .A_DOUT[13] = 1'b0;
-        default: error("unknown fault location");
-      endcase
-      $display("%0.3f ns: read data bit 13 of %0s held at 0", $realtime, fault);
+`include "fault_site.vh"
     end
   endtask
+
+`ifdef SDF_FILE
+  initial $sdf_annotate(`SDF_FILE, dut);
+`include "sdf_probes.vh"
+`endif
 
   initial begin
     busy_seen = 1'b0;
@@ -88,7 +75,7 @@ module bist_tb;
 
     access(1'b0, 8'h00, 32'd0, result);
     if (result !== 32'h5041_4631) error("ID does not read 5041_4631");
-    if ($value$plusargs("fault=%s", fault)) inject_fault;
+    inject_fault;
 
     // start and wait for BIST_DONE
     access(1'b1, 8'h03, 32'd1, result);

@@ -1,4 +1,4 @@
-`timescale 1ns/10ps
+`timescale 1ns/1ps
 
 module scan_shift_tb;
 
@@ -39,6 +39,11 @@ module scan_shift_tb;
     .reg_rdata(),
     .reg_ack()
   );
+
+`ifdef SDF_FILE
+  initial if (!$test$plusargs("skip_annotation")) $sdf_annotate(`SDF_FILE, dut);
+`include "sdf_probes.vh"
+`endif
 
   reg [7:0] pattern [0:65535];
   string pattern_file;
