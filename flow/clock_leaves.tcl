@@ -111,3 +111,65 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock leaves: $centred leaf buffers moved to their registers' centre"
+
+# registers far from their leaf buffer
+# A leaf net can still hold a register well away from the rest, whose clock slew then exceeds 150 ps at the
+# typical corner (24 pins in route-4, up to 407 ps). Such a register is moved to the nearest buffer beside
+# its own on the same parent net that has room and stands closer to it.
+set far [expr {60 * $dbu}]
+set rehung 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master findMTerm X] eq "NULL" || [$master findMTerm A] eq "NULL"} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  set parent [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $parent eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [$inst getLocation] bx by
+  foreach load [$output getITerms] {
+    set register [$load getInst]
+    if {$register eq $inst || ![[$register getMaster] isSequential]} {
+      continue
+    }
+    lassign [$register getLocation] x y
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance <= $far} {
+      continue
+    }
+    set best ""
+    foreach sibling [$parent getITerms] {
+      set other [$sibling getInst]
+      if {$other eq $inst || [[$other getMaster] findMTerm X] eq "NULL"} {
+        continue
+      }
+      set other_output [[$other findITerm X] getNet]
+      if {$other_output eq "NULL" || [llength [$other_output getITerms]] > 8} {
+        continue
+      }
+      set other_leaf 1
+      foreach other_load [$other_output getITerms] {
+        if {[$other_load getInst] ne $other && ![[[$other_load getInst] getMaster] isSequential]} {
+          set other_leaf 0
+        }
+      }
+      if {!$other_leaf} {
+        continue
+      }
+      lassign [$other getLocation] ox oy
+      set other_distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$other_distance < $distance} {
+        set best $other_output
+        set distance $other_distance
+      }
+    }
+    if {$best ne ""} {
+      $load disconnect
+      $load connect $best
+      incr rehung
+    }
+  }
+}
+puts "clock leaves: $rehung registers moved to a closer leaf buffer"

@@ -90,9 +90,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(flow_dir)/decap.tcl
 
-# repair on the extracted routed wires, where they still miss
-export POST_DETAIL_ROUTE_TCL = $(flow_dir)/eco.tcl
-
 # finishing: plain fill cells after routing; metal, Activ and top-metal fill is added to the GDS by
 # scripts/fill.py
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -61,9 +61,12 @@ proc tile_clear_y {y tall step tile} {
 }
 
 # The strips along the north and south edges hold thirteen rows, so twelve stay free of the macro halo.
-# The channels take fifteen, since the outer rows' buses run along them to the middle gap.
+# The channels take fifteen, since the outer rows' buses run along them to the middle gap. The south one
+# takes seventeen: 200 to 225 nets cross each of its sections against about 220 horizontal tracks in
+# fifteen rows, and the global routes overflowed at its ends (runs grt-16 and route-5).
 set strip [expr {13 * $row_height}]
 set channel [expr {15 * $row_height}]
+set south_channel [expr {17 * $row_height}]
 set north_top [expr {$core_uy - $strip}]
 set south_bottom [expr {$core_ly + $strip}]
 set north_bottom $north_top
@@ -97,7 +100,7 @@ foreach row {north_row south_row} orient {R0 MX} {
 
 # work rows, on the row grid, each a channel away from its outer row
 set north_work_y [expr {$core_ly + floor(($north_bottom - $channel - $height(work) - $core_ly) / $row_height) * $row_height}]
-set south_work_y [expr {$core_ly + ceil(($south_top + $channel - $core_ly) / $row_height) * $row_height}]
+set south_work_y [expr {$core_ly + ceil(($south_top + $south_channel - $core_ly) / $row_height) * $row_height}]
 set north_work_y [tile_clear_y $north_work_y $height(work) -$row_height $tile]
 set south_work_y [tile_clear_y $south_work_y $height(work) $row_height $tile]
 if {$south_work_y + $height(work) >= $north_work_y} {

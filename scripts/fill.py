@@ -209,9 +209,22 @@ class Design:
                     shapes += placed
 
                 # Parts of the free area that meet only at a corner, or across a sliver that opening
-                # removed, are filled each on its own, so their shapes can come closer than the gap.
-                faults = shapes.space_check(units(fill.gap)).polygons()
+                # removed, are filled each on its own, so their shapes can come closer than the gap or
+                # touch at a corner, which merges them into one shape with a neck of no width.
+                faults = shapes.space_check(units(fill.gap)).polygons() + shapes.width_check(units(fill.gap)).polygons()
                 result.shapes(target_layer).insert(shapes.not_interacting(faults))
+
+        # shapes of neighbouring tiles can meet the same way across the tile edge, and shapes that touch
+        # only at a corner are taken apart here and dropped in pairs
+        placed = db.Region(result.shapes(target_layer))
+        placed.min_coherence = False
+        placed = placed.merged()
+        touching = placed.sized(1).merged().interacting(placed, 2)
+        faults = placed.space_check(units(fill.gap)).polygons() + touching
+        if not faults.is_empty():
+            kept = placed.not_interacting(faults)
+            result.shapes(target_layer).clear()
+            result.shapes(target_layer).insert(kept)
 
         shapes = result.shapes(target_layer)
         return scratch, result, shapes.size(), db.Region(shapes).area() * dbu * dbu

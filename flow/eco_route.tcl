@@ -55,6 +55,20 @@ detailed_placement
 check_placement
 source [file join [file dirname [info script]] decap.tcl]
 
+# The router reads back its own wires at the memory pins and the block's pins as diagonal segments and
+# stops (DRT-1010), so every net on a memory pin or a block pin is routed again as well.
+proc eco_on_macro {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # the wires of every net whose pins were added, removed, changed or moved are routed again
 set touched 0
 foreach net [$block getNets] {
@@ -62,7 +76,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {[info exists before($name)] && $before($name) eq [eco_signature $net]} {
+  if {[info exists before($name)] && $before($name) eq [eco_signature $net] && ![eco_on_macro $net]} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
