@@ -80,12 +80,12 @@ Fixes that followed
 * The fill drops any shapes that meet at a corner, across tile edges too.
 * Leaf nets move a register more than 60 um from its buffer to a closer sibling leaf
   buffer after the clock tree.
-* A repair stage on the extracted route (``flow/eco_route.tcl``) was tried on route-4's
+* A repair stage on the extracted route was tried on route-4's
   routed database in a scratch session. It found a setup WNS of -1.022 ns, 14 slew and 2
   capacitance faults on its own extraction, inserted 18 buffers and 32 hold buffers and
   resized 66 cells, but could not reach zero setup, and its detailed route of the 3,512
   touched nets stood at 196,721 violations within the first iteration, so it was stopped
-  and is not part of the flow.
+  and was not kept in the flow.
 
 The route-5 attempt (commit 50efa6f) took the same settings with the new rows. Its first
 global route overflowed by 5 at both ends of the south channel, and the incremental

@@ -258,3 +258,23 @@ except where a row says otherwise.
      - density and fill rules clean on every filled layout
      - n/a
      - drc-fill
+   * - route-4
+     - f3e24be with placement density 0.80
+     - detailed route, fill, GDS, whole sign-off run
+     - -1.614 (sign-off, func)
+     - n/a
+     - -0.024 (sign-off, fast)
+     - 0
+     - 0 router violations; NW.b1 300, fill 4
+     - 0.681 (56.4% of core less macros)
+     - route-4
+   * - route-5
+     - 50efa6f
+     - global route, failed after repair (GRT-0232)
+     - n/a
+     - n/a
+     - n/a
+     - 5 (first route)
+     - not routed
+     - n/a
+     - route-4
