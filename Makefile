@@ -187,7 +187,7 @@ own-checks-damaged:
 	! python3 scripts/check_bench_period.py $(checks)/report_slow_candidate.json
 	@echo "every own check rejected its damaged input"
 
-# from a clean checkout to the filled GDS, then the sign-off command and the own checks
+# from a clean checkout to the filled GDS and the hand-off views, then the sign-off command and the own checks
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory synth
@@ -198,6 +198,7 @@ signoff:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory views
 	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/pingtung_af.toml -D flow=$(WORK) --out build/signoff/full || status=1; \

@@ -714,18 +714,21 @@ band. No macro is rotated.
      - 45.36
      -
 
-The strips are twelve rows (45.36 um) clear of the macro halo and the channels fifteen
-rows (56.70 um), so the fixed rows take about 868 um of the height and the band takes the
-rest, about 288 um. The channels are two rows wider than first planned, because the
-outer rows' buses run along them to the middle gap (run grt-4). The north outer row
-is as tall as a spectrum bank, because it holds S0.
+The strips are twelve rows (45.36 um) clear of the macro halo, the north channel fifteen
+rows (56.70 um) and the south channel seventeen (64.26 um), so the fixed rows take about
+885 um of the height and the band takes the rest, about 271 um. The channels are wider
+than first planned, because the outer rows' buses run along them to the middle gap (run
+grt-4). The south channel carries 200 to 225 nets across each of its sections, against
+about 220 horizontal tracks in fifteen rows, and global routes at fifteen rows overflowed
+at its ends (runs grt-16 to route-6). The north outer row is as tall as a spectrum bank,
+because it holds S0.
 
 A row of macros then moves away from the core edge by whole cell rows until each of its
 edges leaves at least 2 um of the global route's tile (7.2 um, 15 Metal2 pitches)
 outside the macro. Where an edge left less, the router placed that tile's vias inside
 the macro, and routes route-2 and route-3 left over 400 shorts along the south rows'
 edges. The rule moves the south outer row and the south work banks up by one row each
-(S1 to S3 at y = 64.26 um, W2 and W3 at 313.74 um), so the south strip holds thirteen
+(S1 to S3 at y = 64.26 um, W2 and W3 at 321.30 um with the wider south channel), so the south strip holds thirteen
 free rows and the band is 3.78 um shorter. The north rows already meet it.
 
 Each outer row holds three macros, which take 1,249.92 um and leave 487.68 um of
@@ -741,9 +744,12 @@ power straps take 14, which leaves about 112 for the roughly 90 signals of a col
 
 The channels carry partial placement blockages that hold them near 30% density, for pin
 escape and the capture registers. Gaps between outer macros get hard blockages. The
-strips hold the north-edge logic and spares at a lower density. The band and the areas
-beside the work banks then run at about 63% to 69%, and the crossbar congestion is
-judged at that density.
+strips hold the north-edge logic and spares at a lower density. The placer's target
+density is 0.82, so that the band's logic stays in the band and the middle gaps and
+does not spread south of the work banks, where its nets would cross the south work row
+(870 crossings at a density of 0.68 against 1,192 tracks, run grt-16). The band and the
+areas beside the work banks then run near 80%, and the crossbar congestion is judged at
+that density.
 
 The input unit is at the west end of the band, and the result unit and the search
 controller at the east end. The spectrum input pins are on the west edge and the result

@@ -49,9 +49,10 @@ export POST_PDN_TCL = $(flow_dir)/supply_pins.tcl
 # placement
 # The placer's target density sets how far the logic spreads. At 0.68 it filled 82% of the free area, a
 # sixth of the band's logic went south of the work banks, and 870 nets crossed the south work row where
-# the middle gap and the TopMetal1 tracks over W2 and W3 offer about 1,140 (run grt-15). At 0.80 the logic
-# holds together in the band and the middle gaps.
-export PLACE_DENSITY = 0.80
+# the middle gap and the TopMetal1 tracks over W2 and W3 offer about 1,192 (run grt-15). At 0.80 the logic
+# held together in the band and the middle gaps, but the global route still overflowed by 1 to 5 at the
+# south channel's ends (grt-16, route-5, route-6), and at 0.82 it did not (route-7).
+export PLACE_DENSITY = 0.82
 export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
 
 # scan chains stitched by location and spare groups placed, both after global placement
