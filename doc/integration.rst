@@ -114,7 +114,7 @@ the date at which they were written, so their checksums change with every run.
 
 .. generated checksums
 
-From route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+From route-7 at commit c6c37b6.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +123,17 @@ From route-trial-2, the trial layout of commit e0ec244, to be replaced by the fi
    * - View
      - SHA-256
    * - ``build/views/pingtung_af.gds``
-     - ``e1fa8bba3374f679204483ca8996319af07c13c3076e0472ca65196bbab83a84``
+     - ``09ddb723ca5f2ef9aec9a8e1e7bcd8dfd8cf6ea2beed6956bd9e7f8e82589f76``
    * - ``build/views/pingtung_af.v``
-     - ``074da0fb960303b5968a6e1c232d96f07e85d6bdb90776d7bdee8c24bfb7fd73``
+     - ``859be66ff595da34f18c51d1043e25255318831d65df1f423664a0bcaa992151``
    * - ``build/views/pingtung_af_pg.v``
-     - ``014357b268db2674fc44e5900dc816aff2ee2b6eb70e6dd716bf635166b89cdd``
+     - ``12523314cc3e5e5e3ff98b051b0522be25c89caca937af2ecd6119c695c1efc1``
    * - ``build/views/pingtung_af_slow.spef``
-     - ``967e220a612664ad461bd4dbe5aeda64acd8dc1e03d5dcf522364fab791dce1c``
+     - ``73e5c4f05221b53d7ebd84fabb3d23ac6bb0dffc465ce00372f4ed8b7960e147``
    * - ``build/views/pingtung_af_typ.spef``
-     - ``290b195cad310ee750dd84042d640a62e4a3f6341a3fdf0e4de547f9f21015ce``
+     - ``68958cad6e075cda2387e87cf7297b28516770635c22ea2dcd12789a69e25c79``
    * - ``build/views/pingtung_af_fast.spef``
-     - ``8707fdeccf9d387936cb88ae98af1435cb2a0b4564eefe68c42f963b054ba23d``
+     - ``f61e9c75cc703494bae72700d1ea56561d685300ee1e9db925289f75b92f3217``
 
 .. end generated checksums
 
@@ -145,7 +145,7 @@ the centre of the pin along its edge, measured from the block's lower left corne
 
 .. generated pins
 
-Generated from the abstract of route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+Generated from the abstract of route-7 at commit c6c37b6.
 
 .. list-table::
    :header-rows: 1
@@ -187,29 +187,29 @@ Generated from the abstract of route-trial-2, the trial layout of commit e0ec244
      - 729.12 to 1027.68
      - x
    * - north
-     - ``reg_we``
-     - Metal2
-     - 742.56
-     - x
-   * - north
      - ``scan_en``
      - Metal2
-     - 743.52
+     - 739.68
      - x
    * - north
      - ``scan_out[7:0]``
      - Metal2
-     - 744.48 to 751.20
+     - 740.64 to 748.32
      - x
    * - north
      - ``reg_rdata[31:0]``
      - Metal2
-     - 752.16 to 1026.72
+     - 750.24 to 1025.76
      - x
    * - north
      - ``reg_addr[7:0]``
      - Metal2
-     - 756.96 to 828.00
+     - 806.88 to 1026.72
+     - x
+   * - north
+     - ``reg_we``
+     - Metal2
+     - 835.68
      - x
    * - north
      - ``rst_n``
@@ -234,22 +234,22 @@ Generated from the abstract of route-trial-2, the trial layout of commit e0ec244
    * - north
      - ``scan_in[7:0]``
      - Metal2
-     - 994.08 to 1000.80
+     - 990.24 to 996.96
      - x
    * - north
      - ``reg_ack``
      - Metal2
-     - 1001.76
-     - x
-   * - north
-     - ``reg_req``
-     - Metal2
-     - 1013.28
+     - 997.92
      - x
    * - north
      - ``test_mode``
      - Metal2
-     - 1025.76
+     - 1004.64
+     - x
+   * - north
+     - ``reg_req``
+     - Metal2
+     - 1014.24
      - x
    * - east
      - ``m_axis_tdata[31:0]``
@@ -286,7 +286,7 @@ generated from the abstract.
 
 .. generated supply
 
-Generated from the abstract of route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+Generated from the abstract of route-7 at commit c6c37b6.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +414,7 @@ They are taken from the same flat timing as the models.
 
 .. generated clocks
 
-From route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+From route-7 at commit c6c37b6.
 
 .. list-table::
    :header-rows: 1
@@ -426,20 +426,20 @@ From route-trial-2, the trial layout of commit e0ec244, to be replaced by the fi
      - ``clk`` memory pins, mean (ns)
      - Memory clock lead (ns)
    * - slow
-     - 1.895 / 2.067 / 2.328
-     - 0.473 / 0.497 / 0.538
-     - 1.167
-     - 0.900
+     - 1.939 / 2.206 / 2.646
+     - 0.540 / 0.606 / 0.655
+     - 1.422
+     - 0.784
    * - typ
-     - 1.245 / 1.364 / 1.585
-     - 0.305 / 0.321 / 0.352
-     - 0.779
-     - 0.585
+     - 1.266 / 1.447 / 1.772
+     - 0.358 / 0.408 / 0.449
+     - 0.975
+     - 0.472
    * - fast
-     - 0.877 / 0.971 / 1.170
-     - 0.215 / 0.226 / 0.249
-     - 0.549
-     - 0.422
+     - 0.886 / 1.023 / 1.271
+     - 0.250 / 0.295 / 0.328
+     - 0.708
+     - 0.316
 
 .. end generated clocks
 
@@ -462,7 +462,7 @@ well, and on route-trial-2 they equal those of its sign-off run.
 
 .. generated budgets
 
-From route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+From route-7 at commit c6c37b6.
 
 .. list-table::
    :header-rows: 1
@@ -481,51 +481,51 @@ From route-trial-2, the trial layout of commit e0ec244, to be replaced by the fi
      - clk
      - 3.5
      - 5.195
-     - 0.115
-     - 5.080 (98%)
-     - 0.038
+     - -0.311
+     - 5.506 (106%)
+     - 0.010
    * - west
      - ``s_axis_tready``
      - clk
      - 3.5
      - 5.195
-     - 3.604
-     - 1.591 (31%)
-     - 0.337
+     - 3.268
+     - 1.927 (37%)
+     - 0.461
    * - east
      - ``m_axis_t*`` out
      - clk
      - 4.3
      - 4.395
-     - 2.204
-     - 2.191 (50%)
-     - 0.156
+     - 3.351
+     - 1.044 (24%)
+     - 0.143
    * - east
      - ``m_axis_tready``
      - clk
      - 4.3
      - 4.395
-     - -0.499
-     - 4.894 (111%)
-     - 0.477
+     - 0.822
+     - 3.573 (81%)
+     - 0.163
    * - north
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - reg_clk
      - 18
      - 22.000
-     - 17.768
-     - 4.232 (19%)
-     - 0.117
+     - 17.345
+     - 4.655 (21%)
+     - 0.078
    * - north
      - ``reg_ack``, ``reg_rdata``
      - reg_clk
      - 18
      - 22.000
-     - 20.675
-     - 1.325 (6%)
-     - 0.152
+     - 20.598
+     - 1.402 (6%)
+     - 0.149
 
-Over every path the worst setup slack is -1.280 ns at slow and the worst hold slack -0.012 ns at fast.
+Over every path the worst setup slack is -2.526 ns at slow and the worst hold slack -0.034 ns at fast.
 
 .. end generated budgets
 
@@ -540,7 +540,7 @@ difference above 2% fails ``make views``.
 
 .. generated liberty
 
-From route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+From route-7 at commit c6c37b6.
 
 .. list-table::
    :header-rows: 1
@@ -555,437 +555,437 @@ From route-trial-2, the trial layout of commit e0ec244, to be replaced by the fi
    * - slow
      - setup
      - ``s_axis_tdata[0]``
-     - -1.442 / -1.438
-     - -1.442 / -1.438
-     - -0 ps (0.0%)
+     - -1.197 / -1.159
+     - -1.198 / -1.159
+     - +0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[0]``
-     - 1.520 / 1.545
-     - 1.520 / 1.545
+     - 1.275 / 1.266
+     - 1.275 / 1.266
      - -0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tdata[31]``
-     - -0.754 / -0.869
-     - -0.754 / -0.869
-     - +0 ps (0.0%)
+     - -0.981 / -0.976
+     - -0.981 / -0.976
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[31]``
-     - 0.828 / 0.972
-     - 0.828 / 0.972
+     - 1.058 / 1.083
+     - 1.058 / 1.083
      - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tvalid``
-     - 0.130 / 1.176
-     - 0.130 / 1.176
-     - +0 ps (0.0%)
+     - 0.476 / 1.410
+     - 0.476 / 1.411
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tvalid``
-     - 1.287 / 1.337
-     - 1.287 / 1.337
-     - -0 ps (0.0%)
+     - 1.024 / 1.160
+     - 1.024 / 1.160
+     - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tlast``
-     - -0.177 / -0.230
-     - -0.177 / -0.230
-     - +0 ps (0.0%)
+     - -0.548 / -0.569
+     - -0.548 / -0.569
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tlast``
-     - 1.080 / 1.059
-     - 1.080 / 1.059
+     - 1.575 / 1.547
+     - 1.575 / 1.547
      - -0 ps (0.0%)
    * - slow
      - setup
      - ``m_axis_tready``
-     - 2.119 / 1.375
-     - 2.119 / 1.375
+     - 0.716 / 0.468
+     - 0.717 / 0.468
      - -0 ps (0.0%)
    * - slow
      - hold
      - ``m_axis_tready``
-     - -0.579 / 0.153
-     - -0.579 / 0.152
-     - +0 ps (0.0%)
+     - 1.244 / 1.369
+     - 1.244 / 1.369
+     - -0 ps (0.0%)
    * - slow
      - setup
      - ``reg_req``
-     - 3.051 / 3.077
-     - 3.051 / 3.077
+     - 3.430 / 2.941
+     - 3.430 / 2.941
      - -0 ps (0.0%)
    * - slow
      - hold
      - ``reg_req``
-     - -0.132 / -0.170
-     - -0.132 / -0.171
-     - -0 ps (0.0%)
+     - 0.036 / 0.013
+     - 0.036 / 0.013
+     - +0 ps (0.0%)
    * - slow
      - setup
      - ``reg_addr[0]``
-     - 0.056 / 0.111
-     - 0.056 / 0.112
-     - -0 ps (0.0%)
+     - -0.080 / -0.030
+     - -0.080 / -0.030
+     - +0 ps (0.2%)
    * - slow
      - hold
      - ``reg_addr[0]``
-     - 0.029 / 0.008
-     - 0.029 / 0.008
-     - -0 ps (0.5%)
+     - 0.167 / 0.151
+     - 0.167 / 0.151
+     - -0 ps (0.0%)
    * - slow
      - setup
      - ``reg_wdata[31]``
-     - 0.271 / 0.492
-     - 0.271 / 0.492
+     - 0.214 / 0.506
+     - 0.214 / 0.506
      - +0 ps (0.0%)
    * - slow
      - hold
      - ``reg_wdata[31]``
-     - -0.138 / -0.370
-     - -0.138 / -0.370
-     - +0 ps (0.0%)
+     - -0.082 / -0.374
+     - -0.082 / -0.374
+     - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``s_axis_tready``
-     - 3.348 / 3.219
-     - 3.348 / 3.219
+     - 3.822 / 3.672
+     - 3.822 / 3.672
      - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[0]``
-     - 2.600 / 2.586
-     - 2.600 / 2.586
-     - +0 ps (0.0%)
-   * - slow
-     - clock to output
-     - ``m_axis_tdata[31]``
-     - 3.021 / 2.972
-     - 3.021 / 2.972
+     - 2.764 / 2.745
+     - 2.764 / 2.745
      - -0 ps (0.0%)
    * - slow
      - clock to output
+     - ``m_axis_tdata[31]``
+     - 2.791 / 2.767
+     - 2.791 / 2.767
+     - +0 ps (0.0%)
+   * - slow
+     - clock to output
      - ``m_axis_tvalid``
-     - 2.971 / 2.908
-     - 2.971 / 2.908
+     - 2.851 / 2.822
+     - 2.851 / 2.822
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_ack``
-     - 1.430 / 1.358
-     - 1.430 / 1.358
+     - 1.443 / 1.404
+     - 1.443 / 1.404
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_rdata[0]``
-     - 1.228 / 1.192
-     - 1.228 / 1.192
-     - -0 ps (0.0%)
+     - 1.346 / 1.317
+     - 1.346 / 1.317
+     - +0 ps (0.0%)
    * - slow
      - min latency
      - ``clk``
-     - 1.079 / 1.079
-     - 1.079 / 1.079
-     - -0 ps (0.0%)
+     - 1.284 / 1.284
+     - 1.284 / 1.284
+     - +0 ps (0.0%)
    * - slow
      - max latency
      - ``clk``
-     - 2.328 / 2.328
-     - 2.328 / 2.328
+     - 2.646 / 2.646
+     - 2.646 / 2.646
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[0]``
-     - -0.982 / -0.970
-     - -0.982 / -0.970
-     - +0 ps (0.0%)
+     - -0.828 / -0.800
+     - -0.828 / -0.800
+     - -0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[0]``
-     - 1.026 / 1.033
-     - 1.026 / 1.033
+     - 0.872 / 0.863
+     - 0.872 / 0.863
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[31]``
-     - -0.590 / -0.674
-     - -0.590 / -0.674
-     - -0 ps (0.0%)
+     - -0.733 / -0.727
+     - -0.733 / -0.727
+     - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[31]``
-     - 0.632 / 0.732
-     - 0.632 / 0.732
+     - 0.777 / 0.789
+     - 0.777 / 0.789
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tvalid``
-     - -0.010 / 0.581
-     - -0.010 / 0.581
-     - -0 ps (0.4%)
+     - 0.170 / 0.674
+     - 0.170 / 0.674
+     - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tvalid``
-     - 0.854 / 0.893
-     - 0.854 / 0.893
+     - 0.733 / 0.836
+     - 0.733 / 0.836
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tlast``
-     - -0.205 / -0.245
-     - -0.205 / -0.245
+     - -0.416 / -0.432
+     - -0.416 / -0.432
      - -0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tlast``
-     - 0.745 / 0.748
-     - 0.745 / 0.748
+     - 1.036 / 1.026
+     - 1.036 / 1.026
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``m_axis_tready``
-     - 1.096 / 0.699
-     - 1.096 / 0.700
-     - -0 ps (0.0%)
+     - 0.298 / 0.130
+     - 0.298 / 0.130
+     - +0 ps (0.0%)
    * - typ
      - hold
      - ``m_axis_tready``
-     - -0.127 / 0.245
-     - -0.127 / 0.245
-     - -0 ps (0.0%)
+     - 0.858 / 0.932
+     - 0.858 / 0.932
+     - +0 ps (0.0%)
    * - typ
      - setup
      - ``reg_req``
-     - 1.798 / 1.867
-     - 1.798 / 1.867
-     - -0 ps (0.0%)
+     - 1.920 / 1.664
+     - 1.920 / 1.664
+     - +0 ps (0.0%)
    * - typ
      - hold
      - ``reg_req``
-     - -0.070 / -0.105
-     - -0.070 / -0.105
+     - 0.049 / 0.025
+     - 0.049 / 0.025
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``reg_addr[0]``
-     - 0.016 / 0.057
-     - 0.016 / 0.057
-     - +0 ps (0.2%)
+     - -0.097 / -0.059
+     - -0.097 / -0.059
+     - +0 ps (0.0%)
    * - typ
      - hold
      - ``reg_addr[0]``
-     - 0.033 / 0.011
-     - 0.033 / 0.011
+     - 0.147 / 0.128
+     - 0.147 / 0.128
+     - -0 ps (0.0%)
+   * - typ
+     - setup
+     - ``reg_wdata[31]``
+     - 0.061 / 0.235
+     - 0.061 / 0.235
+     - -0 ps (0.0%)
+   * - typ
+     - hold
+     - ``reg_wdata[31]``
+     - 0.016 / -0.162
+     - 0.016 / -0.163
      - -0 ps (0.2%)
    * - typ
-     - setup
-     - ``reg_wdata[31]``
-     - 0.132 / 0.267
-     - 0.132 / 0.267
-     - +0 ps (0.0%)
-   * - typ
-     - hold
-     - ``reg_wdata[31]``
-     - -0.053 / -0.197
-     - -0.053 / -0.197
-     - +0 ps (0.1%)
-   * - typ
      - clock to output
      - ``s_axis_tready``
-     - 2.125 / 2.028
-     - 2.125 / 2.027
-     - +0 ps (0.0%)
+     - 2.419 / 2.305
+     - 2.419 / 2.305
+     - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.700 / 1.690
-     - 1.700 / 1.690
+     - 1.789 / 1.775
+     - 1.789 / 1.775
      - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.969 / 1.933
-     - 1.969 / 1.933
-     - +0 ps (0.0%)
+     - 1.801 / 1.784
+     - 1.801 / 1.784
+     - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tvalid``
-     - 1.912 / 1.867
-     - 1.912 / 1.867
-     - -0 ps (0.0%)
+     - 1.838 / 1.819
+     - 1.838 / 1.819
+     - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_ack``
-     - 0.885 / 0.832
-     - 0.885 / 0.832
-     - -0 ps (0.0%)
+     - 0.928 / 0.900
+     - 0.928 / 0.900
+     - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_rdata[0]``
-     - 0.771 / 0.742
-     - 0.771 / 0.742
+     - 0.853 / 0.832
+     - 0.853 / 0.832
      - +0 ps (0.0%)
    * - typ
      - min latency
      - ``clk``
-     - 0.716 / 0.716
-     - 0.716 / 0.716
+     - 0.870 / 0.870
+     - 0.870 / 0.870
      - +0 ps (0.0%)
    * - typ
      - max latency
      - ``clk``
-     - 1.585 / 1.585
-     - 1.585 / 1.585
+     - 1.772 / 1.772
+     - 1.772 / 1.772
      - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tdata[0]``
-     - -0.712 / -0.712
-     - -0.713 / -0.712
+     - -0.607 / -0.602
+     - -0.607 / -0.602
      - +0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[0]``
-     - 0.739 / 0.748
-     - 0.740 / 0.749
-     - -0 ps (0.0%)
+     - 0.634 / 0.639
+     - 0.634 / 0.639
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tdata[31]``
-     - -0.508 / -0.556
-     - -0.508 / -0.556
-     - +0 ps (0.0%)
+     - -0.577 / -0.578
+     - -0.577 / -0.578
+     - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[31]``
-     - 0.534 / 0.589
-     - 0.534 / 0.589
+     - 0.604 / 0.614
+     - 0.604 / 0.614
      - -0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tvalid``
-     - -0.096 / 0.289
-     - -0.096 / 0.289
-     - -0 ps (0.0%)
-   * - fast
-     - hold
-     - ``s_axis_tvalid``
-     - 0.622 / 0.640
-     - 0.622 / 0.640
-     - +0 ps (0.0%)
-   * - fast
-     - setup
-     - ``s_axis_tlast``
-     - -0.216 / -0.234
-     - -0.216 / -0.234
-     - +0 ps (0.0%)
-   * - fast
-     - hold
-     - ``s_axis_tlast``
-     - 0.567 / 0.566
-     - 0.567 / 0.566
-     - -0 ps (0.0%)
-   * - fast
-     - setup
-     - ``m_axis_tready``
-     - 0.574 / 0.314
-     - 0.574 / 0.314
-     - -0 ps (0.0%)
-   * - fast
-     - hold
-     - ``m_axis_tready``
-     - 0.058 / 0.305
-     - 0.059 / 0.305
-     - -0 ps (0.1%)
-   * - fast
-     - setup
-     - ``reg_req``
-     - 1.149 / 1.149
-     - 1.149 / 1.149
-     - -0 ps (0.0%)
-   * - fast
-     - hold
-     - ``reg_req``
-     - -0.036 / -0.056
-     - -0.036 / -0.056
-     - -0 ps (0.1%)
-   * - fast
-     - setup
-     - ``reg_addr[0]``
-     - -0.001 / 0.014
-     - -0.001 / 0.014
-     - -0 ps (0.3%)
-   * - fast
-     - hold
-     - ``reg_addr[0]``
-     - 0.033 / 0.025
-     - 0.033 / 0.025
+     - -0.020 / 0.326
+     - -0.020 / 0.326
      - +0 ps (0.2%)
    * - fast
+     - hold
+     - ``s_axis_tvalid``
+     - 0.583 / 0.634
+     - 0.583 / 0.634
+     - -0 ps (0.0%)
+   * - fast
      - setup
-     - ``reg_wdata[31]``
-     - 0.067 / 0.129
-     - 0.067 / 0.129
+     - ``s_axis_tlast``
+     - -0.355 / -0.362
+     - -0.355 / -0.362
      - +0 ps (0.0%)
    * - fast
      - hold
+     - ``s_axis_tlast``
+     - 0.753 / 0.745
+     - 0.753 / 0.745
+     - +0 ps (0.0%)
+   * - fast
+     - setup
+     - ``m_axis_tready``
+     - 0.051 / -0.051
+     - 0.051 / -0.051
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``m_axis_tready``
+     - 0.643 / 0.696
+     - 0.643 / 0.696
+     - -0 ps (0.0%)
+   * - fast
+     - setup
+     - ``reg_req``
+     - 1.119 / 0.958
+     - 1.119 / 0.958
+     - -0 ps (0.0%)
+   * - fast
+     - hold
+     - ``reg_req``
+     - 0.053 / 0.040
+     - 0.053 / 0.040
+     - +0 ps (0.1%)
+   * - fast
+     - setup
+     - ``reg_addr[0]``
+     - -0.095 / -0.081
+     - -0.095 / -0.081
+     - -0 ps (0.0%)
+   * - fast
+     - hold
+     - ``reg_addr[0]``
+     - 0.127 / 0.120
+     - 0.127 / 0.120
+     - +0 ps (0.0%)
+   * - fast
+     - setup
      - ``reg_wdata[31]``
-     - -0.015 / -0.089
-     - -0.015 / -0.089
-     - +0 ps (0.3%)
+     - -0.001 / 0.079
+     - -0.002 / 0.079
+     - +0 ps (2.0%)
+   * - fast
+     - hold
+     - ``reg_wdata[31]``
+     - 0.053 / -0.039
+     - 0.053 / -0.039
+     - -0 ps (0.0%)
    * - fast
      - clock to output
      - ``s_axis_tready``
-     - 1.428 / 1.380
-     - 1.428 / 1.380
+     - 1.623 / 1.568
+     - 1.623 / 1.567
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.198 / 1.193
-     - 1.198 / 1.193
+     - 1.247 / 1.240
+     - 1.247 / 1.240
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.379 / 1.361
-     - 1.379 / 1.361
-     - -0 ps (0.0%)
+     - 1.253 / 1.244
+     - 1.253 / 1.244
+     - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tvalid``
-     - 1.322 / 1.300
-     - 1.323 / 1.300
-     - -0 ps (0.0%)
+     - 1.276 / 1.265
+     - 1.276 / 1.265
+     - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_ack``
-     - 0.579 / 0.554
-     - 0.579 / 0.554
-     - -0 ps (0.0%)
+     - 0.631 / 0.616
+     - 0.631 / 0.616
+     - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_rdata[0]``
-     - 0.513 / 0.499
-     - 0.513 / 0.499
-     - -0 ps (0.0%)
+     - 0.573 / 0.561
+     - 0.573 / 0.561
+     - +0 ps (0.0%)
    * - fast
      - min latency
      - ``clk``
-     - 0.500 / 0.500
-     - 0.500 / 0.500
+     - 0.627 / 0.627
+     - 0.627 / 0.627
      - -0 ps (0.0%)
    * - fast
      - max latency
      - ``clk``
-     - 1.170 / 1.170
-     - 1.170 / 1.170
-     - -0 ps (0.0%)
+     - 1.271 / 1.271
+     - 1.271 / 1.271
+     - +0 ps (0.0%)
 
-Every figure agrees within 2%.
+Every figure agrees within 2% or 1 ps.
 
 .. end generated liberty
 
@@ -1052,7 +1052,7 @@ holds flops of one clock domain:
 
 .. generated chains
 
-Traced in the netlist of route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+Traced in the netlist of route-7 at commit c6c37b6.
 
 .. list-table::
    :header-rows: 1
@@ -1125,7 +1125,7 @@ result.
 
 .. generated simulations
 
-From route-trial-2, the trial layout of commit e0ec244, to be replaced by the final layout.
+From route-7 at commit c6c37b6.
 
 .. list-table::
    :header-rows: 1
@@ -1134,13 +1134,13 @@ From route-trial-2, the trial layout of commit e0ec244, to be replaced by the fi
    * - Simulation
      - Result
    * - memory BIST, slow
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 45777 cells and 104071 wire delays from pingtung_af_slow.sdf, 76 wire delays to output ports left out, 8 probed transitions as annotated (336 s)
+     - FAIL gate bist: SDF build/views/pingtung_af_slow.sdf: SDF wire to ANTENNA_35/A ends on no instance of the netlist (3 s)
    * - memory BIST, fast
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 45777 cells and 104071 wire delays from pingtung_af_fast.sdf, 76 wire delays to output ports left out, 8 probed transitions as annotated (282 s)
+     - FAIL gate bist: SDF build/views/pingtung_af_fast.sdf: SDF wire to ANTENNA_35/A ends on no instance of the netlist (3 s)
    * - scan shift, slow
-     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 45767 cells and 104071 wire delays from pingtung_af_slow.sdf, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 4 probed transitions as annotated, 346 s
+     - FAIL  scan shift: SDF build/views/pingtung_af_slow.sdf: SDF wire to ANTENNA_35/A ends on no instance of the netlist
    * - scan shift, fast
-     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 45767 cells and 104071 wire delays from pingtung_af_fast.sdf, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 4 probed transitions as annotated, 312 s
+     - FAIL  scan shift: SDF build/views/pingtung_af_fast.sdf: SDF wire to ANTENNA_35/A ends on no instance of the netlist
 
 .. end generated simulations
 

@@ -11,6 +11,8 @@ document = root / "doc/integration.rst"
 corners = ["slow", "typ", "fast"]
 periods = {"clk": 8.695, "reg_clk": 40.0}
 limit_pct = 2.0
+# below a picosecond a share says nothing about the model
+limit_ps = 1.0
 large_views = ["pingtung_af.gds", "pingtung_af.v", "pingtung_af_pg.v", "pingtung_af_slow.spef",
                "pingtung_af_typ.spef", "pingtung_af_fast.spef"]
 budgets = {
@@ -109,7 +111,7 @@ def comparison(views):
             share = 100 * abs(differences[worst]) / max(abs(timed[worst]), 1e-9)
             rows.append([corner, kind, f"``{port}``", f"{model[0]:.3f} / {model[1]:.3f}",
                          f"{timed[0]:.3f} / {timed[1]:.3f}", f"{differences[worst] * 1000:+.0f} ps ({share:.1f}%)"])
-            if share > limit_pct:
+            if share > limit_pct and abs(differences[worst]) * 1000 > limit_ps:
                 misses.append(f"{corner} {kind} {port}: {differences[worst] * 1000:+.0f} ps ({share:.1f}%)")
     return rows, misses
 
@@ -118,8 +120,8 @@ def section_liberty(views, run):
     rows, misses = comparison(views)
     text = table(["Corner", "Check", "Port", "Liberty rise / fall (ns)", "Flat timing rise / fall (ns)",
                   "Worst difference"], rows, [8, 14, 18, 20, 20, 20])
-    verdict = (f"Every figure agrees within {limit_pct:g}%." if not misses else
-               f"{len(misses)} figures differ by more than {limit_pct:g}%: {'; '.join(misses)}.")
+    verdict = (f"Every figure agrees within {limit_pct:g}% or {limit_ps:g} ps." if not misses else
+               f"{len(misses)} figures differ by more than {limit_pct:g}% and {limit_ps:g} ps: {'; '.join(misses)}.")
     return f"From {run}.\n\n{text}\n\n{verdict}", misses
 
 

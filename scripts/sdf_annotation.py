@@ -129,11 +129,16 @@ class Simulation:
     def add_wire_delays(self):
         loads = {}
         ports = 0
+        diodes = 0
         for source, target, rise, fall in self.wires:
             if "/" not in target:
                 ports += 1
                 continue
             instance, pin = unescape(target).rsplit("/", 1)
+            # the antenna diodes that the router's repair adds are physical cells, which the netlist leaves out
+            if instance not in self.names and re.fullmatch(r"ANTENNA_\d+", instance):
+                diodes += 1
+                continue
             if instance not in self.names:
                 raise AnnotationError(f"SDF wire to {target} ends on no instance of the netlist")
             bit = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
@@ -190,6 +195,8 @@ class Simulation:
         self.text = "`timescale 1ns/1ps\n" + self.text
         if ports:
             self.notes.append(f"{ports} wire delays to output ports left out")
+        if diodes:
+            self.notes.append(f"{diodes} wire delays to antenna diodes left out")
         return len(assigns)
 
     def prepare(self, probes):
