@@ -372,13 +372,13 @@ only sources.
      - Limit
      - Run
    * - ``VDD``
-     - 0.62% (7.38 mV)
+     - 0.51% (6.09 mV)
      - 1.6%
-     - route-trial-2, to be replaced by the sign-off run of the final layout
+     - route-7, sign-off run at 66.6 mW over the search loop
    * - ``VSS``
-     - 0.42% (4.98 mV)
+     - 0.45% (5.38 mV)
      - 1.6%
-     - route-trial-2, to be replaced by the sign-off run of the final layout
+     - route-7, sign-off run at 66.6 mW over the search loop
 
 Clocks and resets
 =================
@@ -1134,23 +1134,24 @@ From route-7 at commit c6c37b6.
    * - Simulation
      - Result
    * - memory BIST, slow
-     - FAIL gate bist: SDF build/views/pingtung_af_slow.sdf: SDF wire to ANTENNA_35/A ends on no instance of the netlist (3 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 45952 cells and 104286 wire delays from pingtung_af_slow.sdf, 76 wire delays to output ports left out, 175 wire delays to antenna diodes left out, 8 probed transitions as annotated (399 s)
    * - memory BIST, fast
-     - FAIL gate bist: SDF build/views/pingtung_af_fast.sdf: SDF wire to ANTENNA_35/A ends on no instance of the netlist (3 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 45952 cells and 104286 wire delays from pingtung_af_fast.sdf, 76 wire delays to output ports left out, 175 wire delays to antenna diodes left out, 8 probed transitions as annotated (293 s)
    * - scan shift, slow
-     - FAIL  scan shift: SDF build/views/pingtung_af_slow.sdf: SDF wire to ANTENNA_35/A ends on no instance of the netlist
+     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 45942 cells and 104286 wire delays from pingtung_af_slow.sdf, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 175 wire delays to antenna diodes left out, 4 probed transitions as annotated, 366 s
    * - scan shift, fast
-     - FAIL  scan shift: SDF build/views/pingtung_af_fast.sdf: SDF wire to ANTENNA_35/A ends on no instance of the netlist
+     - FAIL  scan shift: chain 1 of 471 flops shifts like a chain of 470
 
 .. end generated simulations
 
 Fill and density
 ================
 
-The flow places decap and fill cells in every row gap and adds the kit's metal fill. The
-sign-off DRC run of route-trial-2 found the global density of Metal2 to Metal5 under the
-kit's 35% and the coverage of Metal2 to Metal4 under 25% in some 800 um windows. These
-figures are to be replaced by the sign-off run of the final layout.
+The flow places decap and fill cells in every row gap, and ``scripts/fill.py`` adds
+metal, Activ and top-metal fill to the GDS on the fill datatype, in 80 um tiles, as the
+Pingtung-AF specification gives in section Fill and density. The sign-off DRC run of
+route-7 found no fault on the filled GDS, the density rules included, with the
+memories' own shapes counted.
 
 Open items
 ==========
@@ -1161,8 +1162,20 @@ Open items
 
    * - Item
      - State
-   * - open items of the block
-     - listed in the sign-off pending list, ``signoff/pending``
+   * - setup at slow
+     - -2.526 ns on 398 endpoints in func and bist (route-7)
+   * - hold at fast
+     - -0.034 ns on 8 endpoints (route-7)
+   * - slew and capacitance
+     - 38 slew and 27 capacitance pins at slow, S0 read data 77.2 fF at fast (route-7)
+   * - clock-pin slew at typical
+     - 349.9 ps on 49 of 3,385 pins (route-7)
+   * - spare coverage
+     - 165.1 um over W1 against 150 um (route-7)
+   * - scan shift with the fast delays
+     - chain 1 shifts like 470 of its 471 flops (route-7)
+
+The sign-off pending list, ``signoff/pending``, holds each of them.
 
 Restrictions
 ============

@@ -280,8 +280,12 @@ On the clock-tree netlist of run cts-4 (commit 1c2f126) the three pass: eight ch
 471, 471, 472, 471, 472, 471, 472 and 85 flops in 536 shift cycles, the reset check over
 470 cycles, and the BIST done after 7,636 to 7,723 cycles (the polling bounds it) with
 BIST_RESULT 0. Each fails on its bad input. On the final netlist of the trial layout
-route-trial-2 (commit e0ec244) the three pass with the same figures. The checks on the
-final netlist are part of ``make signoff``.
+route-trial-2 (commit e0ec244) and of route-7 (commit c6c37b6) the three pass with the
+same figures. The checks on the final netlist are part of ``make signoff``. On route-7,
+``make final-sims`` ran BIST and scan shift with the delays of the slow and the fast SDF:
+BIST passes at both corners and scan shift at slow, and scan shift at fast fails, with
+chain 1 shifting like 470 of its 471 flops, a hold race that agrees with the sign-off's
+hold misses at the fast corner. It stays a listed miss.
 
 Known weaknesses of these scripts: a swap of two flops inside one chain passes, because
 the netlist is the only reference for the order. The reset check covers an idle host,

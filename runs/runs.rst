@@ -278,3 +278,23 @@ except where a row says otherwise.
      - not routed
      - n/a
      - route-4
+   * - route-6
+     - c6c37b6 at placement density 0.80
+     - global route, failed after the first route (GRT-0116)
+     - n/a
+     - n/a
+     - n/a
+     - 4 (first route)
+     - not routed
+     - n/a
+     - route-7
+   * - route-7
+     - c6c37b6
+     - detailed route, fill, GDS, views, whole sign-off run
+     - -2.526 (sign-off, func; -0.43 in the flow at global route)
+     - -486.3 (sign-off, func)
+     - -0.034 (sign-off, fast)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 0.686 (56.9% of core less macros)
+     - route-7
