@@ -238,6 +238,18 @@ memory-fault:
 	rm -rf $(FAULT_OUT)
 	python3 tests/faults/memory_fault.py --rtl $(FAULT_RTL) --out $(FAULT_OUT)
 
+# per-layer wire capacitance and resistance for the flow's estimates, fitted to a sign-off extraction of a
+# routed layout: make layer-rc RC_DB=... RC_SPEF=... RC_RUN="..."
+RC_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+.PHONY: layer-rc
+layer-rc:
+	mkdir -p build/rc
+	LIBS="$(RC_LIBS)" DB=$(RC_DB) SPEF=$(RC_SPEF) OUT=build/rc/nets.csv openroad -no_init -exit -threads $(THREADS) scripts/rc_nets.tcl
+	python3 scripts/correlate_rc.py build/rc/nets.csv flow/layer_rc.tcl --source "$(RC_RUN)"
+
 # layout picture of a database: make picture DB=... PNG=...
 picture:
 	DB=$(DB) PPM=$(PNG:.png=.ppm) openroad -no_init -exit scripts/layout_picture.tcl

@@ -70,7 +70,10 @@ puts "clock leaves: $moved registers moved from branch nets to leaf buffers"
 
 # leaf buffers far from their registers
 # Some leaf buffers of the gated branches stand hundreds of microns from their registers. Each is moved to
-# its registers' centre, and the detailed placement at the end of the stage legalizes it.
+# its registers' centre, and the detailed placement at the end of the stage legalizes it. The tree builder's
+# dummy loads (cells with no output net) stay beside their buffer and move with it. In route-7 such a dummy
+# load kept the leaf buffers of the south channel's capture registers in the band, and the leaf nets ran
+# 1,200 um round W3 through the middle gap.
 set dbu [$block getDbUnitsPerMicron]
 set centred 0
 foreach inst [$block getInsts] {
@@ -86,11 +89,22 @@ foreach inst [$block getInsts] {
   set sum_y 0
   set count 0
   set leaf 1
+  set dummies {}
   foreach load [$output getITerms] {
     if {[$load getInst] eq $inst} {
       continue
     }
     if {![[[$load getInst] getMaster] isSequential]} {
+      set driving 0
+      foreach iterm [[$load getInst] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set driving 1
+        }
+      }
+      if {!$driving} {
+        lappend dummies [$load getInst]
+        continue
+      }
       set leaf 0
       break
     }
@@ -107,6 +121,9 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] bx by
   if {abs($bx - $x) + abs($by - $y) > 50 * $dbu} {
     $inst setLocation $x $y
+    foreach dummy $dummies {
+      $dummy setLocation $x $y
+    }
     incr centred
   }
 }
@@ -173,3 +190,74 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock leaves: $rehung registers moved to a closer leaf buffer"
+
+# registers across a macro row from their driver
+# A register that is still more than 150 um from the buffer that drives it is mostly across a work bank
+# row, where the leaf net must run round the bank. Such registers are grouped by 60 um, up to eight, and
+# each group gets a buffer of its own at its centre, driven from the same net. The buffer adds one stage to
+# those registers only, and hold repair follows.
+set across [expr {150 * $dbu}]
+set group_reach [expr {60 * $dbu}]
+set split 0
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  set far_registers {}
+  foreach iterm [$net getITerms] {
+    set register [$iterm getInst]
+    if {![[$register getMaster] isSequential] || ![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$register getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > $across} {
+      lappend far_registers [list $iterm $x $y]
+    }
+  }
+  while {[llength $far_registers] > 0} {
+    lassign [lindex $far_registers 0] first fx fy
+    set group {}
+    set rest {}
+    foreach entry $far_registers {
+      lassign $entry iterm x y
+      if {[llength $group] < 8 && abs($x - $fx) + abs($y - $fy) <= $group_reach} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far_registers $rest
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set name "clkbuf_across_$split"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set leaf_net [odb::dbNet_create $block "clknet_across_$split"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "clock leaves: $split buffers added for registers across a macro row from their driver"

@@ -37,6 +37,11 @@ export CORE_AREA = 9.60 11.34 1747.20 1168.02
 export MAKE_TRACKS = $(flow_dir)/tracks.tcl
 export FASTROUTE_TCL = $(flow_dir)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
+
+# Wire estimates fitted to the sign-off extraction (make layer-rc). The platform's figures put Metal5 at
+# 0.086 fF/um where the crossbar-filled Metal5 of this block extracts at 0.222, so that repair at global
+# route saw the long Metal5 nets of route-7 about 2 ns faster than sign-off did.
+export LAYER_PARASITICS_FILE = $(flow_dir)/layer_rc.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
@@ -72,7 +77,8 @@ export PRE_CTS_TCL = $(flow_dir)/macro_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 export SHIFT_SDC_FILE = $(project)/constraints/shift.sdc
-export HOLD_SLACK_MARGIN = 0.05
+# Route-7 repaired hold to 0.05 ns and still missed by 0.034 ns at the fast corner on the S0 address.
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl

@@ -8,4 +8,4 @@ scan_replace
 # constraints are cleared and the mode SDC is read again.
 sta::clear_sta
 read_sdc $::env(MODE_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)

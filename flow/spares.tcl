@@ -129,6 +129,66 @@ set group {
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Groups stand FIRM on legal sites in the orientation of their row, so that legalization at a density of
+# 0.82 cannot scatter them: in route-7 it spread six groups over 100 to 140 um and left a point over W1
+# 165 um from the nearest complete group.
+set ::spare_sites {}
+proc spare_overlaps {x y width} {
+  foreach site $::spare_sites {
+    lassign $site x1 y1 x2
+    if {$y1 == $y && $x < $x2 && $x + $width > $x1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc place_spare {block core site_width inst x y} {
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  foreach shift {0 1 -1 2 -2 3 -3} {
+    set row_y [expr {$y + $shift * $height}]
+    if {[spare_overlaps $x $row_y $width] || [spare_blocked $x $row_y [expr {$x + $width}] [expr {$row_y + $height}]]} {
+      continue
+    }
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $row_y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
+        lappend ::spare_sites [list $x $row_y [expr {$x + $width}]]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "spare cell [$inst getName] at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um has no free row site within three rows and is left to legalization"
+}
+proc spare_blocked {x1 y1 x2 y2} {
+  foreach box $::spare_hard {
+    lassign $box bx1 by1 bx2 by2
+    if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+set ::spare_hard {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend ::spare_hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::spare_hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set index 0
 foreach point $points {
   lassign $point x y
@@ -154,8 +214,10 @@ foreach point $points {
     lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
     odb::dbBlockage_destroy $column
     set channel_columns [lsearch -all -inline -not -exact $channel_columns $column]
+    set ::spare_hard [lsearch -all -inline -not -exact $::spare_hard [list $x1 $y1 $x2 $y2]]
     set x2 [expr {$x2 - 6 * $dbu}]
     lappend channel_columns [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    lappend ::spare_hard [list $x1 $y1 $x2 $y2]
     set gap_x [expr {[$core xMin] + (($x2 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
     set row_y [expr {min(max($y - 4 * $row_height, $y1 + $row_height), $y2 - 9 * $row_height)}]
     set row_y [expr {[$core yMin] + (($row_y - [$core yMin]) / $row_height) * $row_height}]
@@ -164,7 +226,8 @@ foreach point $points {
     }
   } else {
     set left [expr {$x - 18 * $dbu}]
-    lappend slots [list $left [expr {$y + $row_height}]] [list [expr {$left + 2 * $dbu}] [expr {$y + $row_height}]]
+    set tie_width [[$db findMaster sg13g2_tielo] getWidth]
+    lappend slots [list $left [expr {$y + $row_height}]] [list [expr {$left + $tie_width + $site_width}] [expr {$y + $row_height}]]
     foreach {role master pins} $group {
       lappend slots [list $left $y]
       set left [expr {$left + [[$db findMaster $master] getWidth]}]
@@ -174,18 +237,16 @@ foreach point $points {
   set prefix spare_$index
   foreach {level master pin} {low sg13g2_tielo L_LO high sg13g2_tiehi L_HI} {
     set tie [odb::dbInst_create $block [$db findMaster $master] ${prefix}_tie_$level]
-    $tie setLocation {*}[lindex $slots 0]
+    place_spare $block $core $site_width $tie {*}[lindex $slots 0]
     set slots [lrange $slots 1 end]
-    $tie setPlacementStatus PLACED
     set net($level) [odb::dbNet_create $block ${prefix}_$level]
     [$tie findITerm $pin] connect $net($level)
     $tie setDoNotTouch 1
   }
   foreach {role master pins} $group {
     set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$role]
-    $inst setLocation {*}[lindex $slots 0]
+    place_spare $block $core $site_width $inst {*}[lindex $slots 0]
     set slots [lrange $slots 1 end]
-    $inst setPlacementStatus PLACED
     foreach {pin level} $pins {
       [$inst findITerm $pin] connect $net($level)
     }
