@@ -11,6 +11,9 @@ connection_pattern = re.compile(r"\.(\w+)\(\s*(\{.*?\}|\\\S+\s|[^(){},\s]+)?\s*\
 cell_pattern = re.compile(r"\n \(CELL\n  \(CELLTYPE \"(\w+)\"\)\n  \(INSTANCE ?(.*?)\)\n(.*?)\n \)(?=\n)", re.S)
 path_pattern = re.compile(r"^\s*\(IOPATH (\S+) (\S+) (\(\S*?\))(?: (\(\S*?\)))?\)$", re.M)
 wire_pattern = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) \((\S*?)\)(?: \((\S*?)\))?\)$", re.M)
+limit_pattern = re.compile(r"^\s*\((SETUP|HOLD) (?:\((posedge|negedge) (\w+)\)|(\w+)) \((posedge|negedge) (\w+)\)"
+                           r" \((-?\d+\.?\d*(?::-?\d+\.?\d*){0,2})\)\)$")
+kit_cell = re.compile(r"sg13g2_\w+$")
 
 probe_limit = 4
 probe_tolerance_ns = 0.0015
@@ -47,6 +50,7 @@ class Simulation:
         self.cells = {}
         self.paths = {}
         self.wires = []
+        self.shifts = {}
         self.notes = []
 
     def rename_instances(self):
@@ -70,7 +74,58 @@ class Simulation:
 
         self.text = header_pattern.sub(plain, self.text)
 
+    def read_limits(self, instance, cell, body):
+        if "(TIMINGCHECK" not in body:
+            return
+        checks = body.split("(TIMINGCHECK", 1)[1]
+        lines = [line for line in checks.splitlines() if "(SETUP" in line or "(HOLD" in line]
+
+        # The memories' checks are conditional and many of their setup limits are negative, which would need a
+        # delayed clock, so their data pins keep the annotated delay alone.
+        if not kit_cell.match(cell):
+            values = [re.search(r"\(([-\d.:]+)\)\)$", line) for line in lines if "(HOLD" in line]
+            self.memory_holds += sum(1 for value in values if value and typical(value.group(1)) < 0)
+            return
+
+        limits = {}
+        references = set()
+        for line in lines:
+            match = limit_pattern.match(line)
+            if not match:
+                raise AnnotationError(f"unparsed timing check of {instance}: {line.strip()}")
+            check, edge, pin, both, reference_edge, reference, value = match.groups()
+            if (pin or both) == reference:
+                raise AnnotationError(f"timing check of {instance} has {reference} as data and reference")
+            references.add(reference)
+            for data_edge in [edge] if edge else ["posedge", "negedge"]:
+                limits.setdefault((pin or both, data_edge, reference_edge, reference), {})[check] = typical(value)
+
+        # A simulator with negative timing checks delays the data by the negative hold, so the sample at the clock
+        # edge takes the value that the cell captures. Positive hold limits stay out because the simulation
+        # checks no timing.
+        shifts = {}
+        for (pin, edge, reference_edge, reference), window in limits.items():
+            if "HOLD" not in window:
+                continue
+            hold = window["HOLD"]
+            if "SETUP" not in window:
+                if hold < 0:
+                    raise AnnotationError(f"{instance} has a hold limit on {edge} {pin} and no setup limit")
+                continue
+            if window["SETUP"] < -hold:
+                raise AnnotationError(f"{instance} {edge} {pin} to {reference_edge} {reference}: setup"
+                                      f" {window['SETUP']:.4f} ns and hold {hold:.4f} ns leave a negative window")
+            if hold < 0:
+                if pin in references:
+                    raise AnnotationError(f"{instance} pin {pin} is a timing reference and cannot be delayed")
+                shift = shifts.setdefault(pin, [0.0, 0.0])
+                side = 0 if edge == "posedge" else 1
+                shift[side] = max(shift[side], -hold)
+        if shifts:
+            self.shifts[self.names[instance]] = {(pin, None): tuple(shift) for pin, shift in shifts.items()}
+
     def read_cells(self):
+        self.memory_holds = 0
         kept = []
         annotated = 0
         skipped = 0
@@ -87,6 +142,7 @@ class Simulation:
             if cell in self.skipped_cells:
                 skipped += 1
                 continue
+            self.read_limits(instance, cell, body)
             delays = {}
             body = re.sub(r"\(COND [^\n]*\n\s*\(IOPATH [^\n]*\)\)", "", body.split("(TIMINGCHECK")[0])
             found = path_pattern.findall(body)
@@ -121,6 +177,8 @@ class Simulation:
             raise AnnotationError("no cell of the SDF file matches the netlist")
         if skipped:
             self.notes.append(f"{skipped} cells with port models alone not annotated")
+        if self.memory_holds:
+            self.notes.append(f"{self.memory_holds} negative hold limits of the memories not modelled")
         timescale = re.search(r"\(TIMESCALE [^)]*\)", self.sdf).group(0)
         self.sdf = "\n".join(["(DELAYFILE", ' (SDFVERSION "3.0")', ' (DESIGN "pingtung_af")', " (DIVIDER /)",
                               f" {timescale}"] + kept + [")", ""])
@@ -147,24 +205,37 @@ class Simulation:
 
         declarations = []
         assigns = []
+        shifts = dict(self.shifts)
+        counts = {"wires": 0, "shifted": 0, "tied": 0}
 
         def delay(match):
             name = match.group(4).strip()
-            if name not in loads:
+            if name not in loads and name not in shifts:
                 return match.group(0)
             end = self.text.index(");", match.end())
             body = self.text[match.end():end]
-            pending = {(pin, bit): (rise, fall) for pin, bit, rise, fall in loads.pop(name)}
+            pending = {(pin, bit): (rise, fall) for pin, bit, rise, fall in loads.pop(name, [])}
+            holds = dict(shifts.pop(name, {}))
 
             def connect(connection):
                 pin, expression = connection.group(1), connection.group(2) or ""
                 bits = split_bits(expression) if expression else []
+                if (pin, None) in holds and (len(bits) != 1 or re.match(r"\d+'", bits[0])):
+                    holds.pop((pin, None))
+                    counts["tied"] += 1
                 changed = False
                 for index, net in enumerate(bits):
                     key = (pin, len(bits) - 1 - index) if expression.strip().startswith("{") else (pin, None)
-                    if key not in pending or re.match(r"\d+'", net):
+                    if key not in pending and key not in holds or re.match(r"\d+'", net):
                         continue
-                    rise, fall = pending.pop(key)
+                    rise, fall = 0.0, 0.0
+                    if key in pending:
+                        rise, fall = pending.pop(key)
+                        counts["wires"] += 1
+                    if key in holds:
+                        extra_rise, extra_fall = holds.pop(key)
+                        rise, fall = rise + extra_rise, fall + extra_fall
+                        counts["shifted"] += 1
                     wire = f"sdf_wire_{len(assigns)}"
                     declarations.append(f" wire {wire};")
                     source = net.strip() + (" " if net.startswith("\\") else "")
@@ -179,6 +250,8 @@ class Simulation:
             body = connection_pattern.sub(connect, body)
             if pending:
                 raise AnnotationError(f"SDF wires to {name} pins {sorted(pending)[:3]} match no connection")
+            if holds:
+                raise AnnotationError(f"hold limits of {name} pins {sorted(holds)[:3]} match no connection")
             self.edits.append((match.end(), end, body))
             return match.group(0)
 
@@ -186,6 +259,8 @@ class Simulation:
         header_pattern.sub(delay, self.text)
         if loads:
             raise AnnotationError(f"SDF wires end on {len(loads)} instances missing from the netlist")
+        if shifts:
+            raise AnnotationError(f"hold limits of {len(shifts)} instances match no instance of the netlist")
         for start, end, body in reversed(self.edits):
             self.text = self.text[:start] + body + self.text[end:]
         header_end = self.text.index(");", self.text.index("module pingtung_af")) + 2
@@ -197,7 +272,10 @@ class Simulation:
             self.notes.append(f"{ports} wire delays to output ports left out")
         if diodes:
             self.notes.append(f"{diodes} wire delays to antenna diodes left out")
-        return len(assigns)
+        if counts["tied"]:
+            self.notes.append(f"{counts['tied']} tied or open data pins with a negative hold limit left as they are")
+        self.shifted = counts["shifted"]
+        return counts["wires"]
 
     def prepare(self, probes):
         self.rename_instances()
@@ -205,7 +283,8 @@ class Simulation:
         wires = self.add_wire_delays()
         self.probe_text = self.probes(probes)
         notes = "".join(f", {item}" for item in self.notes)
-        return f"{cells} cells and {wires} wire delays from {self.name}{notes}"
+        return (f"{cells} cells and {wires} wire delays from {self.name}, {self.shifted} data pins delayed by"
+                f" their negative hold limits{notes}")
 
     def probes(self, wanted):
         lines = []
