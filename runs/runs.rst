@@ -298,3 +298,33 @@ except where a row says otherwise.
      - 0 router violations, DRC and LVS clean
      - 0.686 (56.9% of core less macros)
      - route-7
+   * - grt-17
+     - fdcc660
+     - global route
+     - -2.21 (flow, fitted wire figures)
+     - -195.0 (flow)
+     - n/a
+     - 6 (first route), 6 tiles by one at the end
+     - not routed
+     - 0.696 (57.7% of core less macros)
+     - grt-17
+   * - grt-18
+     - fdcc660 at placement density 0.88
+     - global route, stopped in the incremental route after repair
+     - n/a
+     - n/a
+     - n/a
+     - 1 (first route)
+     - not routed
+     - n/a
+     - grt-17
+   * - grt-19
+     - fdcc660, repair rounds on grt-17 in a scratch session
+     - global route
+     - -2.02 (flow, after two rounds)
+     - -172.3 (flow)
+     - -0.20 (flow)
+     - n/a
+     - not routed
+     - n/a
+     - grt-17
