@@ -1121,7 +1121,13 @@ left out, and the scan run keeps port models of the memories, so their delays ar
 annotated there. A run fails on any SDF message from the simulator, and a few flops and a
 memory are probed to show that their delays in the simulation are the annotated ones.
 Icarus performs no timing checks, so a setup or hold miss shows only where it changes a
-result.
+result. The standard cells' hold limits are negative at both corners (down to -0.23 ns
+at fast), and a simulator that honours negative limits samples the data that much later.
+Each negative hold limit is therefore added to the delay of its data pin inside the cell,
+rising data from the rising limit and falling data from the falling one. The script
+stops on a timing check that it cannot read or on a setup and hold window that would
+turn negative. The memories' negative limits and the reset pins' removal limits are not
+modelled.
 
 .. generated simulations
 

@@ -283,9 +283,15 @@ BIST_RESULT 0. Each fails on its bad input. On the final netlist of the trial la
 route-trial-2 (commit e0ec244) and of route-7 (commit c6c37b6) the three pass with the
 same figures. The checks on the final netlist are part of ``make signoff``. On route-7,
 ``make final-sims`` ran BIST and scan shift with the delays of the slow and the fast SDF:
-BIST passes at both corners and scan shift at slow, and scan shift at fast fails, with
-chain 1 shifting like 470 of its 471 flops, a hold race that agrees with the sign-off's
-hold misses at the fast corner. It stays a listed miss.
+BIST passes at both corners and scan shift at slow. Scan shift at fast first failed, with
+chain 1 shifting like 470 of its 471 flops. The lost bit was between lane 0's
+``out_re[18]`` and ``out_re[9]``, 200 ps apart in clock arrival against 186 ps from clock
+to the scan input, and the simulation sampled as if the capturing flop had no hold time
+where its Liberty gives -0.10 ns. Static timing credits that limit: the pair holds by
+37 ps without the OCV derate and misses by 4 ps with it, one of sign-off's hold misses at
+fast. The simulation demanded 100 ps more than either. Once the negative
+hold limits are modelled (see the integration notes' final-netlist simulations), scan
+shift with the fast delays passes on route-7, and the damaged inputs still fail.
 
 Known weaknesses of these scripts: a swap of two flops inside one chain passes, because
 the netlist is the only reference for the order. The reset check covers an idle host,
