@@ -11,7 +11,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(WORK)/results/ihp-sg13g2/pingtung_af/base
 checks = $(WORK)/checks
 
-.PHONY: synth floorplan place cts route grt detail-route final gds views final-sims final-sims-damaged own-checks \
+.PHONY: synth floorplan place cts route grt detail-route eco final gds views final-sims final-sims-damaged own-checks \
 	own-checks-damaged signoff check-floorplan check-floorplan-damaged early clean
 
 # flow, each stage from the saved database of the one before
@@ -40,6 +40,19 @@ grt:
 detail-route:
 	$(orfs) $(if $(ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# repair against the routed design's own extraction, rerouting only what changed; the database as routed is
+# kept as 5_route_pre_eco.odb and is the ECO's input until a new route replaces it
+eco_dir = $(WORK)/eco
+
+eco:
+	mkdir -p $(eco_dir)
+	if [ ! -f $(eco_dir)/done ] || [ $(results)/5_route.odb -nt $(eco_dir)/done ]; then \
+		cp $(results)/5_route.odb $(results)/5_route_pre_eco.odb; fi
+	rm -f $(eco_dir)/done
+	ECO_DESIGN=$(results)/5_route_pre_eco.odb ECO_OUTPUT=$(results)/5_route.odb ECO_WORK=$(eco_dir) \
+		ECO_THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -no_splash -exit flow/eco.tcl
+	touch $(eco_dir)/done
 
 final:
 	$(orfs) do-finish
@@ -196,6 +209,7 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory views
