@@ -114,7 +114,7 @@ the date at which they were written, so their checksums change with every run.
 
 .. generated checksums
 
-From route-7 at commit c6c37b6.
+From route-9 at commit 84ae157.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +123,17 @@ From route-7 at commit c6c37b6.
    * - View
      - SHA-256
    * - ``build/views/pingtung_af.gds``
-     - ``09ddb723ca5f2ef9aec9a8e1e7bcd8dfd8cf6ea2beed6956bd9e7f8e82589f76``
+     - ``14208a0007fd4903d41508355651cef958fb5eadf609b2ffac599fa46fadd994``
    * - ``build/views/pingtung_af.v``
-     - ``859be66ff595da34f18c51d1043e25255318831d65df1f423664a0bcaa992151``
+     - ``1a2cb1a45eb1b159c73cdac83ef59f44a829b3a10a4e938cb1c9c58dc0df203a``
    * - ``build/views/pingtung_af_pg.v``
-     - ``12523314cc3e5e5e3ff98b051b0522be25c89caca937af2ecd6119c695c1efc1``
+     - ``d8f6fbb255fbd82e8a2462e7e93f5e21752f5501844cee43011561f77b50efe0``
    * - ``build/views/pingtung_af_slow.spef``
-     - ``73e5c4f05221b53d7ebd84fabb3d23ac6bb0dffc465ce00372f4ed8b7960e147``
+     - ``c92ab6f168c88165f2d44dfc73c8e254e915c1473aebfb2c0d5d5943611487f6``
    * - ``build/views/pingtung_af_typ.spef``
-     - ``68958cad6e075cda2387e87cf7297b28516770635c22ea2dcd12789a69e25c79``
+     - ``97d226997eba568508ea37e6290f153e0ea1a2db35803470bcdcfee433c45e9a``
    * - ``build/views/pingtung_af_fast.spef``
-     - ``f61e9c75cc703494bae72700d1ea56561d685300ee1e9db925289f75b92f3217``
+     - ``2e1e0455927250f687c9713177d7993c79839cd7e56a9008294d22576798c9ac``
 
 .. end generated checksums
 
@@ -145,7 +145,7 @@ the centre of the pin along its edge, measured from the block's lower left corne
 
 .. generated pins
 
-Generated from the abstract of route-7 at commit c6c37b6.
+Generated from the abstract of route-9 at commit 84ae157.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ generated from the abstract.
 
 .. generated supply
 
-Generated from the abstract of route-7 at commit c6c37b6.
+Generated from the abstract of route-9 at commit 84ae157.
 
 .. list-table::
    :header-rows: 1
@@ -372,13 +372,13 @@ only sources.
      - Limit
      - Run
    * - ``VDD``
-     - 0.51% (6.09 mV)
+     - 0.40% (4.8 mV)
      - 1.6%
-     - route-7, sign-off run at 66.6 mW over the search loop
+     - route-9, sign-off run at 67.2 mW over the search loop
    * - ``VSS``
-     - 0.45% (5.38 mV)
+     - 0.43% (5.13 mV)
      - 1.6%
-     - route-7, sign-off run at 66.6 mW over the search loop
+     - route-9, sign-off run at 67.2 mW over the search loop
 
 Clocks and resets
 =================
@@ -414,7 +414,7 @@ They are taken from the same flat timing as the models.
 
 .. generated clocks
 
-From route-7 at commit c6c37b6.
+From route-9 at commit 84ae157.
 
 .. list-table::
    :header-rows: 1
@@ -426,20 +426,20 @@ From route-7 at commit c6c37b6.
      - ``clk`` memory pins, mean (ns)
      - Memory clock lead (ns)
    * - slow
-     - 1.939 / 2.206 / 2.646
-     - 0.540 / 0.606 / 0.655
-     - 1.422
-     - 0.784
+     - 1.927 / 2.179 / 2.925
+     - 0.535 / 0.616 / 0.677
+     - 1.423
+     - 0.756
    * - typ
-     - 1.266 / 1.447 / 1.772
-     - 0.358 / 0.408 / 0.449
-     - 0.975
-     - 0.472
+     - 1.274 / 1.439 / 2.020
+     - 0.356 / 0.423 / 0.476
+     - 0.981
+     - 0.458
    * - fast
-     - 0.886 / 1.023 / 1.271
-     - 0.250 / 0.295 / 0.328
-     - 0.708
-     - 0.316
+     - 0.913 / 1.023 / 1.484
+     - 0.253 / 0.312 / 0.358
+     - 0.715
+     - 0.308
 
 .. end generated clocks
 
@@ -462,7 +462,7 @@ well, and on route-trial-2 they equal those of its sign-off run.
 
 .. generated budgets
 
-From route-7 at commit c6c37b6.
+From route-9 at commit 84ae157.
 
 .. list-table::
    :header-rows: 1
@@ -481,51 +481,51 @@ From route-7 at commit c6c37b6.
      - clk
      - 3.5
      - 5.195
-     - -0.311
-     - 5.506 (106%)
-     - 0.010
+     - 0.116
+     - 5.079 (98%)
+     - 0.065
    * - west
      - ``s_axis_tready``
      - clk
      - 3.5
      - 5.195
-     - 3.268
-     - 1.927 (37%)
-     - 0.461
+     - 3.233
+     - 1.962 (38%)
+     - 0.441
    * - east
      - ``m_axis_t*`` out
      - clk
      - 4.3
      - 4.395
-     - 3.351
-     - 1.044 (24%)
-     - 0.143
+     - 3.221
+     - 1.174 (27%)
+     - 0.090
    * - east
      - ``m_axis_tready``
      - clk
      - 4.3
      - 4.395
-     - 0.822
-     - 3.573 (81%)
-     - 0.163
+     - 0.761
+     - 3.634 (83%)
+     - 0.347
    * - north
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - reg_clk
      - 18
      - 22.000
-     - 17.345
-     - 4.655 (21%)
-     - 0.078
+     - 17.878
+     - 4.122 (19%)
+     - 0.149
    * - north
      - ``reg_ack``, ``reg_rdata``
      - reg_clk
      - 18
      - 22.000
-     - 20.598
-     - 1.402 (6%)
-     - 0.149
+     - 20.814
+     - 1.186 (5%)
+     - 0.122
 
-Over every path the worst setup slack is -2.526 ns at slow and the worst hold slack -0.034 ns at fast.
+Over every path the worst setup slack is -0.213 ns at slow and the worst hold slack 0.053 ns at fast.
 
 .. end generated budgets
 
@@ -540,7 +540,7 @@ difference above 2% fails ``make views``.
 
 .. generated liberty
 
-From route-7 at commit c6c37b6.
+From route-9 at commit 84ae157.
 
 .. list-table::
    :header-rows: 1
@@ -555,435 +555,435 @@ From route-7 at commit c6c37b6.
    * - slow
      - setup
      - ``s_axis_tdata[0]``
-     - -1.197 / -1.159
-     - -1.198 / -1.159
+     - -0.595 / -0.627
+     - -0.595 / -0.627
      - +0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[0]``
-     - 1.275 / 1.266
-     - 1.275 / 1.266
-     - -0 ps (0.0%)
+     - 0.672 / 0.734
+     - 0.672 / 0.734
+     - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tdata[31]``
-     - -0.981 / -0.976
-     - -0.981 / -0.976
-     - -0 ps (0.0%)
+     - -0.818 / -0.858
+     - -0.818 / -0.858
+     - +0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[31]``
-     - 1.058 / 1.083
-     - 1.058 / 1.083
+     - 0.895 / 0.965
+     - 0.895 / 0.965
      - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tvalid``
-     - 0.476 / 1.410
-     - 0.476 / 1.411
-     - -0 ps (0.0%)
+     - -0.010 / 1.194
+     - -0.009 / 1.194
+     - -0 ps (0.5%)
    * - slow
      - hold
      - ``s_axis_tvalid``
-     - 1.024 / 1.160
-     - 1.024 / 1.160
+     - 1.499 / 1.562
+     - 1.499 / 1.562
      - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tlast``
-     - -0.548 / -0.569
-     - -0.548 / -0.569
+     - -0.327 / -0.365
+     - -0.327 / -0.365
      - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tlast``
-     - 1.575 / 1.547
-     - 1.575 / 1.547
-     - -0 ps (0.0%)
+     - 1.431 / 1.449
+     - 1.431 / 1.449
+     - +0 ps (0.0%)
    * - slow
      - setup
      - ``m_axis_tready``
-     - 0.716 / 0.468
-     - 0.717 / 0.468
+     - 0.795 / 0.418
+     - 0.795 / 0.418
      - -0 ps (0.0%)
    * - slow
      - hold
      - ``m_axis_tready``
-     - 1.244 / 1.369
-     - 1.244 / 1.369
+     - 0.469 / 0.792
+     - 0.469 / 0.792
      - -0 ps (0.0%)
    * - slow
      - setup
      - ``reg_req``
-     - 3.430 / 2.941
-     - 3.430 / 2.941
+     - 2.892 / 2.532
+     - 2.892 / 2.532
      - -0 ps (0.0%)
    * - slow
      - hold
      - ``reg_req``
-     - 0.036 / 0.013
-     - 0.036 / 0.013
-     - +0 ps (0.0%)
-   * - slow
-     - setup
-     - ``reg_addr[0]``
-     - -0.080 / -0.030
-     - -0.080 / -0.030
-     - +0 ps (0.2%)
-   * - slow
-     - hold
-     - ``reg_addr[0]``
-     - 0.167 / 0.151
-     - 0.167 / 0.151
+     - 0.028 / -0.098
+     - 0.028 / -0.098
      - -0 ps (0.0%)
    * - slow
      - setup
-     - ``reg_wdata[31]``
-     - 0.214 / 0.506
-     - 0.214 / 0.506
+     - ``reg_addr[0]``
+     - 0.509 / 0.587
+     - 0.509 / 0.587
      - +0 ps (0.0%)
    * - slow
      - hold
+     - ``reg_addr[0]``
+     - -0.422 / -0.465
+     - -0.422 / -0.465
+     - +0 ps (0.0%)
+   * - slow
+     - setup
      - ``reg_wdata[31]``
-     - -0.082 / -0.374
-     - -0.082 / -0.374
+     - 0.312 / 0.541
+     - 0.312 / 0.541
+     - -0 ps (0.0%)
+   * - slow
+     - hold
+     - ``reg_wdata[31]``
+     - -0.183 / -0.414
+     - -0.183 / -0.414
      - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``s_axis_tready``
-     - 3.822 / 3.672
-     - 3.822 / 3.672
+     - 3.814 / 3.660
+     - 3.814 / 3.660
      - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[0]``
-     - 2.764 / 2.745
-     - 2.764 / 2.745
+     - 2.633 / 2.613
+     - 2.633 / 2.613
      - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[31]``
-     - 2.791 / 2.767
-     - 2.791 / 2.767
-     - +0 ps (0.0%)
+     - 2.606 / 2.586
+     - 2.606 / 2.586
+     - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tvalid``
-     - 2.851 / 2.822
-     - 2.851 / 2.822
+     - 3.064 / 3.026
+     - 3.064 / 3.026
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_ack``
-     - 1.443 / 1.404
-     - 1.443 / 1.404
-     - +0 ps (0.0%)
+     - 1.514 / 1.457
+     - 1.514 / 1.457
+     - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_rdata[0]``
-     - 1.346 / 1.317
-     - 1.346 / 1.317
+     - 1.362 / 1.326
+     - 1.362 / 1.326
      - +0 ps (0.0%)
    * - slow
      - min latency
      - ``clk``
-     - 1.284 / 1.284
-     - 1.284 / 1.284
-     - +0 ps (0.0%)
+     - 1.319 / 1.319
+     - 1.319 / 1.319
+     - -0 ps (0.0%)
    * - slow
      - max latency
      - ``clk``
-     - 2.646 / 2.646
-     - 2.646 / 2.646
+     - 2.925 / 2.925
+     - 2.925 / 2.925
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[0]``
-     - -0.828 / -0.800
-     - -0.828 / -0.800
-     - -0 ps (0.0%)
+     - -0.489 / -0.507
+     - -0.489 / -0.507
+     - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[0]``
-     - 0.872 / 0.863
-     - 0.872 / 0.863
+     - 0.533 / 0.569
+     - 0.533 / 0.569
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[31]``
-     - -0.733 / -0.727
-     - -0.733 / -0.727
+     - -0.651 / -0.673
+     - -0.651 / -0.673
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[31]``
-     - 0.777 / 0.789
-     - 0.777 / 0.789
-     - -0 ps (0.0%)
+     - 0.695 / 0.735
+     - 0.695 / 0.735
+     - +0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tvalid``
-     - 0.170 / 0.674
-     - 0.170 / 0.674
-     - +0 ps (0.0%)
+     - -0.103 / 0.562
+     - -0.103 / 0.562
+     - -0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tvalid``
-     - 0.733 / 0.836
-     - 0.733 / 0.836
+     - 1.000 / 1.049
+     - 1.000 / 1.050
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tlast``
-     - -0.416 / -0.432
-     - -0.416 / -0.432
-     - -0 ps (0.0%)
+     - -0.288 / -0.315
+     - -0.288 / -0.316
+     - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tlast``
-     - 1.036 / 1.026
-     - 1.036 / 1.026
+     - 0.950 / 0.968
+     - 0.950 / 0.968
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``m_axis_tready``
-     - 0.298 / 0.130
-     - 0.298 / 0.130
-     - +0 ps (0.0%)
+     - 0.316 / 0.120
+     - 0.316 / 0.120
+     - -0 ps (0.0%)
    * - typ
      - hold
      - ``m_axis_tready``
-     - 0.858 / 0.932
-     - 0.858 / 0.932
-     - +0 ps (0.0%)
+     - 0.445 / 0.607
+     - 0.445 / 0.607
+     - -0 ps (0.0%)
    * - typ
      - setup
      - ``reg_req``
-     - 1.920 / 1.664
-     - 1.920 / 1.664
-     - +0 ps (0.0%)
+     - 1.615 / 1.511
+     - 1.615 / 1.511
+     - -0 ps (0.0%)
    * - typ
      - hold
      - ``reg_req``
-     - 0.049 / 0.025
-     - 0.049 / 0.025
-     - +0 ps (0.0%)
+     - 0.066 / -0.018
+     - 0.066 / -0.018
+     - +0 ps (0.2%)
    * - typ
      - setup
      - ``reg_addr[0]``
-     - -0.097 / -0.059
-     - -0.097 / -0.059
-     - +0 ps (0.0%)
+     - 0.255 / 0.304
+     - 0.255 / 0.304
+     - -0 ps (0.0%)
    * - typ
      - hold
      - ``reg_addr[0]``
-     - 0.147 / 0.128
-     - 0.147 / 0.128
+     - -0.204 / -0.235
+     - -0.204 / -0.235
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``reg_wdata[31]``
-     - 0.061 / 0.235
-     - 0.061 / 0.235
-     - -0 ps (0.0%)
+     - 0.123 / 0.257
+     - 0.123 / 0.257
+     - +0 ps (0.0%)
    * - typ
      - hold
      - ``reg_wdata[31]``
-     - 0.016 / -0.162
-     - 0.016 / -0.163
-     - -0 ps (0.2%)
+     - -0.047 / -0.187
+     - -0.047 / -0.187
+     - +0 ps (0.1%)
    * - typ
      - clock to output
      - ``s_axis_tready``
-     - 2.419 / 2.305
-     - 2.419 / 2.305
-     - -0 ps (0.0%)
+     - 2.410 / 2.291
+     - 2.410 / 2.291
+     - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.789 / 1.775
-     - 1.789 / 1.775
+     - 1.713 / 1.698
+     - 1.713 / 1.698
      - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.801 / 1.784
-     - 1.801 / 1.784
+     - 1.694 / 1.679
+     - 1.694 / 1.679
      - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tvalid``
-     - 1.838 / 1.819
-     - 1.838 / 1.819
-     - +0 ps (0.0%)
+     - 1.976 / 1.953
+     - 1.976 / 1.953
+     - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_ack``
-     - 0.928 / 0.900
-     - 0.928 / 0.900
-     - +0 ps (0.0%)
+     - 0.969 / 0.926
+     - 0.969 / 0.926
+     - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_rdata[0]``
-     - 0.853 / 0.832
-     - 0.853 / 0.832
+     - 0.883 / 0.855
+     - 0.882 / 0.855
      - +0 ps (0.0%)
    * - typ
      - min latency
      - ``clk``
-     - 0.870 / 0.870
-     - 0.870 / 0.870
-     - +0 ps (0.0%)
+     - 0.919 / 0.919
+     - 0.919 / 0.919
+     - -0 ps (0.0%)
    * - typ
      - max latency
      - ``clk``
-     - 1.772 / 1.772
-     - 1.772 / 1.772
-     - +0 ps (0.0%)
+     - 2.020 / 2.020
+     - 2.020 / 2.020
+     - -0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tdata[0]``
-     - -0.607 / -0.602
-     - -0.607 / -0.602
-     - +0 ps (0.0%)
+     - -0.411 / -0.422
+     - -0.411 / -0.422
+     - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[0]``
-     - 0.634 / 0.639
-     - 0.634 / 0.639
+     - 0.438 / 0.458
+     - 0.438 / 0.458
      - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tdata[31]``
-     - -0.577 / -0.578
-     - -0.577 / -0.578
+     - -0.534 / -0.547
+     - -0.534 / -0.547
      - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[31]``
-     - 0.604 / 0.614
-     - 0.604 / 0.614
+     - 0.561 / 0.583
+     - 0.561 / 0.583
      - -0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tvalid``
-     - -0.020 / 0.326
-     - -0.020 / 0.326
-     - +0 ps (0.2%)
+     - -0.175 / 0.264
+     - -0.175 / 0.264
+     - +0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tvalid``
-     - 0.583 / 0.634
-     - 0.583 / 0.634
-     - -0 ps (0.0%)
+     - 0.731 / 0.755
+     - 0.731 / 0.755
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tlast``
-     - -0.355 / -0.362
-     - -0.355 / -0.362
-     - +0 ps (0.0%)
+     - -0.285 / -0.295
+     - -0.285 / -0.295
+     - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tlast``
-     - 0.753 / 0.745
-     - 0.753 / 0.745
+     - 0.696 / 0.703
+     - 0.696 / 0.703
      - +0 ps (0.0%)
    * - fast
      - setup
      - ``m_axis_tready``
-     - 0.051 / -0.051
-     - 0.051 / -0.051
-     - +0 ps (0.0%)
+     - 0.073 / -0.061
+     - 0.073 / -0.061
+     - -0 ps (0.0%)
    * - fast
      - hold
      - ``m_axis_tready``
-     - 0.643 / 0.696
-     - 0.643 / 0.696
-     - -0 ps (0.0%)
+     - 0.397 / 0.512
+     - 0.397 / 0.512
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``reg_req``
-     - 1.119 / 0.958
-     - 1.119 / 0.958
-     - -0 ps (0.0%)
+     - 0.937 / 0.904
+     - 0.937 / 0.904
+     - +0 ps (0.0%)
    * - fast
      - hold
      - ``reg_req``
-     - 0.053 / 0.040
-     - 0.053 / 0.040
+     - 0.078 / 0.031
+     - 0.078 / 0.031
+     - -0 ps (0.1%)
+   * - fast
+     - setup
+     - ``reg_addr[0]``
+     - 0.130 / 0.147
+     - 0.131 / 0.147
+     - -0 ps (0.0%)
+   * - fast
+     - hold
+     - ``reg_addr[0]``
+     - -0.098 / -0.108
+     - -0.098 / -0.108
+     - -0 ps (0.0%)
+   * - fast
+     - setup
+     - ``reg_wdata[31]``
+     - 0.033 / 0.096
+     - 0.033 / 0.096
+     - -0 ps (0.0%)
+   * - fast
+     - hold
+     - ``reg_wdata[31]``
+     - 0.017 / -0.056
+     - 0.017 / -0.056
      - +0 ps (0.1%)
    * - fast
-     - setup
-     - ``reg_addr[0]``
-     - -0.095 / -0.081
-     - -0.095 / -0.081
-     - -0 ps (0.0%)
-   * - fast
-     - hold
-     - ``reg_addr[0]``
-     - 0.127 / 0.120
-     - 0.127 / 0.120
-     - +0 ps (0.0%)
-   * - fast
-     - setup
-     - ``reg_wdata[31]``
-     - -0.001 / 0.079
-     - -0.002 / 0.079
-     - +0 ps (2.0%)
-   * - fast
-     - hold
-     - ``reg_wdata[31]``
-     - 0.053 / -0.039
-     - 0.053 / -0.039
-     - -0 ps (0.0%)
-   * - fast
      - clock to output
      - ``s_axis_tready``
-     - 1.623 / 1.568
-     - 1.623 / 1.567
-     - +0 ps (0.0%)
+     - 1.610 / 1.552
+     - 1.610 / 1.552
+     - -0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.247 / 1.240
-     - 1.247 / 1.240
-     - +0 ps (0.0%)
+     - 1.201 / 1.194
+     - 1.201 / 1.194
+     - -0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.253 / 1.244
-     - 1.253 / 1.244
+     - 1.188 / 1.182
+     - 1.188 / 1.182
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tvalid``
-     - 1.276 / 1.265
-     - 1.276 / 1.265
+     - 1.372 / 1.359
+     - 1.372 / 1.359
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_ack``
-     - 0.631 / 0.616
-     - 0.631 / 0.616
+     - 0.655 / 0.634
+     - 0.655 / 0.634
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_rdata[0]``
-     - 0.573 / 0.561
-     - 0.573 / 0.561
+     - 0.606 / 0.593
+     - 0.606 / 0.593
      - +0 ps (0.0%)
    * - fast
      - min latency
      - ``clk``
-     - 0.627 / 0.627
-     - 0.627 / 0.627
-     - -0 ps (0.0%)
+     - 0.673 / 0.673
+     - 0.673 / 0.673
+     - +0 ps (0.0%)
    * - fast
      - max latency
      - ``clk``
-     - 1.271 / 1.271
-     - 1.271 / 1.271
-     - +0 ps (0.0%)
+     - 1.483 / 1.483
+     - 1.484 / 1.484
+     - -0 ps (0.0%)
 
 Every figure agrees within 2% or 1 ps.
 
@@ -1052,7 +1052,7 @@ holds flops of one clock domain:
 
 .. generated chains
 
-Traced in the netlist of route-7 at commit c6c37b6.
+Traced in the netlist of route-9 at commit 84ae157.
 
 .. list-table::
    :header-rows: 1
@@ -1131,7 +1131,7 @@ modelled.
 
 .. generated simulations
 
-From route-7 at commit c6c37b6.
+From route-9 at commit 84ae157.
 
 .. list-table::
    :header-rows: 1
@@ -1140,13 +1140,13 @@ From route-7 at commit c6c37b6.
    * - Simulation
      - Result
    * - memory BIST, slow
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 45952 cells and 104286 wire delays from pingtung_af_slow.sdf, 76 wire delays to output ports left out, 175 wire delays to antenna diodes left out, 8 probed transitions as annotated (399 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46565 cells and 104899 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (517 s)
    * - memory BIST, fast
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 45952 cells and 104286 wire delays from pingtung_af_fast.sdf, 76 wire delays to output ports left out, 175 wire delays to antenna diodes left out, 8 probed transitions as annotated (293 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46565 cells and 104899 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 2 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (599 s)
    * - scan shift, slow
-     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 45942 cells and 104286 wire delays from pingtung_af_slow.sdf, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 175 wire delays to antenna diodes left out, 4 probed transitions as annotated, 366 s
+     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46555 cells and 104899 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 553 s
    * - scan shift, fast
-     - FAIL  scan shift: chain 1 of 471 flops shifts like a chain of 470
+     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46555 cells and 104899 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 525 s
 
 .. end generated simulations
 
@@ -1156,7 +1156,7 @@ Fill and density
 The flow places decap and fill cells in every row gap, and ``scripts/fill.py`` adds
 metal, Activ and top-metal fill to the GDS on the fill datatype, in 80 um tiles, as the
 Pingtung-AF specification gives in section Fill and density. The sign-off DRC run of
-route-7 found no fault on the filled GDS, the density rules included, with the
+route-9 found no fault on the filled GDS, the density rules included, with the
 memories' own shapes counted.
 
 Open items
@@ -1169,19 +1169,9 @@ Open items
    * - Item
      - State
    * - setup at slow
-     - -2.526 ns on 398 endpoints in func and bist (route-7)
-   * - hold at fast
-     - -0.034 ns on 8 endpoints (route-7)
-   * - slew and capacitance
-     - 38 slew and 27 capacitance pins at slow, S0 read data 77.2 fF at fast (route-7)
-   * - clock-pin slew at typical
-     - 349.9 ps on 49 of 3,385 pins (route-7)
-   * - spare coverage
-     - 165.1 um over W1 against 150 um (route-7)
-   * - scan shift with the fast delays
-     - chain 1 shifts like 470 of its 471 flops (route-7)
+     - -0.213 ns on 14 endpoints in func and bist, TNS -0.75 ns (route-9)
 
-The sign-off pending list, ``signoff/pending``, holds each of them.
+The sign-off pending list, ``signoff/pending``, holds it.
 
 Restrictions
 ============

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per decisive run. ``runs/signoff.csv`` holds the main figures of the sign-off run
-on route-trial-2 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
+on route-9 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
 except where a row says otherwise.
 
 .. list-table::
@@ -328,3 +328,23 @@ except where a row says otherwise.
      - not routed
      - n/a
      - grt-17
+   * - route-8
+     - fdcc660
+     - detailed route, fill, GDS, views, whole sign-off run
+     - -2.080 (sign-off, func)
+     - -67.3 (sign-off, func)
+     - -0.143 (sign-off, fast)
+     - 6 tiles by one at the end of the global route
+     - 0 router violations, DRC and LVS clean
+     - 0.697 (57.8% of core less macros)
+     - route-8
+   * - route-9
+     - 84ae157 (route-8 with the ECO stage)
+     - ECO, fill, GDS, views, whole sign-off run, own checks, final-netlist simulations
+     - -0.213 (sign-off, func)
+     - -0.75 (sign-off, func)
+     - met (sign-off, every corner)
+     - as route-8
+     - 0 router violations, DRC and LVS clean
+     - 0.698 (57.8% of core less macros)
+     - route-8

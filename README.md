@@ -7,38 +7,39 @@ and sums the image intensity squared. A golden-section search over the rate retu
 best rate and its metric. The block is one flat level, `pingtung_af`, in IHP SG13G2 at
 115 MHz, with two lanes and ten SRAM macros.
 
-![Final layout, run route-7, commit c6c37b6](runs/route-7.png)
+![Final layout, run route-9, commit 84ae157](runs/route-9.png)
 
-**Status: not signed off.** The figures below come from run route-7: commit c6c37b6
-built from synthesis to the filled GDS by the flow of this repository (placement
-density 0.82, a global route without overflow, a detailed route without violations),
-then `make views`, a whole `signoff run` on that layout and the project's own checks.
-The sign-off verdict is SIGNOFF OPEN: routing, antennas, DRC and LVS of the filled GDS
-are clean, and setup, hold, slew and capacitance, and the clock-pin slew at typical are
-open, with spare coverage and the fast scan-shift simulation from the own checks. Every open item is listed in
-`signoff/pending` with its figure. The run records in [runs/](runs/) give the details.
+**Status: not signed off.** The figures below come from run route-9: the flow of commit
+fdcc660 built from synthesis to the detailed route (run route-8), then the ECO stage of
+commit 84ae157 (`make eco`), the final stage, the filled GDS, `make views`, a whole
+`signoff run` on that layout, the project's own checks and the final-netlist
+simulations. The sign-off verdict is SIGNOFF OPEN with one open check: setup at the slow
+corner misses by 0.213 ns on 14 endpoints. Every other sign-off check passes, hold,
+slew, capacitance and the clock-pin slew included, and so does every own check. The open
+item is listed in `signoff/pending` with its figure, and the run records in
+[runs/](runs/) give the details.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | sign-off setup -2.526 ns in func and bist, 398 endpoints (metric result into the search controller, long routed nets); flow -0.43 ns at global route | route-7 |
-| Hold, slow and fast | no violation | -0.034 ns at fast, 8 endpoints (sequencer address into S0) | route-7 |
-| Macro clock lead | about 1.0 ns slow, 0.45 ns fast | 1.042 ns slow, 0.464 ns fast | route-7 |
-| Clock slew at typical | 150 ps at registers | 349.9 ps worst, 49 of 3,385 pins | route-7 |
-| Slew and capacitance | the libraries' limits, 64 fF on memory outputs | 38 slew and 27 capacitance pins at slow; S0 read data 77.2 fF at fast | route-7 |
-| Routing | no overflow, no violation | global route overflow 0, router violations 0 | route-7 |
-| Search turnaround | at most 12 cycles | 8 cycles | sign-off bench run, route-7 |
-| Candidate period | at most 4,128 cycles at two lanes | 4,111 cycles | sign-off bench run, route-7 |
-| Utilization | 56% (cells over core less macros) | 56.9% | route-7 |
+| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | sign-off setup -0.213 ns in func and bist, 14 endpoints, TNS -0.75 ns (lane 1 into the butterfly); -2.080 ns on 200 endpoints before the ECO | route-9 (route-8) |
+| Hold, slow and fast | no violation | met in every mode and corner | route-9 |
+| Macro clock lead | about 1.0 ns slow, 0.45 ns fast | 1.019 ns slow, 0.454 ns fast | route-9 |
+| Clock slew at typical | 150 ps at registers | met | route-9 |
+| Slew and capacitance | the libraries' limits, 64 fF on memory outputs | met at every corner | route-9 |
+| Routing | no overflow, no violation | router violations 0; the global route ended with six tiles over by one track | route-9 (route-8) |
+| Search turnaround | at most 12 cycles | 8 cycles | sign-off bench run, route-9 |
+| Candidate period | at most 4,128 cycles at two lanes | 4,111 cycles | sign-off bench run, route-9 |
+| Utilization | 56% (cells over core less macros) | 57.8% | route-9 |
 | Outline | rectangle near 1.5:1, die area at most 2,072,000 um2 | core 1,737.60 x 1,156.68 um, die 1,756.80 x 1,179.36 um (2,071,900 um2) | derived at RTL freeze |
-| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 48,051 | route-7 |
-| Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.51% on VDD (6.09 mV), 0.45% on VSS, at 66.6 mW over the search loop | route-7 |
-| Antennas | none | none | route-7 |
-| Fill, DRC, LVS | clean on the filled GDS | clean, density rules met with the memories counted | route-7 |
-| Decap | every row gap wide enough | no gap left, 24,602 decap cells | route-7 |
-| Spares | within 150 um, at most 2% | 165.1 um over W1, 1.93% (109 groups) | route-7 |
-| Final-netlist simulations | BIST and scan shift pass | BIST passes at slow and fast; scan shift passes at slow and fails at fast (chain 1 shifts like 470 of its 471 flops) | route-7 |
+| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 48,730 | route-9 |
+| Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.40% on VDD, 0.43% on VSS (5.13 mV), at 67.2 mW over the search loop | route-9 |
+| Antennas | none | none | route-9 |
+| Fill, DRC, LVS | clean on the filled GDS | clean, density rules met with the memories counted | route-9 |
+| Decap | every row gap wide enough | no gap left, 23,787 decap cells | route-9 |
+| Spares | within 150 um, at most 2% | 140.4 um, 1.90% (109 groups) | route-9 |
+| Final-netlist simulations | BIST and scan shift pass | BIST and scan shift pass at slow and fast | route-9 |
 
 ## Closed and open
 
@@ -46,20 +47,21 @@ Closed: the specification and interface ([doc/](doc/)), the bit-exact model and 
 cases, the full-size RTL (frozen), the testbench (eight runs passing, coverage and
 mutant bars met, all three in CI), the memory fault test and the bound assertions (in
 CI), constraints for the `func`, `bist` and `shift` modes with every clock-domain
-crossing listed by scheme, the derived outline, a floorplan whose global route fits,
-a clean detailed route with antenna repair, the project's own fill, DRC and LVS of the
-filled GDS, the macro clock lead, the drop, the floorplan and scan-chain check in CI,
-the hand-off views (`make views`, held by sign-off's rebuilt check), and BIST on the
-final netlist with back-annotated delays at slow and fast and scan shift at slow.
-Each own script is seen to fail on a bad input (`make own-checks-damaged`,
-`make final-sims-damaged`).
+crossing listed by scheme, the derived outline, a clean detailed route with antenna
+repair, the post-route ECO stage, the project's own fill, DRC and LVS of the filled GDS,
+hold, slew, capacitance and clock slew, the macro clock lead, the drop, spare coverage,
+the floorplan and scan-chain check in CI, the hand-off views (`make views`, held by
+sign-off's rebuilt check), and BIST and scan shift on the final netlist with
+back-annotated delays at slow and fast. Each own script is seen to fail on a bad input
+(`make own-checks-damaged`, `make final-sims-damaged`).
 
-Open: setup, hold, slew and capacitance on the routed and extracted layout, the clock
-slew at typical on 49 pins, spare coverage over W1, and scan shift on the final netlist
-with the fast delays, where one flop of chain 1 races its neighbour (a hold miss). The repair at global route
-works on estimates that the extracted long nets miss by about 2 ns, and a repair stage
-on the routed database was tried and did not converge (runs/ record route-4). These
-items are listed in `signoff/pending`.
+Open: setup at slow, -0.213 ns on 14 endpoints after the ECO. The flow's wire estimates
+are now fitted to the sign-off extraction (`make layer-rc`), and they show the cause:
+about 1,950 nets cross the work-bank rows, which the band reaches only through the
+middle gaps and over the banks on TopMetal1, and their detours cost 1.6 to 2.6 ns
+before the ECO in four attempts (runs/ records grt-17 and route-8). A second ECO round or
+a floorplan that keeps each unit on one side of the work rows would be the next step.
+Release 1.0 has not been made, because the layout is not signed off.
 
 ## Use
 
@@ -79,14 +81,14 @@ scan-chain check (also on a damaged copy and a cut chain, which must fail) and
 clone with an empty HOME on 15 cores.
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
-`make route` (or `make detail-route` on a saved global route), `make final`, `make gds`
+`make route` (or `make detail-route` on a saved global route), `make eco`, `make final`, `make gds`
 (with the fill of `scripts/fill.py`), each starting from the database that the stage
 before saved, in `build/flow` or the folder given as `WORK=`. `make views` writes the
 hand-off views of the final layout to `build/views` (the LEF, Liberty and SDC are
 committed under `views/`), and `make final-sims` runs BIST and scan shift on the final
 netlist with its delays. `make signoff` rebuilds from a clean checkout to the GDS and
-the views and runs `signoff` and the own scripts (`make own-checks`); route-7 took
-about two hours on seven threads. The gate-level scripts need Icarus Verilog 13 or later.
+the views and runs `signoff` and the own scripts (`make own-checks`); route-8 and its ECO took
+about two hours on eight threads. The gate-level scripts need Icarus Verilog 13 or later.
 
 ## Layout
 
