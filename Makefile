@@ -3,7 +3,7 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
 # threads for every step, and the flow's work folder
-THREADS ?= 7
+THREADS ?= 8
 WORK ?= build/flow
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(THREADS)
@@ -43,6 +43,8 @@ detail-route:
 
 # repair against the routed design's own extraction, rerouting only what changed; the database as routed is
 # kept as 5_route_pre_eco.odb and is the ECO's input until a new route replaces it
+# The first round estimates the nets that it changes, and route-9 ended 0.213 ns short on them, so a second
+# round repairs again against the extraction of the first one's result.
 eco_dir = $(WORK)/eco
 
 eco:
@@ -50,7 +52,9 @@ eco:
 	if [ ! -f $(eco_dir)/done ] || [ $(results)/5_route.odb -nt $(eco_dir)/done ]; then \
 		cp $(results)/5_route.odb $(results)/5_route_pre_eco.odb; fi
 	rm -f $(eco_dir)/done
-	ECO_DESIGN=$(results)/5_route_pre_eco.odb ECO_OUTPUT=$(results)/5_route.odb ECO_WORK=$(eco_dir) \
+	ECO_DESIGN=$(results)/5_route_pre_eco.odb ECO_OUTPUT=$(eco_dir)/round_1.odb ECO_WORK=$(eco_dir)/round_1 \
+		ECO_THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -no_splash -exit flow/eco.tcl
+	ECO_DESIGN=$(eco_dir)/round_1.odb ECO_OUTPUT=$(results)/5_route.odb ECO_WORK=$(eco_dir)/round_2 \
 		ECO_THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -no_splash -exit flow/eco.tcl
 	touch $(eco_dir)/done
 
@@ -215,8 +219,9 @@ signoff:
 	$(MAKE) --no-print-directory views
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/pingtung_af.toml -D flow=$(WORK) --out build/signoff/full || status=1; \
+	signoff run signoff/pingtung_af.toml -D flow=$(WORK) --out build/signoff/full --record || status=1; \
 	$(MAKE) --no-print-directory own-checks own-checks-damaged || status=1; \
+	$(MAKE) --no-print-directory final-sims final-sims-damaged || status=1; \
 	exit $$status
 
 clean:
