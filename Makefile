@@ -43,8 +43,6 @@ detail-route:
 
 # repair against the routed design's own extraction, rerouting only what changed; the database as routed is
 # kept as 5_route_pre_eco.odb and is the ECO's input until a new route replaces it
-# The first round estimates the nets that it changes, and route-9 ended 0.213 ns short on them, so a second
-# round repairs again against the extraction of the first one's result.
 eco_dir = $(WORK)/eco
 
 eco:
@@ -52,9 +50,7 @@ eco:
 	if [ ! -f $(eco_dir)/done ] || [ $(results)/5_route.odb -nt $(eco_dir)/done ]; then \
 		cp $(results)/5_route.odb $(results)/5_route_pre_eco.odb; fi
 	rm -f $(eco_dir)/done
-	ECO_DESIGN=$(results)/5_route_pre_eco.odb ECO_OUTPUT=$(eco_dir)/round_1.odb ECO_WORK=$(eco_dir)/round_1 \
-		ECO_THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -no_splash -exit flow/eco.tcl
-	ECO_DESIGN=$(eco_dir)/round_1.odb ECO_OUTPUT=$(results)/5_route.odb ECO_WORK=$(eco_dir)/round_2 \
+	ECO_DESIGN=$(results)/5_route_pre_eco.odb ECO_OUTPUT=$(results)/5_route.odb ECO_WORK=$(eco_dir) \
 		ECO_THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -no_splash -exit flow/eco.tcl
 	touch $(eco_dir)/done
 
