@@ -43,15 +43,23 @@ detail-route:
 
 # repair against the routed design's own extraction, rerouting only what changed; the database as routed is
 # kept as 5_route_pre_eco.odb and is the ECO's input until a new route replaces it
+# The repair estimates the nets that it changes, and the first round's estimate was 0.22 ns optimistic on them,
+# so each further round repairs again against the extraction of the round before.
 eco_dir = $(WORK)/eco
+ECO_ROUNDS ?= 4
 
 eco:
 	mkdir -p $(eco_dir)
 	if [ ! -f $(eco_dir)/done ] || [ $(results)/5_route.odb -nt $(eco_dir)/done ]; then \
 		cp $(results)/5_route.odb $(results)/5_route_pre_eco.odb; fi
 	rm -f $(eco_dir)/done
-	ECO_DESIGN=$(results)/5_route_pre_eco.odb ECO_OUTPUT=$(results)/5_route.odb ECO_WORK=$(eco_dir) \
-		ECO_THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -no_splash -exit flow/eco.tcl
+	design=$(results)/5_route_pre_eco.odb; \
+	for round in $$(seq $(ECO_ROUNDS)); do \
+		ECO_DESIGN=$$design ECO_OUTPUT=$(eco_dir)/round_$$round.odb ECO_WORK=$(eco_dir)/round_$$round \
+			ECO_THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -no_splash -exit flow/eco.tcl || exit 1; \
+		design=$(eco_dir)/round_$$round.odb; \
+	done; \
+	cp $$design $(results)/5_route.odb
 	touch $(eco_dir)/done
 
 final:

@@ -137,7 +137,18 @@ est::set_parasitics_src placement
 source $flow_dir/layer_rc.tcl
 
 # repair
+set cells_before [llength [$block getInsts]]
 repair_design -slew_margin 10 -cap_margin 10
+
+# repair_timing crashed in the global router's net callback (addDirtyNet) on its first move when no buffer had
+# been inserted in the session before it, as on a database that an earlier round had already repaired. A buffer
+# inserted and taken out again ahead of it avoids that.
+if {[llength [$block getInsts]] == $cells_before} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set net [get_nets -of_objects [get_pins [get_full_name [get_property $path endpoint]]]]
+  set probe [insert_buffer -buffer_cell sg13g2_buf_1 -net $net -buffer_name eco_probe -net_name eco_probe_net]
+  remove_buffers [get_full_name $probe]
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Shift paths are untimed under the functional case analysis, so their hold is repaired in the shift mode first.
