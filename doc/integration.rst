@@ -114,7 +114,7 @@ the date at which they were written, so their checksums change with every run.
 
 .. generated checksums
 
-From route-9 at commit 84ae157.
+From route-10 at commit 1adfe86.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +123,17 @@ From route-9 at commit 84ae157.
    * - View
      - SHA-256
    * - ``build/views/pingtung_af.gds``
-     - ``14208a0007fd4903d41508355651cef958fb5eadf609b2ffac599fa46fadd994``
+     - ``2cabcf83d3bf99b23ccee744c0798864e1d4c6e9cae0e193524bc03f89b08807``
    * - ``build/views/pingtung_af.v``
-     - ``1a2cb1a45eb1b159c73cdac83ef59f44a829b3a10a4e938cb1c9c58dc0df203a``
+     - ``d05c8b67ffefe344cc9bfa9d1efc6647930c246ffd68076029306aa5fe3491ce``
    * - ``build/views/pingtung_af_pg.v``
-     - ``d8f6fbb255fbd82e8a2462e7e93f5e21752f5501844cee43011561f77b50efe0``
+     - ``5f64e06845c00b22fa6cb89f8d920a0520202aaf8a734d491ed9f18b3476eef8``
    * - ``build/views/pingtung_af_slow.spef``
-     - ``c92ab6f168c88165f2d44dfc73c8e254e915c1473aebfb2c0d5d5943611487f6``
+     - ``65e26cc698c894879906f58227b5159400a5b63ae678eab75a58a7a46408b0bc``
    * - ``build/views/pingtung_af_typ.spef``
-     - ``97d226997eba568508ea37e6290f153e0ea1a2db35803470bcdcfee433c45e9a``
+     - ``aedffb0b2b966e0a6fe88b22d17373d2f0323a2d02ba656f6bb515796b770650``
    * - ``build/views/pingtung_af_fast.spef``
-     - ``2e1e0455927250f687c9713177d7993c79839cd7e56a9008294d22576798c9ac``
+     - ``329ee385f59736bb3434d206e3fe6dc3e71870cc8b4971259ce13950fa1d1839``
 
 .. end generated checksums
 
@@ -145,7 +145,7 @@ the centre of the pin along its edge, measured from the block's lower left corne
 
 .. generated pins
 
-Generated from the abstract of route-9 at commit 84ae157.
+Generated from the abstract of route-10 at commit 1adfe86.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ generated from the abstract.
 
 .. generated supply
 
-Generated from the abstract of route-9 at commit 84ae157.
+Generated from the abstract of route-10 at commit 1adfe86.
 
 .. list-table::
    :header-rows: 1
@@ -374,11 +374,11 @@ only sources.
    * - ``VDD``
      - 0.40% (4.8 mV)
      - 1.6%
-     - route-9, sign-off run at 67.2 mW over the search loop
+     - route-10, sign-off run at 67.2 mW over the search loop
    * - ``VSS``
      - 0.43% (5.13 mV)
      - 1.6%
-     - route-9, sign-off run at 67.2 mW over the search loop
+     - route-10, sign-off run at 67.2 mW over the search loop
 
 Clocks and resets
 =================
@@ -414,7 +414,7 @@ They are taken from the same flat timing as the models.
 
 .. generated clocks
 
-From route-9 at commit 84ae157.
+From route-10 at commit 1adfe86.
 
 .. list-table::
    :header-rows: 1
@@ -426,19 +426,19 @@ From route-9 at commit 84ae157.
      - ``clk`` memory pins, mean (ns)
      - Memory clock lead (ns)
    * - slow
-     - 1.927 / 2.179 / 2.925
+     - 1.928 / 2.180 / 2.926
      - 0.535 / 0.616 / 0.677
-     - 1.423
-     - 0.756
+     - 1.424
+     - 0.757
    * - typ
      - 1.274 / 1.439 / 2.020
      - 0.356 / 0.423 / 0.476
      - 0.981
      - 0.458
    * - fast
-     - 0.913 / 1.023 / 1.484
+     - 0.913 / 1.024 / 1.484
      - 0.253 / 0.312 / 0.358
-     - 0.715
+     - 0.716
      - 0.308
 
 .. end generated clocks
@@ -462,7 +462,7 @@ well, and on route-trial-2 they equal those of its sign-off run.
 
 .. generated budgets
 
-From route-9 at commit 84ae157.
+From route-10 at commit 1adfe86.
 
 .. list-table::
    :header-rows: 1
@@ -481,16 +481,16 @@ From route-9 at commit 84ae157.
      - clk
      - 3.5
      - 5.195
-     - 0.116
-     - 5.079 (98%)
+     - 0.115
+     - 5.080 (98%)
      - 0.065
    * - west
      - ``s_axis_tready``
      - clk
      - 3.5
      - 5.195
-     - 3.233
-     - 1.962 (38%)
+     - 3.234
+     - 1.961 (38%)
      - 0.441
    * - east
      - ``m_axis_t*`` out
@@ -499,14 +499,14 @@ From route-9 at commit 84ae157.
      - 4.395
      - 3.221
      - 1.174 (27%)
-     - 0.090
+     - 0.089
    * - east
      - ``m_axis_tready``
      - clk
      - 4.3
      - 4.395
-     - 0.761
-     - 3.634 (83%)
+     - 0.760
+     - 3.635 (83%)
      - 0.347
    * - north
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
@@ -525,7 +525,7 @@ From route-9 at commit 84ae157.
      - 1.186 (5%)
      - 0.122
 
-Over every path the worst setup slack is -0.213 ns at slow and the worst hold slack 0.053 ns at fast.
+Over every path the worst setup slack is -0.122 ns at slow and the worst hold slack 0.054 ns at fast.
 
 .. end generated budgets
 
@@ -540,7 +540,7 @@ difference above 2% fails ``make views``.
 
 .. generated liberty
 
-From route-9 at commit 84ae157.
+From route-10 at commit 1adfe86.
 
 .. list-table::
    :header-rows: 1
@@ -555,56 +555,56 @@ From route-9 at commit 84ae157.
    * - slow
      - setup
      - ``s_axis_tdata[0]``
-     - -0.595 / -0.627
-     - -0.595 / -0.627
+     - -0.595 / -0.628
+     - -0.595 / -0.628
      - +0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[0]``
-     - 0.672 / 0.734
-     - 0.672 / 0.734
+     - 0.672 / 0.735
+     - 0.672 / 0.735
      - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tdata[31]``
-     - -0.818 / -0.858
-     - -0.818 / -0.858
-     - +0 ps (0.0%)
+     - -0.821 / -0.861
+     - -0.821 / -0.861
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[31]``
-     - 0.895 / 0.965
-     - 0.895 / 0.965
-     - +0 ps (0.0%)
+     - 0.898 / 0.968
+     - 0.898 / 0.968
+     - -0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tvalid``
      - -0.010 / 1.194
-     - -0.009 / 1.194
-     - -0 ps (0.5%)
+     - -0.010 / 1.194
+     - +0 ps (0.2%)
    * - slow
      - hold
      - ``s_axis_tvalid``
      - 1.499 / 1.562
      - 1.499 / 1.562
-     - +0 ps (0.0%)
+     - -0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tlast``
-     - -0.327 / -0.365
-     - -0.327 / -0.365
+     - -0.328 / -0.366
+     - -0.328 / -0.366
      - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tlast``
-     - 1.431 / 1.449
-     - 1.431 / 1.449
-     - +0 ps (0.0%)
+     - 1.431 / 1.450
+     - 1.431 / 1.450
+     - -0 ps (0.0%)
    * - slow
      - setup
      - ``m_axis_tready``
      - 0.795 / 0.418
-     - 0.795 / 0.418
+     - 0.794 / 0.418
      - -0 ps (0.0%)
    * - slow
      - hold
@@ -629,7 +629,7 @@ From route-9 at commit 84ae157.
      - ``reg_addr[0]``
      - 0.509 / 0.587
      - 0.509 / 0.587
-     - +0 ps (0.0%)
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``reg_addr[0]``
@@ -651,26 +651,26 @@ From route-9 at commit 84ae157.
    * - slow
      - clock to output
      - ``s_axis_tready``
-     - 3.814 / 3.660
-     - 3.814 / 3.660
-     - -0 ps (0.0%)
+     - 3.815 / 3.660
+     - 3.815 / 3.660
+     - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[0]``
-     - 2.633 / 2.613
-     - 2.633 / 2.613
-     - -0 ps (0.0%)
+     - 2.633 / 2.614
+     - 2.633 / 2.614
+     - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[31]``
      - 2.606 / 2.586
      - 2.606 / 2.586
-     - -0 ps (0.0%)
+     - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tvalid``
-     - 3.064 / 3.026
-     - 3.064 / 3.026
+     - 3.065 / 3.027
+     - 3.065 / 3.027
      - +0 ps (0.0%)
    * - slow
      - clock to output
@@ -693,8 +693,8 @@ From route-9 at commit 84ae157.
    * - slow
      - max latency
      - ``clk``
-     - 2.925 / 2.925
-     - 2.925 / 2.925
+     - 2.926 / 2.926
+     - 2.926 / 2.926
      - +0 ps (0.0%)
    * - typ
      - setup
@@ -706,38 +706,38 @@ From route-9 at commit 84ae157.
      - hold
      - ``s_axis_tdata[0]``
      - 0.533 / 0.569
-     - 0.533 / 0.569
+     - 0.533 / 0.570
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[31]``
-     - -0.651 / -0.673
-     - -0.651 / -0.673
+     - -0.653 / -0.675
+     - -0.653 / -0.675
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[31]``
-     - 0.695 / 0.735
-     - 0.695 / 0.735
+     - 0.697 / 0.737
+     - 0.697 / 0.737
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tvalid``
-     - -0.103 / 0.562
-     - -0.103 / 0.562
-     - -0 ps (0.0%)
+     - -0.104 / 0.562
+     - -0.104 / 0.562
+     - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tvalid``
-     - 1.000 / 1.049
+     - 1.000 / 1.050
      - 1.000 / 1.050
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tlast``
-     - -0.288 / -0.315
      - -0.288 / -0.316
-     - +0 ps (0.0%)
+     - -0.288 / -0.316
+     - -0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tlast``
@@ -755,7 +755,7 @@ From route-9 at commit 84ae157.
      - ``m_axis_tready``
      - 0.445 / 0.607
      - 0.445 / 0.607
-     - -0 ps (0.0%)
+     - +0 ps (0.0%)
    * - typ
      - setup
      - ``reg_req``
@@ -773,13 +773,13 @@ From route-9 at commit 84ae157.
      - ``reg_addr[0]``
      - 0.255 / 0.304
      - 0.255 / 0.304
-     - -0 ps (0.0%)
+     - +0 ps (0.0%)
    * - typ
      - hold
      - ``reg_addr[0]``
      - -0.204 / -0.235
      - -0.204 / -0.235
-     - -0 ps (0.0%)
+     - +0 ps (0.0%)
    * - typ
      - setup
      - ``reg_wdata[31]``
@@ -801,21 +801,21 @@ From route-9 at commit 84ae157.
    * - typ
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.713 / 1.698
-     - 1.713 / 1.698
+     - 1.713 / 1.699
+     - 1.713 / 1.699
      - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.694 / 1.679
-     - 1.694 / 1.679
-     - -0 ps (0.0%)
+     - 1.694 / 1.680
+     - 1.694 / 1.680
+     - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tvalid``
      - 1.976 / 1.953
      - 1.976 / 1.953
-     - -0 ps (0.0%)
+     - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_ack``
@@ -839,31 +839,31 @@ From route-9 at commit 84ae157.
      - ``clk``
      - 2.020 / 2.020
      - 2.020 / 2.020
-     - -0 ps (0.0%)
-   * - fast
-     - setup
-     - ``s_axis_tdata[0]``
-     - -0.411 / -0.422
-     - -0.411 / -0.422
-     - -0 ps (0.0%)
-   * - fast
-     - hold
-     - ``s_axis_tdata[0]``
-     - 0.438 / 0.458
-     - 0.438 / 0.458
      - +0 ps (0.0%)
    * - fast
      - setup
+     - ``s_axis_tdata[0]``
+     - -0.411 / -0.422
+     - -0.411 / -0.422
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``s_axis_tdata[0]``
+     - 0.438 / 0.458
+     - 0.438 / 0.458
+     - -0 ps (0.0%)
+   * - fast
+     - setup
      - ``s_axis_tdata[31]``
-     - -0.534 / -0.547
-     - -0.534 / -0.547
+     - -0.536 / -0.548
+     - -0.536 / -0.548
      - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[31]``
-     - 0.561 / 0.583
-     - 0.561 / 0.583
-     - -0 ps (0.0%)
+     - 0.563 / 0.584
+     - 0.563 / 0.584
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tvalid``
@@ -875,31 +875,31 @@ From route-9 at commit 84ae157.
      - ``s_axis_tvalid``
      - 0.731 / 0.755
      - 0.731 / 0.755
-     - +0 ps (0.0%)
+     - -0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tlast``
      - -0.285 / -0.295
      - -0.285 / -0.295
-     - -0 ps (0.0%)
+     - +0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tlast``
      - 0.696 / 0.703
      - 0.696 / 0.703
-     - +0 ps (0.0%)
+     - -0 ps (0.0%)
    * - fast
      - setup
      - ``m_axis_tready``
      - 0.073 / -0.061
      - 0.073 / -0.061
-     - -0 ps (0.0%)
+     - +0 ps (0.0%)
    * - fast
      - hold
      - ``m_axis_tready``
-     - 0.397 / 0.512
-     - 0.397 / 0.512
-     - +0 ps (0.0%)
+     - 0.398 / 0.512
+     - 0.398 / 0.512
+     - -0 ps (0.0%)
    * - fast
      - setup
      - ``reg_req``
@@ -916,20 +916,20 @@ From route-9 at commit 84ae157.
      - setup
      - ``reg_addr[0]``
      - 0.130 / 0.147
-     - 0.131 / 0.147
-     - -0 ps (0.0%)
+     - 0.130 / 0.147
+     - +0 ps (0.0%)
    * - fast
      - hold
      - ``reg_addr[0]``
      - -0.098 / -0.108
      - -0.098 / -0.108
-     - -0 ps (0.0%)
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``reg_wdata[31]``
      - 0.033 / 0.096
      - 0.033 / 0.096
-     - -0 ps (0.0%)
+     - -0 ps (0.1%)
    * - fast
      - hold
      - ``reg_wdata[31]``
@@ -941,7 +941,7 @@ From route-9 at commit 84ae157.
      - ``s_axis_tready``
      - 1.610 / 1.552
      - 1.610 / 1.552
-     - -0 ps (0.0%)
+     - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[0]``
@@ -951,8 +951,8 @@ From route-9 at commit 84ae157.
    * - fast
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.188 / 1.182
-     - 1.188 / 1.182
+     - 1.189 / 1.182
+     - 1.189 / 1.182
      - +0 ps (0.0%)
    * - fast
      - clock to output
@@ -981,7 +981,7 @@ From route-9 at commit 84ae157.
    * - fast
      - max latency
      - ``clk``
-     - 1.483 / 1.483
+     - 1.484 / 1.484
      - 1.484 / 1.484
      - -0 ps (0.0%)
 
@@ -1052,7 +1052,7 @@ holds flops of one clock domain:
 
 .. generated chains
 
-Traced in the netlist of route-9 at commit 84ae157.
+Traced in the netlist of route-10 at commit 1adfe86.
 
 .. list-table::
    :header-rows: 1
@@ -1131,7 +1131,7 @@ modelled.
 
 .. generated simulations
 
-From route-9 at commit 84ae157.
+From route-10 at commit 1adfe86.
 
 .. list-table::
    :header-rows: 1
@@ -1140,13 +1140,13 @@ From route-9 at commit 84ae157.
    * - Simulation
      - Result
    * - memory BIST, slow
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46565 cells and 104899 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (517 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46579 cells and 104913 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (478 s)
    * - memory BIST, fast
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46565 cells and 104899 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 2 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (599 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46579 cells and 104913 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 2 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (488 s)
    * - scan shift, slow
-     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46555 cells and 104899 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 553 s
+     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46569 cells and 104913 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 496 s
    * - scan shift, fast
-     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46555 cells and 104899 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 525 s
+     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46569 cells and 104913 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 520 s
 
 .. end generated simulations
 
@@ -1156,7 +1156,7 @@ Fill and density
 The flow places decap and fill cells in every row gap, and ``scripts/fill.py`` adds
 metal, Activ and top-metal fill to the GDS on the fill datatype, in 80 um tiles, as the
 Pingtung-AF specification gives in section Fill and density. The sign-off DRC run of
-route-9 found no fault on the filled GDS, the density rules included, with the
+route-10 found no fault on the filled GDS, the density rules included, with the
 memories' own shapes counted.
 
 Open items
@@ -1169,7 +1169,7 @@ Open items
    * - Item
      - State
    * - setup at slow
-     - -0.213 ns on 14 endpoints in func and bist, TNS -0.75 ns (route-9)
+     - -0.122 ns on 7 endpoints in func and bist, TNS -0.45 ns (route-10)
 
 The sign-off pending list, ``signoff/pending``, holds it.
 

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per decisive run. ``runs/signoff.csv`` holds the main figures of the sign-off run
-on route-9 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
+on route-10 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
 except where a row says otherwise.
 
 .. list-table::
@@ -348,3 +348,33 @@ except where a row says otherwise.
      - 0 router violations, DRC and LVS clean
      - 0.698 (57.8% of core less macros)
      - route-8
+   * - route-10, first pass
+     - a017ff2, clean clone, ``make signoff``
+     - second ECO round, stopped by a crash in ``repair_timing``
+     - -0.213 (ECO's extraction after the first round)
+     - -0.75 (ECO's extraction)
+     - +0.053 (ECO's extraction, fast)
+     - as route-8
+     - 0 router violations
+     - n/a
+     - route-10
+   * - ECO trials on route-10
+     - 1adfe86 with a setup margin, or a fifth round
+     - ECO rounds, not finished
+     - -0.525 (margin 0.25 ns in round 1), -0.200 (margin 0.15 ns in round 4), -0.136 (round 5)
+     - -3.18, -1.01, -0.51
+     - +0.054 (fast)
+     - as route-8
+     - 0 router violations
+     - n/a
+     - route-10
+   * - route-10
+     - 1adfe86 (route-10's first pass with four ECO rounds)
+     - ECO, fill, GDS, views, whole sign-off run, own checks, final-netlist simulations
+     - -0.122 (sign-off, func)
+     - -0.45 (sign-off, func)
+     - +0.054 (sign-off, fast)
+     - as route-8
+     - 0 router violations, DRC and LVS clean
+     - 0.698 (57.9% of core less macros)
+     - route-10

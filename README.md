@@ -7,39 +7,39 @@ and sums the image intensity squared. A golden-section search over the rate retu
 best rate and its metric. The block is one flat level, `pingtung_af`, in IHP SG13G2 at
 115 MHz, with two lanes and ten SRAM macros.
 
-![Final layout, run route-9, commit 84ae157](runs/route-9.png)
+![Final layout, run route-10, commit 1adfe86](runs/route-10.png)
 
-**Status: not signed off.** The figures below come from run route-9: the flow of commit
-fdcc660 built from synthesis to the detailed route (run route-8), then the ECO stage of
-commit 84ae157 (`make eco`), the final stage, the filled GDS, `make views`, a whole
-`signoff run` on that layout, the project's own checks and the final-netlist
-simulations. The sign-off verdict is SIGNOFF OPEN with one open check: setup at the slow
-corner misses by 0.213 ns on 14 endpoints. Every other sign-off check passes, hold,
-slew, capacitance and the clock-pin slew included, and so does every own check. The open
-item is listed in `signoff/pending` with its figure, and the run records in
-[runs/](runs/) give the details.
+**Status: not signed off.** The figures below come from run route-10: `make signoff`
+started in a clean clone with an empty HOME, which rebuilt the layout from synthesis to
+the detailed route, then the ECO stage of commit 1adfe86 in four rounds, the final stage,
+the filled GDS, `make views`, a whole `signoff run`, the project's own checks and the
+final-netlist simulations. The sign-off verdict is SIGNOFF OPEN with one open check:
+setup at the slow corner misses by 0.122 ns on 7 endpoints. Every other sign-off check
+passes, hold, slew, capacitance and the clock-pin slew included, and so does every own
+check. The open item is listed in `signoff/pending` with its figure, and the run records
+in [runs/](runs/) give the details.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | sign-off setup -0.213 ns in func and bist, 14 endpoints, TNS -0.75 ns (lane 1 into the butterfly); -2.080 ns on 200 endpoints before the ECO | route-9 (route-8) |
-| Hold, slow and fast | no violation | met in every mode and corner | route-9 |
-| Macro clock lead | about 1.0 ns slow, 0.45 ns fast | 1.019 ns slow, 0.454 ns fast | route-9 |
-| Clock slew at typical | 150 ps at registers | met | route-9 |
-| Slew and capacitance | the libraries' limits, 64 fF on memory outputs | met at every corner | route-9 |
-| Routing | no overflow, no violation | router violations 0; the global route ended with six tiles over by one track | route-9 (route-8) |
-| Search turnaround | at most 12 cycles | 8 cycles | sign-off bench run, route-9 |
-| Candidate period | at most 4,128 cycles at two lanes | 4,111 cycles | sign-off bench run, route-9 |
-| Utilization | 56% (cells over core less macros) | 57.8% | route-9 |
+| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | sign-off setup -0.122 ns in func and bist, 7 endpoints, TNS -0.45 ns (the sequencer's `pipe_half[7]` into the butterfly); -2.080 ns on 200 endpoints before the ECO | route-10 |
+| Hold, slow and fast | no violation | met in every mode and corner, +0.054 ns at worst | route-10 |
+| Macro clock lead | about 1.0 ns slow, 0.45 ns fast | 1.019 ns slow, 0.454 ns fast | route-10 |
+| Clock slew at typical | 150 ps at registers | met | route-10 |
+| Slew and capacitance | the libraries' limits, 64 fF on memory outputs | met at every corner | route-10 |
+| Routing | no overflow, no violation | router violations 0; the global route ended with six tiles over by one track | route-10 |
+| Search turnaround | at most 12 cycles | 8 cycles | sign-off bench run, route-10 |
+| Candidate period | at most 4,128 cycles at two lanes | 4,111 cycles | sign-off bench run, route-10 |
+| Utilization | 56% (cells over core less macros) | 57.9% | route-10 |
 | Outline | rectangle near 1.5:1, die area at most 2,072,000 um2 | core 1,737.60 x 1,156.68 um, die 1,756.80 x 1,179.36 um (2,071,900 um2) | derived at RTL freeze |
-| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 48,730 | route-9 |
-| Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.40% on VDD, 0.43% on VSS (5.13 mV), at 67.2 mW over the search loop | route-9 |
-| Antennas | none | none | route-9 |
-| Fill, DRC, LVS | clean on the filled GDS | clean, density rules met with the memories counted | route-9 |
-| Decap | every row gap wide enough | no gap left, 23,787 decap cells | route-9 |
-| Spares | within 150 um, at most 2% | 140.4 um, 1.90% (109 groups) | route-9 |
-| Final-netlist simulations | BIST and scan shift pass | BIST and scan shift pass at slow and fast | route-9 |
+| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 48,744 | route-10 |
+| Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.40% on VDD, 0.43% on VSS (5.13 mV), at 67.2 mW over the search loop | route-10 |
+| Antennas | none | none | route-10 |
+| Fill, DRC, LVS | clean on the filled GDS | clean, density rules met with the memories counted | route-10 |
+| Decap | every row gap wide enough | no gap left, 23,776 decap cells | route-10 |
+| Spares | within 150 um, at most 2% | 140.4 um, 1.90% (109 groups) | route-10 |
+| Final-netlist simulations | BIST and scan shift pass | BIST and scan shift pass at slow and fast | route-10 |
 
 ## Closed and open
 
@@ -55,13 +55,15 @@ sign-off's rebuilt check), and BIST and scan shift on the final netlist with
 back-annotated delays at slow and fast. Each own script is seen to fail on a bad input
 (`make own-checks-damaged`, `make final-sims-damaged`).
 
-Open: setup at slow, -0.213 ns on 14 endpoints after the ECO. The flow's wire estimates
-are now fitted to the sign-off extraction (`make layer-rc`), and they show the cause:
-about 1,950 nets cross the work-bank rows, which the band reaches only through the
-middle gaps and over the banks on TopMetal1, and their detours cost 1.6 to 2.6 ns
-before the ECO in four attempts (runs/ records grt-17 and route-8). A second ECO round or
-a floorplan that keeps each unit on one side of the work rows would be the next step.
-Release 1.0 has not been made, because the layout is not signed off.
+Open: setup at slow, -0.122 ns on 7 endpoints after the ECO. The flow's wire estimates
+are fitted to the sign-off extraction (`make layer-rc`), and they show the cause: about
+1,950 nets cross the work-bank rows, which the band reaches only through the middle gaps
+and over the banks on TopMetal1, and their detours leave 1.6 to 2.6 ns to the ECO in four
+attempts (run records grt-17 and route-8). The ECO repairs by an estimate of the nets
+that it changes, which proved 0.12 to 0.22 ns optimistic in every round, so its rounds
+converge near -0.12 ns (run record route-10). A floorplan that keeps each unit on one
+side of the work rows would be the next step. Release 1.0 has not been made, because
+the layout is not signed off.
 
 ## Use
 
@@ -87,8 +89,12 @@ before saved, in `build/flow` or the folder given as `WORK=`. `make views` write
 hand-off views of the final layout to `build/views` (the LEF, Liberty and SDC are
 committed under `views/`), and `make final-sims` runs BIST and scan shift on the final
 netlist with its delays. `make signoff` rebuilds from a clean checkout to the GDS and
-the views and runs `signoff` and the own scripts (`make own-checks`); route-8 and its ECO took
-about two hours on eight threads. The gate-level scripts need Icarus Verilog 13 or later.
+the views and runs `signoff` (recording `runs/signoff.csv`), the own scripts
+(`make own-checks`) and the final-netlist simulations. Every stage runs on eight threads
+(`THREADS=`), and `make eco` runs four repair rounds (`ECO_ROUNDS=`). In route-10,
+synthesis to the global route took 25 minutes, the detailed route 44, each ECO round 13
+to 15, the sign-off run 23 and each final-netlist simulation about 8. The gate-level
+scripts need Icarus Verilog 13 or later.
 
 ## Layout
 
