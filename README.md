@@ -48,7 +48,7 @@ cases, the full-size RTL (frozen), the testbench (eight runs passing, coverage a
 mutant bars met, all three in CI), the memory fault test and the bound assertions (in
 CI), constraints for the `func`, `bist` and `shift` modes with every clock-domain
 crossing listed by scheme, the derived outline, a clean detailed route with antenna
-repair, the post-route ECO stage, the project's own fill, DRC and LVS of the filled GDS,
+repair, the post-route ECO stage, the project's own fill, a clean DRC and LVS of the filled GDS,
 hold, slew, capacitance and clock slew, the macro clock lead, the drop, spare coverage,
 the floorplan and scan-chain check in CI, the hand-off views (`make views`, held by
 sign-off's rebuilt check), and BIST and scan shift on the final netlist with
@@ -62,8 +62,10 @@ and over the banks on TopMetal1, and their detours leave 1.6 to 2.6 ns to the EC
 attempts (run records grt-17 and route-8). The ECO repairs by an estimate of the nets
 that it changes, which proved 0.12 to 0.22 ns optimistic in every round, so its rounds
 converge near -0.12 ns (run record route-10). A floorplan that keeps each unit on one
-side of the work rows would be the next step. Release 1.0 has not been made, because
-the layout is not signed off.
+side of the work rows would be the next step. In route-10 the ECO's rounds ran as
+separate steps on the clone's database (run record route-10), so `make signoff` has not
+yet run from a clean clone in one piece with four rounds. Release 1.0 has not been made,
+because the layout is not signed off.
 
 ## Use
 
