@@ -115,6 +115,15 @@ round takes 13 to 15 minutes on seven or eight threads.
 Hold stayed at +0.055 ns slow and +0.054 ns fast, with no slew, capacitance, router or
 antenna violation after any round.
 
+The loss is not in the wire capacitance. On a sample of 2,402 nets of the fourth round's
+database, the median ratio of extracted to estimated capacitance is 0.98 to 1.04 in
+every size class. It is more likely in the placement of the new cells. The ECO takes its
+estimate before it legalizes them, and legalization around the locked cells moved them
+by 164 to 189 um in all in the second and fourth rounds, one of them by 57.8 um. The
+repair was not repeated after legalization in this run. The buffer that the second and
+later rounds insert and remove ahead of ``repair_timing`` leaves its net under a new
+name (``eco_probe_net``), with the same pins.
+
 After four rounds the worst path runs from the sequencer's ``pipe_half[7]`` through its
 buffer tree and a carry chain of the butterfly into ``data[27]`` (-0.122 ns). Lane 1 into
 ``odd_sum_im[19]``, route-9's worst path, improved from -0.213 to -0.078 ns in the second
