@@ -119,8 +119,11 @@ The loss is not in the wire capacitance. On a sample of 2,402 nets of the fourth
 database, the median ratio of extracted to estimated capacitance is 0.98 to 1.04 in
 every size class. It is more likely in the placement of the new cells. The ECO takes its
 estimate before it legalizes them, and legalization around the locked cells moved them
-by 164 to 189 um in all in the second and fourth rounds, one of them by 57.8 um. The
-repair was not repeated after legalization in this run. The buffer that the second and
+by 164 to 189 um in all in the second and fourth rounds, one of them by 57.8 um. A fifth round that
+timed and repaired again after legalizing read the same +0.003 ns by estimate after one
+cell had moved 53.1 um, made the same two changes as the plain fifth round and ended at
+the same -0.136 ns. Either that move touched no failing path or the estimate was not
+refreshed after it, and this run did not settle which. The buffer that the second and
 later rounds insert and remove ahead of ``repair_timing`` leaves its net under a new
 name (``eco_probe_net``), with the same pins.
 
