@@ -361,7 +361,7 @@ except where a row says otherwise.
    * - ECO trials on route-10
      - 1adfe86 with a setup margin, or a fifth round
      - ECO rounds, not finished
-     - -0.525 (margin 0.25 ns in round 1), -0.200 (margin 0.15 ns in round 4), -0.136 (round 5)
+     - -0.525 (margin 0.25 ns in round 1), -0.200 (margin 0.15 ns in round 4), -0.136 (round 5, also with repair after legalization)
      - -3.18, -1.01, -0.51
      - +0.054 (fast)
      - as route-8
