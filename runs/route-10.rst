@@ -117,7 +117,7 @@ antenna violation after any round.
 
 The loss is not in the wire capacitance. On a sample of 2,402 nets of the fourth round's
 database, the median ratio of extracted to estimated capacitance is 0.98 to 1.04 in
-every size class. It is more likely in the placement of the new cells. The ECO takes its
+every size class. One other candidate is the placement of the new cells. The ECO takes its
 estimate before it legalizes them, and legalization around the locked cells moved them
 by 164 to 189 um in all in the second and fourth rounds, one of them by 57.8 um. A fifth round that
 timed and repaired again after legalizing read the same +0.003 ns by estimate after one
