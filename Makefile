@@ -46,7 +46,10 @@ detail-route:
 # The repair estimates the nets that it changes, and the first round's estimate was 0.22 ns optimistic on them,
 # so each further round repairs again against the extraction of the round before.
 eco_dir = $(WORK)/eco
-ECO_ROUNDS ?= 4
+# The last rounds also move clock pins: after four rounds the repair stalls near -0.12 ns on paths whose
+# launching register sits on a late leaf of the tree.
+ECO_ROUNDS ?= 6
+ECO_SKEW_FROM ?= 5
 
 eco:
 	mkdir -p $(eco_dir)
@@ -55,8 +58,9 @@ eco:
 	rm -f $(eco_dir)/done
 	design=$(results)/5_route_pre_eco.odb; \
 	for round in $$(seq $(ECO_ROUNDS)); do \
+		skew=$$([ $$round -ge $(ECO_SKEW_FROM) ] && echo 1 || echo 0); \
 		ECO_DESIGN=$$design ECO_OUTPUT=$(eco_dir)/round_$$round.odb ECO_WORK=$(eco_dir)/round_$$round \
-			ECO_THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -no_splash -exit flow/eco.tcl || exit 1; \
+			ECO_SKEW=$$skew ECO_THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -no_splash -exit flow/eco.tcl || exit 1; \
 		design=$(eco_dir)/round_$$round.odb; \
 	done; \
 	cp $$design $(results)/5_route.odb

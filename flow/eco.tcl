@@ -136,6 +136,11 @@ foreach inst [$block getInsts] {
 est::set_parasitics_src placement
 source $flow_dir/layer_rc.tcl
 
+# clock moves for the last failing paths, in the rounds that the make file names
+if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
+  source $flow_dir/skew.tcl
+}
+
 # repair
 set cells_before [llength [$block getInsts]]
 repair_design -slew_margin 10 -cap_margin 10
