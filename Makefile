@@ -46,10 +46,10 @@ detail-route:
 # The repair estimates the nets that it changes, and the first round's estimate was 0.22 ns optimistic on them,
 # so each further round repairs again against the extraction of the round before.
 eco_dir = $(WORK)/eco
-# The last rounds also move clock pins: after four rounds the repair stalls near -0.12 ns on paths whose
+# The last two rounds also move clock pins: after three rounds the repair stalls near -0.13 ns on paths whose
 # launching register sits on a late leaf of the tree.
-ECO_ROUNDS ?= 6
-ECO_SKEW_FROM ?= 5
+ECO_ROUNDS ?= 5
+ECO_SKEW_FROM ?= 4
 
 eco:
 	mkdir -p $(eco_dir)

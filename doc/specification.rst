@@ -609,6 +609,15 @@ on placement parasitics. Those read the register tree later than the routed layo
 does. The first routed layout, set to 0.99 ns at the tree stage, led by 1.27 ns once
 extracted, so the tree stage aims 0.25 ns short, at 0.75 ns.
 
+The post-route ECO ends with two rounds that also move register clock pins on the last
+failing paths. A register that launches such a path from a late leaf takes its clock
+from the net ahead of its leaf buffer, and a register that captures a path within
+0.05 ns of failing gets a buffer of its own ahead of its clock pin. A move is kept only
+where the register's other side keeps 0.3 ns of setup (and its inputs 0.1 ns of hold,
+for a capture move), and never on a register that a port path starts or ends at,
+because the port budgets are referred to the mean register arrival. The clock lead
+script holds every register within 0.3 ns of that mean after the moves.
+
 Scan
 ----
 

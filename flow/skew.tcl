@@ -125,7 +125,7 @@ proc worst_input_hold {cell} {
   return $worst
 }
 
-set skew_hold_margin 0.15
+set skew_hold_margin 0.1
 set skew_target 0.05
 set skew_delays 0
 set failing {}
