@@ -378,3 +378,33 @@ except where a row says otherwise.
      - 0 router violations, DRC and LVS clean
      - 0.698 (57.9% of core less macros)
      - route-10
+   * - clock moves on route-10, first form
+     - route-10's fourth round, ``flow/eco.tcl`` with launch moves, then capture moves at zero slack
+     - two ECO rounds
+     - -0.022, then +0.006 (ECO's extraction)
+     - -0.035, then 0
+     - +0.050 (ECO's extraction, fast)
+     - as route-8
+     - 0 router violations
+     - n/a
+     - route-11
+   * - clock moves on route-10, 93c4bdb
+     - route-10's fourth round, rounds 5 and 6 of 93c4bdb
+     - two ECO rounds
+     - -0.022, then -0.003 (ECO's extraction)
+     - -0.035, then -0.003
+     - +0.050 (ECO's extraction, fast)
+     - as route-8
+     - 0 router violations
+     - n/a
+     - route-11
+   * - clock moves on route-10, 12b00f2
+     - route-10's third round, rounds 4 and 5 of 12b00f2
+     - two ECO rounds, clock lead check
+     - -0.068, then +0.004 (ECO's extraction)
+     - -0.122, then 0
+     - +0.050 (ECO's extraction, fast)
+     - as route-8
+     - 0 router violations
+     - n/a
+     - route-11

@@ -1,0 +1,94 @@
+Route-11: clock moves in the last ECO rounds
+===========================================
+
+Route-10 left setup at the slow corner 0.122 ns short on 7 endpoints after four ECO
+rounds. Route-11 adds clock-pin moves to the last two rounds of the ECO stage
+(``flow/skew.tcl``), first tried on route-10's databases and then rebuilt by
+``make signoff`` in a clean clone.
+
+Cause
+-----
+
+Every failing path of route-10 ran from the sequencer's ``pipe_half[7]`` into the
+butterfly's ``data`` register. The path holds about 40 cells of buffer tree and carry
+chain, and the clock made it worse: the launching register's leaf buffer sits on a
+parent net of 0.259 pF that drives five leaves, so it received the clock 0.37 ns after
+the capturing register (2.726 against 2.359 ns, less 0.170 ns of reconvergence
+pessimism). The repair rounds could only shorten the data path, and each round's
+estimate of its own changes was 0.12 to 0.22 ns optimistic::
+
+    0.136    2.424 ^ clkbuf_6_0_0_clk_regs/X (sg13g2_buf_16)
+    0.300    2.724 ^ clkbuf_leaf_274_clk_regs/X (sg13g2_buf_16)
+    0.003    2.726 ^ u_datapath.u_sequencer.pipe_half[7]$_DFF_PN0_/CLK
+    ...
+    0.161   11.052 ^ clkbuf_leaf_222_clk_regs/X (sg13g2_buf_16)
+    0.001   11.054 ^ u_datapath.u_butterfly.data[27]$_DFF_PN0_/CLK
+                    -0.122   slack (VIOLATED)
+
+Setup into ``pipe_half[7]`` had 7.69 ns to spare, and the paths out of ``data[27]``
+0.71 ns, so the skew can be moved to where the slack is.
+
+Fix
+---
+
+In the rounds that ``ECO_SKEW_FROM`` names, ``flow/skew.tcl`` runs after the extraction
+and before the repair. A register that launches a failing path from a leaf (a plain
+buffer whose loads are registers and the tree builder's balancing loads) takes its clock
+from the net ahead of its leaf buffer. A register that captures a path within 0.05 ns of
+failing gets a ``sg13g2_buf_1`` of its own between its leaf and its clock pin. A move is
+kept when the path gains by the estimate and the register's other side keeps 0.3 ns of
+setup, and, for a capture move, its inputs 0.1 ns of hold. Registers that a port path
+starts or ends at are left alone. The nets that a move touches are routed again with
+the rest of the round.
+
+The estimate of a launch move is optimistic: ``pipe_half[7]`` gained 0.269 ns by the
+estimate and 0.100 ns once routed, because the slower edge on the parent net added
+0.085 ns of clock-to-output. Capture moves came out close to their estimate. A launch
+move therefore acts only on failing paths, and the second round with clock moves finds
+what the first one's launch moves left.
+
+Trials on route-10's databases
+------------------------------
+
+Each trial ran ``flow/eco.tcl`` on six threads on a database that route-10 wrote, and
+the figures are the ECO's own extraction, which equalled sign-off's on route-10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Start
+     - Moves (launch, capture)
+     - Setup after round 1 (ns)
+     - Setup after round 2 (ns)
+     - Hold, fast (ns)
+   * - first form: launch moves, then capture moves below zero at 0.15 ns of hold
+     - route-10's fourth round, -0.122
+     - 2, 0, then 0, 2
+     - -0.022 (2 endpoints)
+     - +0.006
+     - +0.050
+   * - 93c4bdb: capture moves below 0.05 ns at 0.15 ns of hold
+     - route-10's fourth round, -0.122
+     - 2, 7, then 0, 3
+     - -0.022 (2 endpoints)
+     - -0.003 (1 endpoint)
+     - +0.050
+   * - 12b00f2: as 93c4bdb at 0.1 ns of hold, from the third round
+     - route-10's third round, -0.131
+     - 4, 10, then 1, 3
+     - -0.068 (4 endpoints)
+     - +0.004
+     - +0.050
+
+In the second trial the butterfly's ``odd_difference_re[20]`` ended 0.003 ns short after
+its capture move had been refused at 0.113 ns of hold, so the hold margin came down to
+0.1 ns. The fourth repair round had gained only 0.009 ns in route-10, so the clock moves
+start in the fourth round of five. On the third trial's result the clock lead script
+passes at 1.020 ns slow and 0.454 ns fast, with the registers 0.203 ns early and 0.261
+ns late of their mean at slow (0.3 ns allowed), as in route-10. Each round touched 11
+to 31 nets and took 13 to 15 minutes.
+
+Every trial ends within a few picoseconds of zero, because the repair in the same round
+stops at zero slack by its estimate and many endpoints lie within 0.05 ns of failing
+(15 endpoints within 0.05 ns in the first trial's result).
