@@ -89,6 +89,10 @@ passes at 1.020 ns slow and 0.454 ns fast, with the registers 0.203 ns early and
 ns late of their mean at slow (0.3 ns allowed), as in route-10. Each round touched 11
 to 31 nets and took 13 to 15 minutes.
 
+A fourth trial repeated the third with a setup margin of 0.03 ns in the repair of both
+rounds. The repair then read +0.052 ns by its estimate and the round ended at -0.052 ns
+on 4 endpoints, so a margin in the repair fails here as it did in route-10's rounds.
+
 Every trial ends within a few picoseconds of zero, because the repair in the same round
 stops at zero slack by its estimate and many endpoints lie within 0.05 ns of failing
 (15 endpoints within 0.05 ns in the first trial's result).

@@ -408,3 +408,13 @@ except where a row says otherwise.
      - 0 router violations
      - n/a
      - route-11
+   * - clock moves on route-10, 12b00f2 with a repair margin
+     - route-10's third round, rounds 4 and 5 of 12b00f2 with a setup margin of 0.03 ns
+     - two ECO rounds
+     - -0.068, then -0.052 (ECO's extraction)
+     - -0.119, then -0.105
+     - +0.050 (ECO's extraction, fast)
+     - as route-8
+     - 0 router violations
+     - n/a
+     - route-11
