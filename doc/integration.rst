@@ -114,7 +114,7 @@ the date at which they were written, so their checksums change with every run.
 
 .. generated checksums
 
-From route-10 at commit 1adfe86.
+From route-11 at commit 12b00f2.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +123,17 @@ From route-10 at commit 1adfe86.
    * - View
      - SHA-256
    * - ``build/views/pingtung_af.gds``
-     - ``2cabcf83d3bf99b23ccee744c0798864e1d4c6e9cae0e193524bc03f89b08807``
+     - ``6f2f2ef78bec259ba7b3bcb5fa92600796145849632182435f7ee8876ce017ed``
    * - ``build/views/pingtung_af.v``
-     - ``d05c8b67ffefe344cc9bfa9d1efc6647930c246ffd68076029306aa5fe3491ce``
+     - ``4c4a196242b1e8d33786f27ffe8fee210f2d00da8525ac2ae93dfbbbdb928b49``
    * - ``build/views/pingtung_af_pg.v``
-     - ``5f64e06845c00b22fa6cb89f8d920a0520202aaf8a734d491ed9f18b3476eef8``
+     - ``1ec9ebb7603096314dac37f7f5552957f1c83ca08af53c0bb5e0289a29b431eb``
    * - ``build/views/pingtung_af_slow.spef``
-     - ``65e26cc698c894879906f58227b5159400a5b63ae678eab75a58a7a46408b0bc``
+     - ``3f72461f811f1a671d403a3484c80175abb97c6c69604e6c3d86341aa636050a``
    * - ``build/views/pingtung_af_typ.spef``
-     - ``aedffb0b2b966e0a6fe88b22d17373d2f0323a2d02ba656f6bb515796b770650``
+     - ``6a0b53d1cfc4f352180e9987b2513f5e49df5848ed958a70a18da17c0476b31c``
    * - ``build/views/pingtung_af_fast.spef``
-     - ``329ee385f59736bb3434d206e3fe6dc3e71870cc8b4971259ce13950fa1d1839``
+     - ``8c7439806f6fe894f1bfb49c050b2ff79694f932dd40b84fccda66dff7a23c9f``
 
 .. end generated checksums
 
@@ -145,7 +145,7 @@ the centre of the pin along its edge, measured from the block's lower left corne
 
 .. generated pins
 
-Generated from the abstract of route-10 at commit 1adfe86.
+Generated from the abstract of route-11 at commit 12b00f2.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ generated from the abstract.
 
 .. generated supply
 
-Generated from the abstract of route-10 at commit 1adfe86.
+Generated from the abstract of route-11 at commit 12b00f2.
 
 .. list-table::
    :header-rows: 1
@@ -372,13 +372,13 @@ only sources.
      - Limit
      - Run
    * - ``VDD``
-     - 0.40% (4.8 mV)
+     - 0.40% (4.79 mV)
      - 1.6%
-     - route-10, sign-off run at 67.2 mW over the search loop
+     - route-11, sign-off run at 67.2 mW over the search loop
    * - ``VSS``
-     - 0.43% (5.13 mV)
+     - 0.43% (5.14 mV)
      - 1.6%
-     - route-10, sign-off run at 67.2 mW over the search loop
+     - route-11, sign-off run at 67.2 mW over the search loop
 
 Clocks and resets
 =================
@@ -414,7 +414,7 @@ They are taken from the same flat timing as the models.
 
 .. generated clocks
 
-From route-10 at commit 1adfe86.
+From route-11 at commit 12b00f2.
 
 .. list-table::
    :header-rows: 1
@@ -426,20 +426,20 @@ From route-10 at commit 1adfe86.
      - ``clk`` memory pins, mean (ns)
      - Memory clock lead (ns)
    * - slow
-     - 1.928 / 2.180 / 2.926
+     - 1.921 / 2.174 / 2.919
      - 0.535 / 0.616 / 0.677
-     - 1.424
-     - 0.757
+     - 1.422
+     - 0.751
    * - typ
-     - 1.274 / 1.439 / 2.020
+     - 1.268 / 1.434 / 2.015
      - 0.356 / 0.423 / 0.476
-     - 0.981
-     - 0.458
+     - 0.980
+     - 0.454
    * - fast
-     - 0.913 / 1.024 / 1.484
+     - 0.908 / 1.020 / 1.480
      - 0.253 / 0.312 / 0.358
-     - 0.716
-     - 0.308
+     - 0.715
+     - 0.305
 
 .. end generated clocks
 
@@ -462,7 +462,7 @@ well, and on route-trial-2 they equal those of its sign-off run.
 
 .. generated budgets
 
-From route-10 at commit 1adfe86.
+From route-11 at commit 12b00f2.
 
 .. list-table::
    :header-rows: 1
@@ -481,9 +481,9 @@ From route-10 at commit 1adfe86.
      - clk
      - 3.5
      - 5.195
-     - 0.115
-     - 5.080 (98%)
-     - 0.065
+     - 0.118
+     - 5.077 (98%)
+     - 0.066
    * - west
      - ``s_axis_tready``
      - clk
@@ -505,9 +505,9 @@ From route-10 at commit 1adfe86.
      - clk
      - 4.3
      - 4.395
-     - 0.760
-     - 3.635 (83%)
-     - 0.347
+     - 0.763
+     - 3.632 (83%)
+     - 0.348
    * - north
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - reg_clk
@@ -525,7 +525,7 @@ From route-10 at commit 1adfe86.
      - 1.186 (5%)
      - 0.122
 
-Over every path the worst setup slack is -0.122 ns at slow and the worst hold slack 0.054 ns at fast.
+Over every path the worst setup slack is 0.008 ns at slow and the worst hold slack 0.050 ns at fast.
 
 .. end generated budgets
 
@@ -540,7 +540,7 @@ difference above 2% fails ``make views``.
 
 .. generated liberty
 
-From route-10 at commit 1adfe86.
+From route-11 at commit 12b00f2.
 
 .. list-table::
    :header-rows: 1
@@ -555,207 +555,207 @@ From route-10 at commit 1adfe86.
    * - slow
      - setup
      - ``s_axis_tdata[0]``
-     - -0.595 / -0.628
-     - -0.595 / -0.628
-     - +0 ps (0.0%)
+     - -0.588 / -0.620
+     - -0.588 / -0.621
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[0]``
-     - 0.672 / 0.735
-     - 0.672 / 0.735
-     - +0 ps (0.0%)
+     - 0.665 / 0.727
+     - 0.665 / 0.727
+     - -0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tdata[31]``
-     - -0.821 / -0.861
-     - -0.821 / -0.861
-     - -0 ps (0.0%)
+     - -0.813 / -0.853
+     - -0.813 / -0.853
+     - +0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[31]``
-     - 0.898 / 0.968
-     - 0.898 / 0.968
-     - -0 ps (0.0%)
+     - 0.890 / 0.960
+     - 0.890 / 0.960
+     - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tvalid``
-     - -0.010 / 1.194
-     - -0.010 / 1.194
+     - -0.003 / 1.201
+     - -0.003 / 1.201
+     - -0 ps (1.5%)
+   * - slow
+     - hold
+     - ``s_axis_tvalid``
+     - 1.492 / 1.555
+     - 1.492 / 1.555
+     - +0 ps (0.0%)
+   * - slow
+     - setup
+     - ``s_axis_tlast``
+     - -0.320 / -0.359
+     - -0.321 / -0.359
+     - +0 ps (0.0%)
+   * - slow
+     - hold
+     - ``s_axis_tlast``
+     - 1.424 / 1.443
+     - 1.424 / 1.442
+     - -0 ps (0.0%)
+   * - slow
+     - setup
+     - ``m_axis_tready``
+     - 0.801 / 0.425
+     - 0.801 / 0.425
+     - +0 ps (0.0%)
+   * - slow
+     - hold
+     - ``m_axis_tready``
+     - 0.463 / 0.785
+     - 0.463 / 0.785
+     - -0 ps (0.0%)
+   * - slow
+     - setup
+     - ``reg_req``
+     - 2.893 / 2.532
+     - 2.893 / 2.532
+     - +0 ps (0.0%)
+   * - slow
+     - hold
+     - ``reg_req``
+     - 0.027 / -0.099
+     - 0.027 / -0.099
      - +0 ps (0.2%)
    * - slow
-     - hold
-     - ``s_axis_tvalid``
-     - 1.499 / 1.562
-     - 1.499 / 1.562
-     - -0 ps (0.0%)
-   * - slow
-     - setup
-     - ``s_axis_tlast``
-     - -0.328 / -0.366
-     - -0.328 / -0.366
-     - -0 ps (0.0%)
-   * - slow
-     - hold
-     - ``s_axis_tlast``
-     - 1.431 / 1.450
-     - 1.431 / 1.450
-     - -0 ps (0.0%)
-   * - slow
-     - setup
-     - ``m_axis_tready``
-     - 0.795 / 0.418
-     - 0.794 / 0.418
-     - -0 ps (0.0%)
-   * - slow
-     - hold
-     - ``m_axis_tready``
-     - 0.469 / 0.792
-     - 0.469 / 0.792
-     - -0 ps (0.0%)
-   * - slow
-     - setup
-     - ``reg_req``
-     - 2.892 / 2.532
-     - 2.892 / 2.532
-     - -0 ps (0.0%)
-   * - slow
-     - hold
-     - ``reg_req``
-     - 0.028 / -0.098
-     - 0.028 / -0.098
-     - -0 ps (0.0%)
-   * - slow
      - setup
      - ``reg_addr[0]``
      - 0.509 / 0.587
      - 0.509 / 0.587
-     - -0 ps (0.0%)
-   * - slow
-     - hold
-     - ``reg_addr[0]``
-     - -0.422 / -0.465
-     - -0.422 / -0.465
      - +0 ps (0.0%)
    * - slow
+     - hold
+     - ``reg_addr[0]``
+     - -0.422 / -0.465
+     - -0.422 / -0.465
+     - -0 ps (0.0%)
+   * - slow
      - setup
      - ``reg_wdata[31]``
      - 0.312 / 0.541
      - 0.312 / 0.541
-     - -0 ps (0.0%)
+     - +0 ps (0.0%)
    * - slow
      - hold
      - ``reg_wdata[31]``
      - -0.183 / -0.414
      - -0.183 / -0.414
-     - -0 ps (0.0%)
+     - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``s_axis_tready``
-     - 3.815 / 3.660
-     - 3.815 / 3.660
-     - +0 ps (0.0%)
+     - 3.808 / 3.653
+     - 3.808 / 3.653
+     - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[0]``
-     - 2.633 / 2.614
-     - 2.633 / 2.614
-     - +0 ps (0.0%)
+     - 2.626 / 2.606
+     - 2.626 / 2.607
+     - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[31]``
-     - 2.606 / 2.586
-     - 2.606 / 2.586
+     - 2.599 / 2.579
+     - 2.599 / 2.579
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tvalid``
-     - 3.065 / 3.027
-     - 3.065 / 3.027
+     - 3.058 / 3.020
+     - 3.058 / 3.020
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_ack``
-     - 1.514 / 1.457
-     - 1.514 / 1.457
-     - -0 ps (0.0%)
+     - 1.513 / 1.456
+     - 1.513 / 1.456
+     - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_rdata[0]``
-     - 1.362 / 1.326
-     - 1.362 / 1.326
+     - 1.361 / 1.326
+     - 1.361 / 1.326
      - +0 ps (0.0%)
    * - slow
      - min latency
      - ``clk``
-     - 1.319 / 1.319
-     - 1.319 / 1.319
-     - -0 ps (0.0%)
+     - 1.318 / 1.318
+     - 1.318 / 1.318
+     - +0 ps (0.0%)
    * - slow
      - max latency
      - ``clk``
-     - 2.926 / 2.926
-     - 2.926 / 2.926
-     - +0 ps (0.0%)
+     - 2.919 / 2.919
+     - 2.919 / 2.919
+     - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[0]``
-     - -0.489 / -0.507
-     - -0.489 / -0.507
+     - -0.483 / -0.501
+     - -0.483 / -0.501
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[0]``
-     - 0.533 / 0.569
-     - 0.533 / 0.570
+     - 0.528 / 0.564
+     - 0.528 / 0.564
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[31]``
-     - -0.653 / -0.675
-     - -0.653 / -0.675
+     - -0.647 / -0.669
+     - -0.647 / -0.669
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[31]``
-     - 0.697 / 0.737
-     - 0.697 / 0.737
-     - +0 ps (0.0%)
+     - 0.691 / 0.731
+     - 0.691 / 0.731
+     - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tvalid``
-     - -0.104 / 0.562
-     - -0.104 / 0.562
+     - -0.098 / 0.568
+     - -0.098 / 0.568
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tvalid``
-     - 1.000 / 1.050
-     - 1.000 / 1.050
+     - 0.995 / 1.044
+     - 0.995 / 1.044
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tlast``
-     - -0.288 / -0.316
-     - -0.288 / -0.316
+     - -0.283 / -0.310
+     - -0.283 / -0.310
      - -0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tlast``
-     - 0.950 / 0.968
-     - 0.950 / 0.968
+     - 0.944 / 0.962
+     - 0.944 / 0.963
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``m_axis_tready``
-     - 0.316 / 0.120
-     - 0.316 / 0.120
+     - 0.321 / 0.125
+     - 0.321 / 0.126
      - -0 ps (0.0%)
    * - typ
      - hold
      - ``m_axis_tready``
-     - 0.445 / 0.607
-     - 0.445 / 0.607
-     - +0 ps (0.0%)
+     - 0.440 / 0.601
+     - 0.440 / 0.601
+     - -0 ps (0.0%)
    * - typ
      - setup
      - ``reg_req``
@@ -785,37 +785,37 @@ From route-10 at commit 1adfe86.
      - ``reg_wdata[31]``
      - 0.123 / 0.257
      - 0.123 / 0.257
-     - +0 ps (0.0%)
+     - -0 ps (0.0%)
    * - typ
      - hold
      - ``reg_wdata[31]``
      - -0.047 / -0.187
-     - -0.047 / -0.187
-     - +0 ps (0.1%)
+     - -0.046 / -0.187
+     - -0 ps (0.1%)
    * - typ
      - clock to output
      - ``s_axis_tready``
-     - 2.410 / 2.291
-     - 2.410 / 2.291
+     - 2.405 / 2.285
+     - 2.405 / 2.285
      - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.713 / 1.699
-     - 1.713 / 1.699
+     - 1.708 / 1.693
+     - 1.708 / 1.693
      - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.694 / 1.680
-     - 1.694 / 1.680
-     - +0 ps (0.0%)
+     - 1.688 / 1.674
+     - 1.688 / 1.674
+     - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tvalid``
-     - 1.976 / 1.953
-     - 1.976 / 1.953
-     - +0 ps (0.0%)
+     - 1.970 / 1.947
+     - 1.970 / 1.947
+     - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_ack``
@@ -825,165 +825,165 @@ From route-10 at commit 1adfe86.
    * - typ
      - clock to output
      - ``reg_rdata[0]``
-     - 0.883 / 0.855
+     - 0.882 / 0.855
      - 0.882 / 0.855
      - +0 ps (0.0%)
    * - typ
      - min latency
      - ``clk``
-     - 0.919 / 0.919
-     - 0.919 / 0.919
-     - -0 ps (0.0%)
+     - 0.918 / 0.918
+     - 0.918 / 0.918
+     - +0 ps (0.0%)
    * - typ
      - max latency
      - ``clk``
-     - 2.020 / 2.020
-     - 2.020 / 2.020
+     - 2.015 / 2.015
+     - 2.015 / 2.015
      - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tdata[0]``
-     - -0.411 / -0.422
-     - -0.411 / -0.422
+     - -0.407 / -0.418
+     - -0.407 / -0.418
      - +0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[0]``
-     - 0.438 / 0.458
-     - 0.438 / 0.458
-     - -0 ps (0.0%)
+     - 0.434 / 0.454
+     - 0.434 / 0.454
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tdata[31]``
-     - -0.536 / -0.548
-     - -0.536 / -0.548
+     - -0.531 / -0.543
+     - -0.531 / -0.543
      - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[31]``
-     - 0.563 / 0.584
-     - 0.563 / 0.584
-     - +0 ps (0.0%)
+     - 0.558 / 0.579
+     - 0.558 / 0.579
+     - -0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tvalid``
-     - -0.175 / 0.264
-     - -0.175 / 0.264
+     - -0.171 / 0.268
+     - -0.171 / 0.268
      - +0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tvalid``
-     - 0.731 / 0.755
-     - 0.731 / 0.755
-     - -0 ps (0.0%)
+     - 0.727 / 0.751
+     - 0.727 / 0.751
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tlast``
-     - -0.285 / -0.295
-     - -0.285 / -0.295
+     - -0.281 / -0.291
+     - -0.281 / -0.291
      - +0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tlast``
-     - 0.696 / 0.703
-     - 0.696 / 0.703
-     - -0 ps (0.0%)
+     - 0.692 / 0.699
+     - 0.692 / 0.699
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``m_axis_tready``
-     - 0.073 / -0.061
-     - 0.073 / -0.061
-     - +0 ps (0.0%)
-   * - fast
-     - hold
-     - ``m_axis_tready``
-     - 0.398 / 0.512
-     - 0.398 / 0.512
-     - -0 ps (0.0%)
-   * - fast
-     - setup
-     - ``reg_req``
-     - 0.937 / 0.904
-     - 0.937 / 0.904
-     - +0 ps (0.0%)
-   * - fast
-     - hold
-     - ``reg_req``
-     - 0.078 / 0.031
-     - 0.078 / 0.031
-     - -0 ps (0.1%)
-   * - fast
-     - setup
-     - ``reg_addr[0]``
-     - 0.130 / 0.147
-     - 0.130 / 0.147
-     - +0 ps (0.0%)
-   * - fast
-     - hold
-     - ``reg_addr[0]``
-     - -0.098 / -0.108
-     - -0.098 / -0.108
-     - +0 ps (0.0%)
-   * - fast
-     - setup
-     - ``reg_wdata[31]``
-     - 0.033 / 0.096
-     - 0.033 / 0.096
-     - -0 ps (0.1%)
-   * - fast
-     - hold
-     - ``reg_wdata[31]``
-     - 0.017 / -0.056
-     - 0.017 / -0.056
+     - 0.077 / -0.057
+     - 0.077 / -0.057
      - +0 ps (0.1%)
+   * - fast
+     - hold
+     - ``m_axis_tready``
+     - 0.393 / 0.508
+     - 0.393 / 0.508
+     - -0 ps (0.0%)
+   * - fast
+     - setup
+     - ``reg_req``
+     - 0.937 / 0.904
+     - 0.937 / 0.904
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``reg_req``
+     - 0.077 / 0.031
+     - 0.077 / 0.031
+     - +0 ps (0.1%)
+   * - fast
+     - setup
+     - ``reg_addr[0]``
+     - 0.130 / 0.147
+     - 0.130 / 0.147
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``reg_addr[0]``
+     - -0.098 / -0.108
+     - -0.098 / -0.108
+     - +0 ps (0.0%)
+   * - fast
+     - setup
+     - ``reg_wdata[31]``
+     - 0.033 / 0.096
+     - 0.033 / 0.096
+     - -0 ps (0.0%)
+   * - fast
+     - hold
+     - ``reg_wdata[31]``
+     - 0.017 / -0.056
+     - 0.017 / -0.056
+     - -0 ps (0.1%)
    * - fast
      - clock to output
      - ``s_axis_tready``
-     - 1.610 / 1.552
-     - 1.610 / 1.552
-     - +0 ps (0.0%)
+     - 1.605 / 1.547
+     - 1.605 / 1.547
+     - -0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.201 / 1.194
-     - 1.201 / 1.194
+     - 1.197 / 1.190
+     - 1.197 / 1.190
      - -0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.189 / 1.182
-     - 1.189 / 1.182
+     - 1.184 / 1.178
+     - 1.184 / 1.177
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tvalid``
-     - 1.372 / 1.359
-     - 1.372 / 1.359
+     - 1.368 / 1.355
+     - 1.368 / 1.355
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_ack``
      - 0.655 / 0.634
-     - 0.655 / 0.634
+     - 0.654 / 0.634
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_rdata[0]``
-     - 0.606 / 0.593
-     - 0.606 / 0.593
-     - +0 ps (0.0%)
+     - 0.606 / 0.592
+     - 0.606 / 0.592
+     - -0 ps (0.0%)
    * - fast
      - min latency
      - ``clk``
      - 0.673 / 0.673
-     - 0.673 / 0.673
+     - 0.672 / 0.672
      - +0 ps (0.0%)
    * - fast
      - max latency
      - ``clk``
-     - 1.484 / 1.484
-     - 1.484 / 1.484
-     - -0 ps (0.0%)
+     - 1.480 / 1.480
+     - 1.480 / 1.480
+     - +0 ps (0.0%)
 
 Every figure agrees within 2% or 1 ps.
 
@@ -1052,7 +1052,7 @@ holds flops of one clock domain:
 
 .. generated chains
 
-Traced in the netlist of route-10 at commit 1adfe86.
+Traced in the netlist of route-11 at commit 12b00f2.
 
 .. list-table::
    :header-rows: 1
@@ -1131,7 +1131,7 @@ modelled.
 
 .. generated simulations
 
-From route-10 at commit 1adfe86.
+From route-11 at commit 12b00f2.
 
 .. list-table::
    :header-rows: 1
@@ -1140,13 +1140,13 @@ From route-10 at commit 1adfe86.
    * - Simulation
      - Result
    * - memory BIST, slow
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46579 cells and 104913 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (478 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46587 cells and 104921 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (577 s)
    * - memory BIST, fast
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46579 cells and 104913 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 2 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (488 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46587 cells and 104921 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 2 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (488 s)
    * - scan shift, slow
-     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46569 cells and 104913 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 496 s
+     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46577 cells and 104921 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 509 s
    * - scan shift, fast
-     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46569 cells and 104913 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 520 s
+     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46577 cells and 104921 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 498 s
 
 .. end generated simulations
 
@@ -1156,7 +1156,7 @@ Fill and density
 The flow places decap and fill cells in every row gap, and ``scripts/fill.py`` adds
 metal, Activ and top-metal fill to the GDS on the fill datatype, in 80 um tiles, as the
 Pingtung-AF specification gives in section Fill and density. The sign-off DRC run of
-route-10 found no fault on the filled GDS, the density rules included, with the
+route-11 found no fault on the filled GDS, the density rules included, with the
 memories' own shapes counted.
 
 Open items
@@ -1168,10 +1168,12 @@ Open items
 
    * - Item
      - State
-   * - setup at slow
-     - -0.122 ns on 7 endpoints in func and bist, TNS -0.45 ns (route-10)
+   * - clock-pin slew at typical
+     - 226 ps against 150 ps on one of 3,385 clock pins, the sequencer's
+       ``pipe_half[7]``, in func, bist and shift (route-11)
 
-The sign-off pending list, ``signoff/pending``, holds it.
+Setup at slow is met by 0.008 ns and hold at fast by 0.050 ns (route-11). The sign-off
+pending list, ``signoff/pending``, holds the open item.
 
 Restrictions
 ============

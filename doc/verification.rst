@@ -292,7 +292,7 @@ where its Liberty gives -0.10 ns. Static timing credits that limit: the pair hol
 fast. The simulation demanded 100 ps more than either. Once the negative
 hold limits are modelled (see the integration notes' final-netlist simulations), scan
 shift with the fast delays passes on route-7, and the damaged inputs still fail. On
-route-10 (commit 1adfe86, after four ECO rounds) BIST and scan shift pass with the delays
+route-11 (commit 12b00f2, after five ECO rounds) BIST and scan shift pass with the delays
 of both corners.
 
 Known weaknesses of these scripts: a swap of two flops inside one chain passes, because

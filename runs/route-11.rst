@@ -96,3 +96,111 @@ on 4 endpoints, so a margin in the repair fails here as it did in route-10's rou
 Every trial ends within a few picoseconds of zero, because the repair in the same round
 stops at zero slack by its estimate and many endpoints lie within 0.05 ns of failing
 (15 endpoints within 0.05 ns in the first trial's result).
+
+The rebuild
+-----------
+
+Route-11 is ``make signoff`` of commit 12b00f2 in a clean clone with an empty HOME on
+eight threads, started at 08:45 and ended at 12:12. Synthesis to the global route took
+23 minutes and the detailed route 46, with route-8's violation counts. The five ECO
+rounds took 47 minutes in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Clock moves (launch, capture)
+     - Setup after (ns)
+     - TNS after (ns)
+     - Endpoints
+     - Hold, fast (ns)
+   * - 1
+     - none
+     - -0.213
+     - -0.752
+     - 14
+     - +0.053
+   * - 2
+     - none
+     - -0.162
+     - -0.927
+     - 14
+     - +0.053
+   * - 3
+     - none
+     - -0.237
+     - -0.824
+     - 11
+     - +0.053
+   * - 4
+     - 4, 7
+     - -0.062
+     - -0.102
+     - 3
+     - +0.041
+   * - 5
+     - 0, 4
+     - +0.008
+     - 0
+     - 0
+     - +0.050
+
+Rounds 1 and 2 came out as in route-10 within 8 ps, and round 3 ended 0.106 ns worse
+(the metric unit's ``result[3]`` into the search controller's ``rate[15]``, -0.064 ns in
+route-10), which shows how far the ECO's detailed route varies from run to run. The
+clock moves closed it.
+
+Sign-off of route-11
+--------------------
+
+The run inside ``make signoff`` ended SIGNOFF FAIL on three counts: the committed views
+were still route-10's (rebuilt), the pending row of setup had nothing left under it, and
+the clock slew below. The views and ``runs/signoff.csv`` of route-11 were then committed
+(ad177ca), the setup row removed, and ``signoff run`` repeated on the same layout:
+
+::
+
+    OPEN  clocks       21 of 24 items passed, 193 s
+    SIGNOFF OPEN pingtung_af (not signed off): 29 passed; open: clocks; not applicable: lock, frozen, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-10
+     - route-11
+   * - setup, slow (func and bist)
+     - -0.122 ns, 7 endpoints
+     - +0.008 ns
+   * - hold, fast
+     - +0.054 ns
+     - +0.050 ns
+   * - clock-pin slew at typical
+     - met
+     - 226 ps on ``pipe_half[7]`` against 150 ps, 1 of 3,385 pins
+   * - port register skew, slow
+     - met
+     - 0.461 ns against 0.5 ns on ``clk``
+   * - drop, VDD and VSS
+     - 0.40% and 0.43%
+     - 0.40% and 0.43% at 67.2 mW
+   * - cells, utilization (own check)
+     - 48,744, 57.9%
+     - 48,752, 57.9%
+
+DRC, LVS, antennas, routing, electrical, power and every other check pass. The own
+checks pass (utilization 57.9%, decap 23,765 cells, spares at 140.4 um and 1.90%, clock
+lead 1.020 ns slow and 0.454 ns fast, scan shift, reset and BIST on the final netlist,
+candidate period 4,111 cycles), every one of them rejects its damaged input, and BIST
+over the ten macros and scan shift through the eight chains pass on the final netlist
+with the slow and the fast delays.
+
+The new miss is the slew at the clock pin of ``pipe_half[7]``, the register that the
+fourth round hung on the net ahead of its leaf buffer. That net's driver stands about
+300 um from the leaves (at y = 514 um against 110 to 234 um), and the estimate gave the
+moved pin 102 ps at slow where the routed net gives 255 ps. The move's estimate covers
+neither the slew nor the clock-to-output that it costs.
+
+A launch move that gives the register a ``sg13g2_buf_4`` of its own, driven from the
+net ahead of the leaf, was tried on route-11's third round in a folder of its own (see
+below). The stage as committed has not been rebuilt with it.

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per decisive run. ``runs/signoff.csv`` holds the main figures of the sign-off run
-on route-10 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
+on route-11 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
 except where a row says otherwise.
 
 .. list-table::
@@ -417,4 +417,14 @@ except where a row says otherwise.
      - as route-8
      - 0 router violations
      - n/a
+     - route-11
+   * - route-11
+     - 12b00f2, clean clone, ``make signoff`` with five ECO rounds, the last two with clock moves
+     - ECO, fill, GDS, views, whole sign-off run, own checks, final-netlist simulations
+     - +0.008 (sign-off, func)
+     - 0 (sign-off, func)
+     - +0.050 (sign-off, fast)
+     - as route-8
+     - 0 router violations, DRC and LVS clean
+     - 0.698 (57.9% of core less macros)
      - route-11
