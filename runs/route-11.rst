@@ -204,3 +204,13 @@ neither the slew nor the clock-to-output that it costs.
 A launch move that gives the register a ``sg13g2_buf_4`` of its own, driven from the
 net ahead of the leaf, was tried on route-11's third round in a folder of its own (see
 below). The stage as committed has not been rebuilt with it.
+
+Trial of a launch buffer
+------------------------
+
+On route-11's third round (-0.237 ns), a fourth round in which each launch move also
+gives the register a ``sg13g2_buf_4`` of its own made 2 launch and 11 capture moves and
+ended at -0.151 ns on 16 endpoints, against -0.062 ns for the committed move. The fifth
+round on that result stopped in the detailed route (DRT-0222) and wrote nothing. The
+clock slew of the moved registers was not measured, because no routed database came out
+of the trial.
