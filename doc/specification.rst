@@ -611,12 +611,16 @@ extracted, so the tree stage aims 0.25 ns short, at 0.75 ns.
 
 The post-route ECO ends with two rounds that also move register clock pins on the last
 failing paths. A register that launches such a path from a late leaf takes its clock
-from the net ahead of its leaf buffer, and a register that captures a path within
-0.05 ns of failing gets a buffer of its own ahead of its clock pin. A move is kept only
-where the register's other side keeps 0.3 ns of setup (and its inputs 0.1 ns of hold,
-for a capture move), and never on a register that a port path starts or ends at,
-because the port budgets are referred to the mean register arrival. The clock lead
-script holds every register within 0.3 ns of that mean after the moves.
+from an earlier leaf of the same clock root whose buffer stands within 60 um of it, so
+the new branch is short. The net ahead of its own leaf buffer is also a choice, but only
+where that net's routed slew is within 0.1 ns at the slow corner, because those nets
+run up to 400 um from their driver and one such move ended with 226 ps of clock slew at
+typical. A register that captures a path within 0.05 ns of failing gets a buffer of its
+own ahead of its clock pin. A move is kept only where the register's other side keeps
+0.3 ns of setup and 0.1 ns of hold and its clock slew stays within 0.1 ns, and never on
+a register that a port path starts or ends at, because the port budgets are referred to
+the mean register arrival. The clock lead script holds every register within 0.3 ns of
+that mean after the moves.
 
 Scan
 ----
