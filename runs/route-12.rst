@@ -13,11 +13,10 @@ Cause
 The pin is the sequencer's ``pipe_half[7]``, which route-11's fourth round moved onto
 ``clknet_6_0_0_clk_regs``. That net runs from its driver at y = 514 um to five leaf
 buffers at y = 110 to 234 um, and its routed slew at the leaf buffers' inputs is
-0.218 to 0.233 ns at the slow corner. The move's estimate (a Steiner tree of the
-changed net) gave 0.102 ns, so the check at the move let it through. The own
-measurement of every register clock pin at typical (typical libraries, nominal
-extraction of the routed database) gives 226.26 ps on route-11's layout, as sign-off
-does::
+0.218 to 0.233 ns at the slow corner. The move checked no slew, and the estimate of
+the changed net (a Steiner tree) gave 0.102 ns. A diagnostic timing report of every
+register clock pin at typical (typical libraries, nominal extraction of the routed
+database) gives 226.26 ps on route-11's layout, the figure that sign-off reported::
 
     0.226264 {u_datapath.u_sequencer.pipe_half\[7\]$_DFF_PN0_} clknet_6_0_0_clk_regs
     0.102780 {u_datapath.u_butterfly.odd_difference_re\[20\]$_DFFE_PN0P_} eco_skew_net_614799
@@ -52,7 +51,7 @@ Trials
 
 Each trial ran rounds 4 and 5 of ``flow/eco.tcl`` (7a1dd8f) on six threads from a
 round-3 database. Figures are the ECO's own extraction at slow (setup) and fast (hold),
-and the clock slew is the own measurement at typical of every register clock pin.
+and the clock slew is a diagnostic timing report of every register clock pin at typical.
 
 .. list-table::
    :header-rows: 1

@@ -430,7 +430,7 @@ except where a row says otherwise.
      - route-11
    * - earlier-leaf launch moves on route-11
      - route-11's third round, rounds 4 and 5 of 7a1dd8f
-     - two ECO rounds, clock slew at typical (own measure)
+     - two ECO rounds, clock slew at typical (diagnostic report)
      - +0.026, then +0.025 (ECO's extraction)
      - 0, then 0
      - +0.053 (ECO's extraction, fast)
@@ -440,7 +440,7 @@ except where a row says otherwise.
      - route-12
    * - earlier-leaf launch moves on route-10
      - route-10's third round, rounds 4 and 5 of 7a1dd8f
-     - two ECO rounds, clock slew at typical (own measure)
+     - two ECO rounds, clock slew at typical (diagnostic report)
      - -0.007, then +0.062 (ECO's extraction)
      - -0.007, then 0
      - +0.054 (ECO's extraction, fast)
