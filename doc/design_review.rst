@@ -79,9 +79,9 @@ yet are marked as still to come.
        fast corner), delay cells cover the rest and are counted in the size, and the macro
        figures are corrected.
      - The clock lead script (``scripts/check_clock_lead.tcl``) at both corners on the
-       routed design of run route-11 (1.020 ns at slow, 0.454 ns at fast), and sign-off
+       routed design of run route-12 (1.020 ns at slow, 0.454 ns at fast), and sign-off
        hold at both corners in every mode in the same run, which passes (runs/ record
-       route-11)
+       route-12)
    * - R6
      - The size estimate counted 31,800 logic cells against a target counted as placed,
        which with tree, delay cells, ties, spares and repair is about 36,500.
@@ -98,7 +98,7 @@ yet are marked as still to come.
      - A strip of twelve rows (45.36 um) between each outer row and the core edge holds
        spare groups.
      - The spare coverage script (``scripts/check_spares.tcl``) on the routed design of
-       run route-11, sampling every core point on a 5 um grid, over macros too. It passes
+       run route-12, sampling every core point on a 5 um grid, over macros too. It passes
        there at 140.4 um, after failing on route-7 at 165.1 um over W1.
    * - R8
      - Table entry 0 cannot hold cos 0 = 1.0 in Q1.15. Rounded to 0x8000 it reads as

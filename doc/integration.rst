@@ -114,7 +114,7 @@ the date at which they were written, so their checksums change with every run.
 
 .. generated checksums
 
-From route-11 at commit 12b00f2.
+From route-12 at commit 7a1dd8f.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +123,17 @@ From route-11 at commit 12b00f2.
    * - View
      - SHA-256
    * - ``build/views/pingtung_af.gds``
-     - ``6f2f2ef78bec259ba7b3bcb5fa92600796145849632182435f7ee8876ce017ed``
+     - ``0838d204de141c248884028ed2cacc1b99bc0af3c5bcfa5037b17e734aedf039``
    * - ``build/views/pingtung_af.v``
-     - ``4c4a196242b1e8d33786f27ffe8fee210f2d00da8525ac2ae93dfbbbdb928b49``
+     - ``2af4a972f649b48fcbac54407df594ad760af4bd5d888b8cd0b3a8d66ff45be1``
    * - ``build/views/pingtung_af_pg.v``
-     - ``1ec9ebb7603096314dac37f7f5552957f1c83ca08af53c0bb5e0289a29b431eb``
+     - ``a009f449373742e0d8703dbbf73727e240ba64893ee116717e98dee5bbc45e4a``
    * - ``build/views/pingtung_af_slow.spef``
-     - ``3f72461f811f1a671d403a3484c80175abb97c6c69604e6c3d86341aa636050a``
+     - ``e5a9abb60a5524dfeb2cddf4768eb364548327a00399a72566113375a8240f0a``
    * - ``build/views/pingtung_af_typ.spef``
-     - ``6a0b53d1cfc4f352180e9987b2513f5e49df5848ed958a70a18da17c0476b31c``
+     - ``613720f30c8a9f753929c7e389ffb0c743407771a7f46036a5d0252726819129``
    * - ``build/views/pingtung_af_fast.spef``
-     - ``8c7439806f6fe894f1bfb49c050b2ff79694f932dd40b84fccda66dff7a23c9f``
+     - ``eed95d02a795f5aea43effdb332bc75a309498dc64cd772a72686a5e52eab066``
 
 .. end generated checksums
 
@@ -145,7 +145,7 @@ the centre of the pin along its edge, measured from the block's lower left corne
 
 .. generated pins
 
-Generated from the abstract of route-11 at commit 12b00f2.
+Generated from the abstract of route-12 at commit 7a1dd8f.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ generated from the abstract.
 
 .. generated supply
 
-Generated from the abstract of route-11 at commit 12b00f2.
+Generated from the abstract of route-12 at commit 7a1dd8f.
 
 .. list-table::
    :header-rows: 1
@@ -374,11 +374,11 @@ only sources.
    * - ``VDD``
      - 0.40% (4.79 mV)
      - 1.6%
-     - route-11, sign-off run at 67.2 mW over the search loop
+     - route-12, sign-off run at 67.3 mW over the search loop
    * - ``VSS``
      - 0.43% (5.14 mV)
      - 1.6%
-     - route-11, sign-off run at 67.2 mW over the search loop
+     - route-12, sign-off run at 67.3 mW over the search loop
 
 Clocks and resets
 =================
@@ -414,7 +414,7 @@ They are taken from the same flat timing as the models.
 
 .. generated clocks
 
-From route-11 at commit 12b00f2.
+From route-12 at commit 7a1dd8f.
 
 .. list-table::
    :header-rows: 1
@@ -426,20 +426,20 @@ From route-11 at commit 12b00f2.
      - ``clk`` memory pins, mean (ns)
      - Memory clock lead (ns)
    * - slow
-     - 1.921 / 2.174 / 2.919
+     - 1.928 / 2.180 / 2.925
      - 0.535 / 0.616 / 0.677
-     - 1.422
-     - 0.751
+     - 1.423
+     - 0.757
    * - typ
-     - 1.268 / 1.434 / 2.015
+     - 1.274 / 1.439 / 2.020
      - 0.356 / 0.423 / 0.476
-     - 0.980
-     - 0.454
+     - 0.981
+     - 0.458
    * - fast
-     - 0.908 / 1.020 / 1.480
+     - 0.913 / 1.024 / 1.484
      - 0.253 / 0.312 / 0.358
      - 0.715
-     - 0.305
+     - 0.308
 
 .. end generated clocks
 
@@ -462,7 +462,7 @@ well, and on route-trial-2 they equal those of its sign-off run.
 
 .. generated budgets
 
-From route-11 at commit 12b00f2.
+From route-12 at commit 7a1dd8f.
 
 .. list-table::
    :header-rows: 1
@@ -481,9 +481,9 @@ From route-11 at commit 12b00f2.
      - clk
      - 3.5
      - 5.195
-     - 0.118
-     - 5.077 (98%)
-     - 0.066
+     - 0.115
+     - 5.080 (98%)
+     - 0.065
    * - west
      - ``s_axis_tready``
      - clk
@@ -505,9 +505,9 @@ From route-11 at commit 12b00f2.
      - clk
      - 4.3
      - 4.395
-     - 0.763
-     - 3.632 (83%)
-     - 0.348
+     - 0.760
+     - 3.635 (83%)
+     - 0.347
    * - north
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - reg_clk
@@ -525,7 +525,7 @@ From route-11 at commit 12b00f2.
      - 1.186 (5%)
      - 0.122
 
-Over every path the worst setup slack is 0.008 ns at slow and the worst hold slack 0.050 ns at fast.
+Over every path the worst setup slack is 0.025 ns at slow and the worst hold slack 0.053 ns at fast.
 
 .. end generated budgets
 
@@ -540,7 +540,7 @@ difference above 2% fails ``make views``.
 
 .. generated liberty
 
-From route-11 at commit 12b00f2.
+From route-12 at commit 7a1dd8f.
 
 .. list-table::
    :header-rows: 1
@@ -555,75 +555,75 @@ From route-11 at commit 12b00f2.
    * - slow
      - setup
      - ``s_axis_tdata[0]``
-     - -0.588 / -0.620
-     - -0.588 / -0.621
+     - -0.595 / -0.627
+     - -0.595 / -0.627
      - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[0]``
-     - 0.665 / 0.727
-     - 0.665 / 0.727
+     - 0.672 / 0.734
+     - 0.672 / 0.734
+     - +0 ps (0.0%)
+   * - slow
+     - setup
+     - ``s_axis_tdata[31]``
+     - -0.818 / -0.858
+     - -0.818 / -0.858
+     - -0 ps (0.0%)
+   * - slow
+     - hold
+     - ``s_axis_tdata[31]``
+     - 0.895 / 0.965
+     - 0.895 / 0.965
      - -0 ps (0.0%)
    * - slow
      - setup
-     - ``s_axis_tdata[31]``
-     - -0.813 / -0.853
-     - -0.813 / -0.853
-     - +0 ps (0.0%)
-   * - slow
-     - hold
-     - ``s_axis_tdata[31]``
-     - 0.890 / 0.960
-     - 0.890 / 0.960
-     - +0 ps (0.0%)
-   * - slow
-     - setup
      - ``s_axis_tvalid``
-     - -0.003 / 1.201
-     - -0.003 / 1.201
-     - -0 ps (1.5%)
+     - -0.009 / 1.194
+     - -0.009 / 1.194
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tvalid``
-     - 1.492 / 1.555
-     - 1.492 / 1.555
+     - 1.499 / 1.562
+     - 1.499 / 1.562
      - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tlast``
-     - -0.320 / -0.359
-     - -0.321 / -0.359
+     - -0.327 / -0.365
+     - -0.327 / -0.365
      - +0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tlast``
-     - 1.424 / 1.443
-     - 1.424 / 1.442
+     - 1.431 / 1.449
+     - 1.431 / 1.449
      - -0 ps (0.0%)
    * - slow
      - setup
      - ``m_axis_tready``
-     - 0.801 / 0.425
-     - 0.801 / 0.425
-     - +0 ps (0.0%)
+     - 0.795 / 0.418
+     - 0.795 / 0.418
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``m_axis_tready``
-     - 0.463 / 0.785
-     - 0.463 / 0.785
+     - 0.469 / 0.792
+     - 0.469 / 0.792
      - -0 ps (0.0%)
    * - slow
      - setup
      - ``reg_req``
-     - 2.893 / 2.532
-     - 2.893 / 2.532
+     - 2.892 / 2.532
+     - 2.892 / 2.532
      - +0 ps (0.0%)
    * - slow
      - hold
      - ``reg_req``
-     - 0.027 / -0.099
-     - 0.027 / -0.099
-     - +0 ps (0.2%)
+     - 0.028 / -0.098
+     - 0.028 / -0.098
+     - -0 ps (0.0%)
    * - slow
      - setup
      - ``reg_addr[0]``
@@ -651,117 +651,117 @@ From route-11 at commit 12b00f2.
    * - slow
      - clock to output
      - ``s_axis_tready``
-     - 3.808 / 3.653
-     - 3.808 / 3.653
+     - 3.814 / 3.660
+     - 3.814 / 3.660
      - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[0]``
-     - 2.626 / 2.606
-     - 2.626 / 2.607
+     - 2.633 / 2.613
+     - 2.633 / 2.613
      - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[31]``
-     - 2.599 / 2.579
-     - 2.599 / 2.579
-     - +0 ps (0.0%)
+     - 2.606 / 2.586
+     - 2.606 / 2.586
+     - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tvalid``
-     - 3.058 / 3.020
-     - 3.058 / 3.020
+     - 3.064 / 3.026
+     - 3.064 / 3.026
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_ack``
-     - 1.513 / 1.456
-     - 1.513 / 1.456
-     - +0 ps (0.0%)
+     - 1.514 / 1.457
+     - 1.514 / 1.457
+     - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_rdata[0]``
-     - 1.361 / 1.326
-     - 1.361 / 1.326
+     - 1.362 / 1.326
+     - 1.362 / 1.326
      - +0 ps (0.0%)
    * - slow
      - min latency
      - ``clk``
-     - 1.318 / 1.318
-     - 1.318 / 1.318
+     - 1.319 / 1.319
+     - 1.319 / 1.319
      - +0 ps (0.0%)
    * - slow
      - max latency
      - ``clk``
-     - 2.919 / 2.919
-     - 2.919 / 2.919
+     - 2.925 / 2.925
+     - 2.925 / 2.925
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[0]``
-     - -0.483 / -0.501
-     - -0.483 / -0.501
+     - -0.489 / -0.507
+     - -0.489 / -0.507
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[0]``
-     - 0.528 / 0.564
-     - 0.528 / 0.564
+     - 0.533 / 0.569
+     - 0.533 / 0.569
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[31]``
-     - -0.647 / -0.669
-     - -0.647 / -0.669
+     - -0.651 / -0.673
+     - -0.651 / -0.673
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[31]``
-     - 0.691 / 0.731
-     - 0.691 / 0.731
+     - 0.695 / 0.735
+     - 0.695 / 0.735
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tvalid``
-     - -0.098 / 0.568
-     - -0.098 / 0.568
+     - -0.103 / 0.562
+     - -0.103 / 0.562
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tvalid``
-     - 0.995 / 1.044
-     - 0.995 / 1.044
+     - 1.000 / 1.049
+     - 1.000 / 1.050
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tlast``
-     - -0.283 / -0.310
-     - -0.283 / -0.310
+     - -0.288 / -0.315
+     - -0.288 / -0.315
      - -0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tlast``
-     - 0.944 / 0.962
-     - 0.944 / 0.963
+     - 0.950 / 0.968
+     - 0.950 / 0.968
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``m_axis_tready``
-     - 0.321 / 0.125
-     - 0.321 / 0.126
+     - 0.316 / 0.120
+     - 0.316 / 0.120
      - -0 ps (0.0%)
    * - typ
      - hold
      - ``m_axis_tready``
-     - 0.440 / 0.601
-     - 0.440 / 0.601
+     - 0.445 / 0.607
+     - 0.445 / 0.607
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``reg_req``
      - 1.615 / 1.511
      - 1.615 / 1.511
-     - -0 ps (0.0%)
+     - +0 ps (0.0%)
    * - typ
      - hold
      - ``reg_req``
@@ -795,26 +795,26 @@ From route-11 at commit 12b00f2.
    * - typ
      - clock to output
      - ``s_axis_tready``
-     - 2.405 / 2.285
-     - 2.405 / 2.285
+     - 2.410 / 2.291
+     - 2.410 / 2.291
      - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.708 / 1.693
-     - 1.708 / 1.693
+     - 1.713 / 1.698
+     - 1.713 / 1.698
      - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.688 / 1.674
-     - 1.688 / 1.674
+     - 1.694 / 1.679
+     - 1.694 / 1.679
      - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tvalid``
-     - 1.970 / 1.947
-     - 1.970 / 1.947
+     - 1.976 / 1.953
+     - 1.976 / 1.953
      - -0 ps (0.0%)
    * - typ
      - clock to output
@@ -825,81 +825,81 @@ From route-11 at commit 12b00f2.
    * - typ
      - clock to output
      - ``reg_rdata[0]``
-     - 0.882 / 0.855
+     - 0.883 / 0.855
      - 0.882 / 0.855
      - +0 ps (0.0%)
    * - typ
      - min latency
      - ``clk``
-     - 0.918 / 0.918
-     - 0.918 / 0.918
+     - 0.919 / 0.919
+     - 0.919 / 0.919
      - +0 ps (0.0%)
    * - typ
      - max latency
      - ``clk``
-     - 2.015 / 2.015
-     - 2.015 / 2.015
+     - 2.020 / 2.020
+     - 2.020 / 2.020
      - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tdata[0]``
-     - -0.407 / -0.418
-     - -0.407 / -0.418
+     - -0.411 / -0.422
+     - -0.411 / -0.422
      - +0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[0]``
-     - 0.434 / 0.454
-     - 0.434 / 0.454
+     - 0.438 / 0.458
+     - 0.438 / 0.458
      - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tdata[31]``
-     - -0.531 / -0.543
-     - -0.531 / -0.543
-     - -0 ps (0.0%)
+     - -0.534 / -0.547
+     - -0.534 / -0.547
+     - +0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[31]``
-     - 0.558 / 0.579
-     - 0.558 / 0.579
+     - 0.561 / 0.583
+     - 0.561 / 0.583
      - -0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tvalid``
-     - -0.171 / 0.268
-     - -0.171 / 0.268
-     - +0 ps (0.0%)
+     - -0.175 / 0.264
+     - -0.175 / 0.264
+     - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tvalid``
-     - 0.727 / 0.751
-     - 0.727 / 0.751
+     - 0.731 / 0.755
+     - 0.731 / 0.755
      - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tlast``
-     - -0.281 / -0.291
-     - -0.281 / -0.291
-     - +0 ps (0.0%)
+     - -0.285 / -0.295
+     - -0.285 / -0.295
+     - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tlast``
-     - 0.692 / 0.699
-     - 0.692 / 0.699
+     - 0.696 / 0.703
+     - 0.696 / 0.703
      - +0 ps (0.0%)
    * - fast
      - setup
      - ``m_axis_tready``
-     - 0.077 / -0.057
-     - 0.077 / -0.057
+     - 0.073 / -0.061
+     - 0.073 / -0.061
      - +0 ps (0.1%)
    * - fast
      - hold
      - ``m_axis_tready``
-     - 0.393 / 0.508
-     - 0.393 / 0.508
-     - -0 ps (0.0%)
+     - 0.397 / 0.512
+     - 0.397 / 0.512
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``reg_req``
@@ -909,9 +909,9 @@ From route-11 at commit 12b00f2.
    * - fast
      - hold
      - ``reg_req``
-     - 0.077 / 0.031
-     - 0.077 / 0.031
-     - +0 ps (0.1%)
+     - 0.078 / 0.031
+     - 0.078 / 0.031
+     - -0 ps (0.1%)
    * - fast
      - setup
      - ``reg_addr[0]``
@@ -939,50 +939,50 @@ From route-11 at commit 12b00f2.
    * - fast
      - clock to output
      - ``s_axis_tready``
-     - 1.605 / 1.547
-     - 1.605 / 1.547
+     - 1.610 / 1.552
+     - 1.610 / 1.552
      - -0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.197 / 1.190
-     - 1.197 / 1.190
+     - 1.201 / 1.194
+     - 1.201 / 1.194
      - -0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.184 / 1.178
-     - 1.184 / 1.177
+     - 1.188 / 1.182
+     - 1.188 / 1.182
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tvalid``
-     - 1.368 / 1.355
-     - 1.368 / 1.355
+     - 1.372 / 1.359
+     - 1.372 / 1.359
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_ack``
      - 0.655 / 0.634
-     - 0.654 / 0.634
+     - 0.655 / 0.634
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_rdata[0]``
-     - 0.606 / 0.592
-     - 0.606 / 0.592
-     - -0 ps (0.0%)
+     - 0.606 / 0.593
+     - 0.606 / 0.593
+     - +0 ps (0.0%)
    * - fast
      - min latency
      - ``clk``
      - 0.673 / 0.673
-     - 0.672 / 0.672
+     - 0.673 / 0.673
      - +0 ps (0.0%)
    * - fast
      - max latency
      - ``clk``
-     - 1.480 / 1.480
-     - 1.480 / 1.480
+     - 1.484 / 1.484
+     - 1.484 / 1.484
      - +0 ps (0.0%)
 
 Every figure agrees within 2% or 1 ps.
@@ -1052,7 +1052,7 @@ holds flops of one clock domain:
 
 .. generated chains
 
-Traced in the netlist of route-11 at commit 12b00f2.
+Traced in the netlist of route-12 at commit 7a1dd8f.
 
 .. list-table::
    :header-rows: 1
@@ -1131,7 +1131,7 @@ modelled.
 
 .. generated simulations
 
-From route-11 at commit 12b00f2.
+From route-12 at commit 7a1dd8f.
 
 .. list-table::
    :header-rows: 1
@@ -1140,13 +1140,13 @@ From route-11 at commit 12b00f2.
    * - Simulation
      - Result
    * - memory BIST, slow
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46587 cells and 104921 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (577 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46586 cells and 104920 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (523 s)
    * - memory BIST, fast
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46587 cells and 104921 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 2 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (488 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46586 cells and 104920 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 2 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (636 s)
    * - scan shift, slow
-     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46577 cells and 104921 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 509 s
+     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46576 cells and 104920 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 549 s
    * - scan shift, fast
-     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46577 cells and 104921 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 498 s
+     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46576 cells and 104920 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 535 s
 
 .. end generated simulations
 
@@ -1156,24 +1156,16 @@ Fill and density
 The flow places decap and fill cells in every row gap, and ``scripts/fill.py`` adds
 metal, Activ and top-metal fill to the GDS on the fill datatype, in 80 um tiles, as the
 Pingtung-AF specification gives in section Fill and density. The sign-off DRC run of
-route-11 found no fault on the filled GDS, the density rules included, with the
+route-12 found no fault on the filled GDS, the density rules included, with the
 memories' own shapes counted.
 
 Open items
 ==========
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - State
-   * - clock-pin slew at typical
-     - 226 ps against 150 ps on one of 3,385 clock pins, the sequencer's
-       ``pipe_half[7]``, in func, bist and shift (route-11)
-
-Setup at slow is met by 0.008 ns and hold at fast by 0.050 ns (route-11). The sign-off
-pending list, ``signoff/pending``, holds the open item.
+No sign-off item is pending, so there is no ``signoff/pending`` list. On route-12 setup at slow
+is met by 0.025 ns and hold at fast by 0.053 ns, and the worst clock-pin slew at typical
+is 87.6 ps. The misses that the verification notes list are summarized in the release
+notes.
 
 Restrictions
 ============

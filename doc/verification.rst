@@ -292,8 +292,8 @@ where its Liberty gives -0.10 ns. Static timing credits that limit: the pair hol
 fast. The simulation demanded 100 ps more than either. Once the negative
 hold limits are modelled (see the integration notes' final-netlist simulations), scan
 shift with the fast delays passes on route-7, and the damaged inputs still fail. On
-route-11 (commit 12b00f2, after five ECO rounds) BIST and scan shift pass with the delays
-of both corners.
+route-11 (commit 12b00f2, after five ECO rounds) and on the released layout of route-12
+(commit 7a1dd8f) BIST and scan shift pass with the delays of both corners.
 
 Known weaknesses of these scripts: a swap of two flops inside one chain passes, because
 the netlist is the only reference for the order. The reset check covers an idle host,

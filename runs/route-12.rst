@@ -84,3 +84,112 @@ slew was within 0.1 ns. In both trials the worst clock slew is on a capture buff
 register (87.6 and 104.3 ps at typical), where the move's estimate had given 38 ps at
 slow. That estimate is optimistic as well, but the single short branch of a capture
 buffer stays within the limit.
+
+The rebuild
+-----------
+
+Route-12 is ``make signoff`` in a clean clone with an empty HOME on eight threads,
+started at 14:48 from 9d12483 and fast-forwarded to 7a1dd8f at 15:12, during the global
+route. The only flow file that the fast-forward changed is ``flow/skew.tcl``, which the
+ECO stage reads from round 4 on, so every stage ran on 7a1dd8f's files. Synthesis to the
+global route took 27 minutes, the detailed route 45 and the five ECO rounds 49. Rounds 1
+to 3 repeated route-11's figures to the picosecond, as the pinned thread count makes the
+flow repeat, and round 4 repeated the trial on route-11's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Clock moves (launch, capture)
+     - Setup after (ns)
+     - TNS after (ns)
+     - Endpoints
+     - Hold, fast (ns)
+   * - 1
+     - none
+     - -0.213
+     - -0.752
+     - 14
+     - +0.053
+   * - 2
+     - none
+     - -0.162
+     - -0.927
+     - 14
+     - +0.053
+   * - 3
+     - none
+     - -0.237
+     - -0.824
+     - 11
+     - +0.053
+   * - 4
+     - 3, 11
+     - +0.026
+     - 0
+     - 0
+     - +0.053
+   * - 5
+     - 0, 1
+     - +0.025
+     - 0
+     - 0
+     - +0.053
+
+Sign-off of route-12
+--------------------
+
+The run inside ``make signoff`` failed only where a rebuild must differ from the last
+commit: the committed views were route-11's (rebuilt), and the pending row of the clock
+slew had nothing left under it (clocks)::
+
+    FAIL  clocks       24 of 25 items passed, 131 s
+            fail pending/*: nothing fails under the pending row pingtung_af:clocks: remove the row
+    SIGNOFF FAIL pingtung_af (not signed off): 27 passed; failed: clocks, rebuilt; not applicable: lock, frozen, levels, faults, record
+
+The clock-pin slew at typical is now 87.6 ps at worst, on a capture buffer's register::
+
+    slew/func/typ_1p20V_25C  87.647 ps (at most 150), u_datapath.u_butterfly.odd_sum_re[19]$_DFFE_PN0P_/CLK; 0 of 3385 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-11
+     - route-12
+   * - setup, slow (func and bist)
+     - +0.008 ns
+     - +0.025 ns
+   * - hold, fast
+     - +0.050 ns
+     - +0.053 ns
+   * - clock-pin slew at typical
+     - 226 ps on ``pipe_half[7]`` against 150 ps
+     - 87.6 ps
+   * - port register skew, slow
+     - 0.461 ns against 0.5 ns on ``clk``
+     - 0.461 ns
+   * - drop, VDD and VSS
+     - 0.40% and 0.43% at 67.2 mW
+     - 0.40% and 0.43% at 67.3 mW
+   * - cells, utilization (own check)
+     - 48,752, 57.9%
+     - 48,751, 57.9%
+
+The views and ``runs/signoff.csv`` of route-12 were then committed and the pending row
+removed (409ef5a), and ``signoff run`` was repeated on the same layout.
+That run ends::
+
+    PASS  clocks       24 of 24 items passed, 181 s
+    PASS  drc          3 of 3 items passed, 1333 s
+    SIGNOFF PASS pingtung_af: 30 passed; not applicable: lock, frozen, levels, faults
+
+``signoff run --release`` on the same layout, with its own output folder, also ends
+SIGNOFF PASS, with the note that the kit's extra DRC rules are not run for a release of
+over 10,000 cells. The own checks pass (utilization 57.9%, decap 23,769 cells, spares at
+140.4 um and 1.90%, clock lead 1.020 ns slow and 0.454 ns fast, scan shift, reset and
+BIST on the final netlist, candidate period 4,111 cycles), every one rejects its damaged
+input, and BIST over the ten macros and scan shift through the eight chains pass on the
+final netlist with the slow and the fast delays. ``make signoff`` took 3 hours 35
+minutes and exits nonzero, because its own sign-off run compares the views that were
+committed before the run.

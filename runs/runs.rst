@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per decisive run. ``runs/signoff.csv`` holds the main figures of the sign-off run
-on route-11 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
+on route-12 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
 except where a row says otherwise.
 
 .. list-table::
@@ -447,4 +447,14 @@ except where a row says otherwise.
      - as route-8
      - 0 router violations
      - n/a
+     - route-12
+   * - route-12
+     - 7a1dd8f, clean clone, ``make signoff`` with earlier-leaf launch moves; sign-off at 409ef5a
+     - ECO, fill, GDS, views, whole sign-off run (SIGNOFF PASS, also with ``--release``), own checks, final-netlist simulations
+     - +0.025 (sign-off, func)
+     - 0 (sign-off, func)
+     - +0.053 (sign-off, fast)
+     - as route-8
+     - 0 router violations, DRC and LVS clean
+     - 0.698 (57.9% of core less macros)
      - route-12
