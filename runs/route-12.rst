@@ -193,3 +193,8 @@ input, and BIST over the ten macros and scan shift through the eight chains pass
 final netlist with the slow and the fast delays. ``make signoff`` took 3 hours 35
 minutes and exits nonzero, because its own sign-off run compares the views that were
 committed before the run.
+
+After the release run, ``make views`` was run once more in the same clone, as the README
+gives it. It passed, and the LEF, Liberty and SDC that it wrote equal the committed
+views byte for byte. ``make test`` (through ``.ci/run``) passed on a clean clone of the
+release commit with an empty HOME.
