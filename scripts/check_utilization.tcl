@@ -26,8 +26,8 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 
-# The specification plans 56%. Three points either way are allowed for the tree, repair and spares.
-set verdict [expr {$utilization >= 53.0 && $utilization <= 59.0 ? "PASS" : "FAIL"}]
-puts [format "%s  utilization %.1f%% (%d cells, %.0f um2 over %.0f um2 of core less macros), 56%% planned, 53%% to 59%% accepted" \
+# The specification plans the outline at 56% of the core less the macros, so that is the most allowed.
+set verdict [expr {$utilization <= 56.0 ? "PASS" : "FAIL"}]
+puts [format "%s  utilization %.2f%% (%d cells, %.0f um2 over %.0f um2 of core less macros), at most 56%% planned" \
   $verdict $utilization $cells $cell_area [expr {$core_area - $macro_area}]]
 exit [expr {$verdict ne "PASS"}]

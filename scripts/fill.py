@@ -275,11 +275,19 @@ def main():
 
     with tempfile.TemporaryDirectory(dir=os.path.dirname(os.path.abspath(args.output))) as folder:
         jobs = [(name, folder) for name in names]
+        filled = {}
         with multiprocessing.Pool(min(args.jobs, len(names)), start_worker, (args.input, args.top, args.edge)) as pool:
             for name, path, count, share, seconds in pool.imap_unordered(fill_layer, jobs):
                 print(f"fill: {name:<9} {count:8d} shapes, {100 * share:5.2f}% of the die, {seconds:6.1f} s")
-                layout.read(path)
-        layout.write(args.output)
+                filled[name] = path
+
+        # layers merged in a fixed order and the stream written without dates, so that a rebuild of the same
+        # layout gives the same file
+        for name in names:
+            layout.read(filled[name])
+        options = db.SaveLayoutOptions()
+        options.gds2_write_timestamps = False
+        layout.write(args.output, options)
     print(f"fill: wrote {args.output} in {time.time() - begin:.1f} s")
 
 

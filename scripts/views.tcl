@@ -50,6 +50,24 @@ proc model_constraints {file} {
   return [join $kept \n]
 }
 
+# The writer stamps the SPEF header with the time of writing, so the date is replaced by a fixed one and the
+# checksums in the integration notes identify the parasitics.
+proc fixed_date {path} {
+  set file [open $path]
+  fconfigure $file -translation binary
+  set text [read $file]
+  close $file
+  set start [string first "*DATE \"" $text]
+  set end [string first "\n" $text $start]
+  if {$start < 0 || $start > 200} {
+    error "$path: no *DATE line in the header"
+  }
+  set file [open $path w]
+  fconfigure $file -translation binary
+  puts -nonewline $file [string replace $text $start [expr {$end - 1}] {*DATE "00:00:00 Thursday January 1, 1970"}]
+  close $file
+}
+
 file mkdir $out
 
 if {$step eq "parasitics"} {
@@ -60,13 +78,16 @@ if {$step eq "parasitics"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/pingtung_af_typ.spef
+  fixed_date $out/pingtung_af_typ.spef
 
   # The sign-off command scales the extracted capacitance by 1.12 at slow and 0.88 at fast, so the views do too.
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $out/pingtung_af_slow.spef
+  fixed_date $out/pingtung_af_slow.spef
   # each adjustment scales the extracted values, not the ones adjusted before
   adjust_rc -cc_factor 0.88 -gndc_factor 0.88
   write_spef $out/pingtung_af_fast.spef
+  fixed_date $out/pingtung_af_fast.spef
 
   # OpenRCX only warns when it finds no routed wire
   foreach corner [dict keys $corners] {
