@@ -261,3 +261,94 @@ foreach net [$block getNets] {
   }
 }
 puts "clock leaves: $split buffers added for registers across a macro row from their driver"
+
+# clock nets over the fanout limit
+# Built with a buffer every 200 um, the gated phase clock's root buffer drives 16 branches, against the fanout
+# limit of 8 that sign-off applies to clocks too. Such a buffer is cloned beside its input, and the loads are
+# split between the copies by position.
+set fanout_limit 8
+set cloned 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $fanout_limit || [[$driver getMaster] findMTerm A] eq "NULL"} {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set input [[$driver findITerm A] getNet]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split_$group]
+    set clone_net [odb::dbNet_create $block [$net getName]_split_$group]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input
+    [$clone findITerm X] connect $clone_net
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      $iterm disconnect
+      $iterm connect $clone_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $clone setPlacementStatus PLACED
+    incr cloned
+  }
+}
+puts "clock leaves: $cloned buffers cloned for nets over the fanout limit"
+
+# clock buffer sizes
+# The tree is built from sg13g2_buf_4 leaves and sg13g2_buf_8 branches, a quarter of the area of a tree of
+# sg13g2_buf_16 alone. A buffer whose loads see more than 0.15 ns of slew at the slow corner (about 100 ps at
+# typical, where the clock-pin limit is 150 ps) takes the next size, from the leaves up.
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slew_target 0.15
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$driver eq "" || $worst <= $slew_target} {
+      continue
+    }
+    set size [lsearch $sizes [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $sizes] - 1} {
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+    incr upsized
+  }
+  puts "clock buffer sizes: $upsized buffers upsized in pass $pass"
+  if {$upsized == 0} {
+    break
+  }
+}

@@ -60,7 +60,7 @@ export POST_PDN_TCL = $(flow_dir)/supply_pins.tcl
 export PLACE_DENSITY = 0.82
 export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
 
-# scan chains stitched by location and spare groups placed, both after global placement
+# scan chains stitched by location, tie cells shared and spare groups placed, all after global placement
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(flow_dir)/scan_enable.tcl
 
@@ -69,10 +69,15 @@ export POST_DETAIL_PLACE_TCL = $(flow_dir)/connect_supplies.tcl
 
 # clock tree, with the SDC read again before repair
 # The arguments are given in full to build the tree without non-default rules, so that repair after the tree
-# does not stop on ODB-0445.
+# does not stop on ODB-0445. Left to choose, the builder used sg13g2_buf_16 alone (route-12: 953 of them,
+# 43,228 um2 and 19.1 mW). Leaves are sg13g2_buf_4 and branches sg13g2_buf_8 with a buffer every 200 um,
+# which at the tree stage gave 150 ps of clock-pin slew at slow and a smaller port register spread than the
+# larger tree. Without the builder's dummy loads the spread was no larger, so none are used.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -apply_ndr none
+export CTS_BUF_DISTANCE = 200
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 200 \
+	-apply_ndr none -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+	-sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
 export PRE_CTS_TCL = $(flow_dir)/macro_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
@@ -82,15 +87,18 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/post_global_route.tcl
 
-# Repair keeps 20% below the slew and capacitance limits, so that they still hold once the routed wires are
-# extracted. The first routed layout broke 92 slew and 43 capacitance limits after repair at global route.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+# Repair keeps below the slew and capacitance limits by the spread of the extraction over the global route's
+# estimate. On route-12's nets of 200 um and more, extraction over estimate has a 95th percentile of 1.22 in
+# slew and 1.20 in capacitance, which needs margins of 18% and 17%.
+export SLEW_MARGIN = 18
+export CAP_MARGIN = 17
 
 # A global route that ends with overflow is kept, so that its congestion can be read and judged before
-# detailed routing, instead of stopping the flow.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# detailed routing, instead of stopping the flow. Fifty extra iterations cover the 45 that grt-20 needed.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Antenna repair at global route stopped in its incremental route after the first diodes (no output for
 # 27 minutes), so antennas are repaired after detailed routing alone.

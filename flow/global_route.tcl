@@ -2,8 +2,11 @@
 # Over the macros only Metal5 and TopMetal1 are free, and the read buses of the outer rows cross the inner
 # rows there or run along them to the middle gap. A TopMetal1 gcell holds about three tracks, which any
 # adjustment rounds down to two, so both layers keep all their tracks.
+# Metal3 keeps 70% of its tracks. At 60% the south channel's ends at the middle gap (x = 700 and 1,080 um)
+# overflowed on Metal5 by one track in one placement of the smaller tree (grt-20) and took 45 extra iterations
+# to clear, while at 70% the same placement routed without overflow (grt-21).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5-TopMetal1 0.0
 

@@ -106,9 +106,12 @@ foreach inst [$block getInsts] {
 }
 set pin_y [expr {[$core yMax] - 30 * $dbu}]
 
-# Placement parasitics read the register tree late. The first routed layout was set to 0.99 ns here and led
-# by 1.27 ns once extracted, so the branch is set 0.25 ns short of the 1.0 ns wanted.
-set target 0.75
+# Placement parasitics misread the register tree. With the tree of sg13g2_buf_16 the first routed layout was
+# set to 0.99 ns here and led by 1.27 ns once extracted. The smaller tree of release 1.1 reads faster once
+# routed: set to 0.73 ns here (grt-21), the placement and global-route estimates of the own lead check both
+# put the routed lead near 0.83 ns at slow and 0.30 ns at fast, under the 0.36 ns that the fast corner needs.
+# The branch is set to 0.95 ns here, which moves both by the same delay cell.
+set target 0.95
 set tolerance 0.1
 
 proc insert_delay {block master name moved clock_net x y} {

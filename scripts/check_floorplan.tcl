@@ -90,10 +90,10 @@ check [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
 set free_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set with_macros [expr {100.0 * ($cell_area + $macro_area) / ($core_ux - $core_lx) / ($core_uy - $core_ly)}]
-# The outline puts the cells at 56% once the tree, hold buffers and repair are in, which added 4.5 points to
-# the placed design, so the placed design is held 4.5 points lower.
-check [expr {$utilization >= 48.5 && $utilization <= 54.5}] \
-  [format "utilization %.1f%% of the core less macros at placement, 51.5%% planned for 56%% after the tree (%.1f%% with macros)" $utilization $with_macros]
+# The tree, hold cells and repair added 2.9 points between placement and the global route in grt-21, and the
+# route and the ECO about 0.2 in route-12, so the placed design is held 3.5 points under the 56% planned.
+check [expr {$utilization <= 52.5}] \
+  [format "utilization %.1f%% of the core less macros at placement, at most 52.5%% for 56%% after the route (%.1f%% with macros)" $utilization $with_macros]
 set aspect [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}]
 check [expr {$aspect >= 1.4 && $aspect <= 1.6}] [format "core %.2f x %.2f um, aspect %.2f" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $aspect]
 
