@@ -586,6 +586,28 @@ input unit, the BIST engine and the register bank. The macro clock pins are neve
 ``scan_en`` and ``test_mode`` reach the logic only through the clock gates and the reset
 synchronizers.
 
+Clock tree
+----------
+
+The register tree is built by the flow's tree builder from clusters of up to eight
+registers. Leaf buffers are ``sg13g2_buf_4`` and branch buffers ``sg13g2_buf_8``, with
+one every 200 um along a branch and ``sg13g2_buf_16`` at the root. A leaf of eight
+registers loads its buffer with about 40 fF, which ``sg13g2_buf_4`` drives with about
+60 ps of slew at typical, so the largest buffer is kept for the root. After the tree is
+built, each clock buffer whose loads see more than 0.15 ns of slew at the slow corner
+(about 100 ps at typical, against the 150 ps allowed) takes the next size, and a clock
+net over the fanout limit of 8 is split between copies of its driver. The builder's
+dummy loads are not used, because they did not narrow the spread of the port registers.
+
+Tie cells
+---------
+
+Floorplanning gives each constant input its own tie cell. After global placement, tie
+cells of one kind within 20 um of each other are merged into one that drives up to eight
+pins, the fanout limit, and stands at their centre. Most of them hold the byte masks and
+delay pins of the memories high, one every 1.9 um along the pin edge, so a two-port
+memory's 164 tied pins need about 40 cells. The spare groups keep their own two ties.
+
 Macro clocks
 ------------
 
@@ -605,9 +627,11 @@ corner. The advance shortens the read paths, leaving about 2.8 ns for the wire f
 in the size.
 
 The clock tree stage sets the lead with delay cells at the root of the branch, measured
-on placement parasitics. Those read the register tree later than the routed layout
-does. The first routed layout, set to 0.99 ns at the tree stage, led by 1.27 ns once
-extracted, so the tree stage aims 0.25 ns short, at 0.75 ns.
+on placement parasitics, which misread the register tree. With a tree of
+``sg13g2_buf_16`` the first routed layout, set to 0.99 ns at the tree stage, led by
+1.27 ns once extracted, and release 1.0 was set to 0.84 ns for 1.02 ns routed. The
+smaller tree of release 1.1 reads faster once routed, and the tree stage aims at
+0.95 ns.
 
 The post-route ECO ends with two rounds that also move register clock pins on the last
 failing paths. A register that launches such a path from a late leaf takes its clock

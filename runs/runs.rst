@@ -458,3 +458,63 @@ except where a row says otherwise.
      - 0 router violations, DRC and LVS clean
      - 0.698 (57.9% of core less macros)
      - route-12
+   * - cts-3 to cts-7
+     - working tree before ae7f3ce
+     - clock tree on route-12's placement, five buffer settings
+     - -0.12 to -0.34 (placement estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a (clock cells 18,719 to 29,511 um2)
+     - tree-ties-1.1
+   * - grt-18
+     - working tree before ae7f3ce
+     - placement, kept repairs only below overflow 0.3; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tree-ties-1.1
+   * - grt-19
+     - working tree before ae7f3ce
+     - global route with the smaller tree, shared ties and the repair hook
+     - -0.300 (global route estimate)
+     - -3.918
+     - +0.033
+     - 0
+     - n/a
+     - 0.651 (53.93%)
+     - tree-ties-1.1
+   * - grt-20
+     - working tree before ae7f3ce
+     - global route, clock fanout split; stopped on GRT-0116
+     - n/a
+     - n/a
+     - n/a
+     - 1 track on 2 tiles
+     - n/a
+     - n/a
+     - tree-ties-1.1
+   * - grt-21
+     - working tree before ae7f3ce
+     - global route with 70% of the Metal3 tracks
+     - -0.101 (global route estimate)
+     - -0.375
+     - +0.062
+     - 0
+     - n/a
+     - 0.651 (53.95%)
+     - tree-ties-1.1
+   * - route-13
+     - working tree before ae7f3ce
+     - grt-19 detail-routed and one ECO round
+     - +0.251 before, +0.255 after the round (ECO's extraction)
+     - 0
+     - +0.054 (ECO's extraction, fast)
+     - 0
+     - 0 router violations
+     - 0.652 (54.05%)
+     - tree-ties-1.1
