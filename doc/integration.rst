@@ -114,7 +114,7 @@ the date at which they were written, so their checksums change with every run.
 
 .. generated checksums
 
-From route-12 at commit 7a1dd8f.
+From route-14 at commit ae7f3ce.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +123,17 @@ From route-12 at commit 7a1dd8f.
    * - View
      - SHA-256
    * - ``build/views/pingtung_af.gds``
-     - ``0838d204de141c248884028ed2cacc1b99bc0af3c5bcfa5037b17e734aedf039``
+     - ``6f2fadf3d38a5b33cf2803531f5ed101b9da6eea50f0889114111168b35c9ad8``
    * - ``build/views/pingtung_af.v``
-     - ``2af4a972f649b48fcbac54407df594ad760af4bd5d888b8cd0b3a8d66ff45be1``
+     - ``4d56fcd7d29fa10c8e0de443ed04298d3f7ebc1dc8692ccf221aa87916c9f6ad``
    * - ``build/views/pingtung_af_pg.v``
-     - ``a009f449373742e0d8703dbbf73727e240ba64893ee116717e98dee5bbc45e4a``
+     - ``48133b4b55c8e902972648d46a258835af0fa2599593e4338026c5c535d66697``
    * - ``build/views/pingtung_af_slow.spef``
-     - ``e5a9abb60a5524dfeb2cddf4768eb364548327a00399a72566113375a8240f0a``
+     - ``c722726f3df8cc258bd6aa92ba354a8fe51f5bfa0b1c37da5b297dc6e16ea766``
    * - ``build/views/pingtung_af_typ.spef``
-     - ``613720f30c8a9f753929c7e389ffb0c743407771a7f46036a5d0252726819129``
+     - ``746b7d664e38e67a82086a459ef1de762dd0daa865ea8664926e954310f771a6``
    * - ``build/views/pingtung_af_fast.spef``
-     - ``eed95d02a795f5aea43effdb332bc75a309498dc64cd772a72686a5e52eab066``
+     - ``e12e78f0c2e6f182f4cd7f56d26d8160dafe8e1af9d2a5568df0297069dcf3d3``
 
 .. end generated checksums
 
@@ -145,7 +145,7 @@ the centre of the pin along its edge, measured from the block's lower left corne
 
 .. generated pins
 
-Generated from the abstract of route-12 at commit 7a1dd8f.
+Generated from the abstract of route-14 at commit ae7f3ce.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ generated from the abstract.
 
 .. generated supply
 
-Generated from the abstract of route-12 at commit 7a1dd8f.
+Generated from the abstract of route-14 at commit ae7f3ce.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +414,7 @@ They are taken from the same flat timing as the models.
 
 .. generated clocks
 
-From route-12 at commit 7a1dd8f.
+From route-14 at commit ae7f3ce.
 
 .. list-table::
    :header-rows: 1
@@ -426,20 +426,20 @@ From route-12 at commit 7a1dd8f.
      - ``clk`` memory pins, mean (ns)
      - Memory clock lead (ns)
    * - slow
-     - 1.928 / 2.180 / 2.925
-     - 0.535 / 0.616 / 0.677
-     - 1.423
-     - 0.757
+     - 1.853 / 1.994 / 2.305
+     - 0.521 / 0.573 / 0.638
+     - 1.008
+     - 0.986
    * - typ
-     - 1.274 / 1.439 / 2.020
-     - 0.356 / 0.423 / 0.476
-     - 0.981
-     - 0.458
+     - 1.176 / 1.274 / 1.481
+     - 0.340 / 0.382 / 0.425
+     - 0.695
+     - 0.579
    * - fast
-     - 0.913 / 1.024 / 1.484
-     - 0.253 / 0.312 / 0.358
-     - 0.715
-     - 0.308
+     - 0.799 / 0.869 / 1.016
+     - 0.233 / 0.272 / 0.306
+     - 0.503
+     - 0.366
 
 .. end generated clocks
 
@@ -462,7 +462,7 @@ well, and on route-trial-2 they equal those of its sign-off run.
 
 .. generated budgets
 
-From route-12 at commit 7a1dd8f.
+From route-14 at commit ae7f3ce.
 
 .. list-table::
    :header-rows: 1
@@ -481,51 +481,51 @@ From route-12 at commit 7a1dd8f.
      - clk
      - 3.5
      - 5.195
-     - 0.115
-     - 5.080 (98%)
-     - 0.065
+     - 0.139
+     - 5.056 (97%)
+     - 0.082
    * - west
      - ``s_axis_tready``
      - clk
      - 3.5
      - 5.195
-     - 3.234
-     - 1.961 (38%)
-     - 0.441
+     - 3.707
+     - 1.488 (29%)
+     - 0.332
    * - east
      - ``m_axis_t*`` out
      - clk
      - 4.3
      - 4.395
-     - 3.221
-     - 1.174 (27%)
-     - 0.089
+     - 3.168
+     - 1.227 (28%)
+     - 0.114
    * - east
      - ``m_axis_tready``
      - clk
      - 4.3
      - 4.395
-     - 0.760
-     - 3.635 (83%)
-     - 0.347
+     - 0.959
+     - 3.436 (78%)
+     - 0.294
    * - north
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - reg_clk
      - 18
      - 22.000
-     - 17.878
-     - 4.122 (19%)
-     - 0.149
+     - 18.244
+     - 3.756 (17%)
+     - 0.085
    * - north
      - ``reg_ack``, ``reg_rdata``
      - reg_clk
      - 18
      - 22.000
-     - 20.814
-     - 1.186 (5%)
-     - 0.122
+     - 20.976
+     - 1.024 (5%)
+     - 0.155
 
-Over every path the worst setup slack is 0.025 ns at slow and the worst hold slack 0.053 ns at fast.
+Over every path the worst setup slack is 0.139 ns at slow and the worst hold slack 0.071 ns at fast.
 
 .. end generated budgets
 
@@ -540,7 +540,7 @@ difference above 2% fails ``make views``.
 
 .. generated liberty
 
-From route-12 at commit 7a1dd8f.
+From route-14 at commit ae7f3ce.
 
 .. list-table::
    :header-rows: 1
@@ -555,435 +555,435 @@ From route-12 at commit 7a1dd8f.
    * - slow
      - setup
      - ``s_axis_tdata[0]``
-     - -0.595 / -0.627
-     - -0.595 / -0.627
-     - -0 ps (0.0%)
+     - -0.614 / -0.599
+     - -0.614 / -0.599
+     - +0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[0]``
-     - 0.672 / 0.734
-     - 0.672 / 0.734
-     - +0 ps (0.0%)
+     - 0.692 / 0.706
+     - 0.692 / 0.706
+     - -0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tdata[31]``
-     - -0.818 / -0.858
-     - -0.818 / -0.858
-     - -0 ps (0.0%)
+     - -0.366 / -0.417
+     - -0.366 / -0.417
+     - +0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[31]``
-     - 0.895 / 0.965
-     - 0.895 / 0.965
+     - 0.443 / 0.524
+     - 0.443 / 0.524
      - -0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tvalid``
-     - -0.009 / 1.194
-     - -0.009 / 1.194
-     - -0 ps (0.0%)
+     - 0.290 / 1.498
+     - 0.290 / 1.498
+     - +0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tvalid``
-     - 1.499 / 1.562
-     - 1.499 / 1.562
-     - +0 ps (0.0%)
-   * - slow
-     - setup
-     - ``s_axis_tlast``
-     - -0.327 / -0.365
-     - -0.327 / -0.365
-     - +0 ps (0.0%)
-   * - slow
-     - hold
-     - ``s_axis_tlast``
-     - 1.431 / 1.449
-     - 1.431 / 1.449
+     - 1.062 / 1.127
+     - 1.062 / 1.127
      - -0 ps (0.0%)
    * - slow
      - setup
-     - ``m_axis_tready``
-     - 0.795 / 0.418
-     - 0.795 / 0.418
+     - ``s_axis_tlast``
+     - -0.145 / -0.168
+     - -0.145 / -0.168
      - -0 ps (0.0%)
    * - slow
      - hold
+     - ``s_axis_tlast``
+     - 1.143 / 1.164
+     - 1.143 / 1.164
+     - +0 ps (0.0%)
+   * - slow
+     - setup
      - ``m_axis_tready``
-     - 0.469 / 0.792
-     - 0.469 / 0.792
+     - 0.823 / 0.435
+     - 0.823 / 0.435
+     - +0 ps (0.0%)
+   * - slow
+     - hold
+     - ``m_axis_tready``
+     - 0.520 / 0.812
+     - 0.520 / 0.812
      - -0 ps (0.0%)
    * - slow
      - setup
      - ``reg_req``
-     - 2.892 / 2.532
-     - 2.892 / 2.532
+     - 2.568 / 2.448
+     - 2.568 / 2.448
      - +0 ps (0.0%)
    * - slow
      - hold
      - ``reg_req``
-     - 0.028 / -0.098
-     - 0.028 / -0.098
-     - -0 ps (0.0%)
+     - -0.028 / -0.085
+     - -0.028 / -0.085
+     - +0 ps (0.0%)
    * - slow
      - setup
      - ``reg_addr[0]``
-     - 0.509 / 0.587
-     - 0.509 / 0.587
-     - +0 ps (0.0%)
+     - 0.511 / 0.595
+     - 0.511 / 0.595
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``reg_addr[0]``
-     - -0.422 / -0.465
-     - -0.422 / -0.465
-     - -0 ps (0.0%)
+     - -0.425 / -0.473
+     - -0.425 / -0.473
+     - +0 ps (0.0%)
    * - slow
      - setup
      - ``reg_wdata[31]``
-     - 0.312 / 0.541
-     - 0.312 / 0.541
-     - +0 ps (0.0%)
+     - 0.220 / 0.463
+     - 0.220 / 0.463
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``reg_wdata[31]``
-     - -0.183 / -0.414
-     - -0.183 / -0.414
-     - +0 ps (0.0%)
+     - -0.090 / -0.337
+     - -0.090 / -0.337
+     - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``s_axis_tready``
-     - 3.814 / 3.660
-     - 3.814 / 3.660
-     - -0 ps (0.0%)
+     - 3.186 / 3.073
+     - 3.186 / 3.073
+     - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[0]``
-     - 2.633 / 2.613
-     - 2.633 / 2.613
+     - 2.541 / 2.522
+     - 2.541 / 2.522
      - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[31]``
-     - 2.606 / 2.586
-     - 2.606 / 2.586
-     - -0 ps (0.0%)
+     - 2.633 / 2.606
+     - 2.633 / 2.606
+     - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tvalid``
-     - 3.064 / 3.026
-     - 3.064 / 3.026
+     - 2.894 / 2.836
+     - 2.894 / 2.836
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_ack``
-     - 1.514 / 1.457
-     - 1.514 / 1.457
-     - -0 ps (0.0%)
+     - 1.265 / 1.231
+     - 1.265 / 1.231
+     - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_rdata[0]``
-     - 1.362 / 1.326
-     - 1.362 / 1.326
-     - +0 ps (0.0%)
+     - 1.264 / 1.234
+     - 1.264 / 1.234
+     - -0 ps (0.0%)
    * - slow
      - min latency
      - ``clk``
-     - 1.319 / 1.319
-     - 1.319 / 1.319
-     - +0 ps (0.0%)
+     - 0.934 / 0.934
+     - 0.934 / 0.934
+     - -0 ps (0.0%)
    * - slow
      - max latency
      - ``clk``
-     - 2.925 / 2.925
-     - 2.925 / 2.925
+     - 2.305 / 2.305
+     - 2.305 / 2.305
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[0]``
-     - -0.489 / -0.507
-     - -0.489 / -0.507
+     - -0.451 / -0.438
+     - -0.451 / -0.438
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[0]``
-     - 0.533 / 0.569
-     - 0.533 / 0.569
+     - 0.495 / 0.501
+     - 0.495 / 0.501
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[31]``
-     - -0.651 / -0.673
-     - -0.651 / -0.673
+     - -0.356 / -0.386
+     - -0.356 / -0.386
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[31]``
-     - 0.695 / 0.735
-     - 0.695 / 0.735
-     - -0 ps (0.0%)
+     - 0.400 / 0.448
+     - 0.400 / 0.448
+     - +0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tvalid``
-     - -0.103 / 0.562
-     - -0.103 / 0.562
+     - 0.102 / 0.771
+     - 0.102 / 0.771
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tvalid``
-     - 1.000 / 1.049
-     - 1.000 / 1.050
+     - 0.696 / 0.746
+     - 0.696 / 0.746
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tlast``
-     - -0.288 / -0.315
-     - -0.288 / -0.315
-     - -0 ps (0.0%)
+     - -0.145 / -0.161
+     - -0.144 / -0.161
+     - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tlast``
-     - 0.950 / 0.968
-     - 0.950 / 0.968
-     - +0 ps (0.0%)
+     - 0.742 / 0.760
+     - 0.742 / 0.760
+     - -0 ps (0.0%)
    * - typ
      - setup
      - ``m_axis_tready``
-     - 0.316 / 0.120
-     - 0.316 / 0.120
+     - 0.395 / 0.187
+     - 0.395 / 0.187
      - -0 ps (0.0%)
    * - typ
      - hold
      - ``m_axis_tready``
-     - 0.445 / 0.607
-     - 0.445 / 0.607
+     - 0.406 / 0.556
+     - 0.406 / 0.556
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``reg_req``
-     - 1.615 / 1.511
-     - 1.615 / 1.511
+     - 1.446 / 1.490
+     - 1.446 / 1.490
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``reg_req``
-     - 0.066 / -0.018
-     - 0.066 / -0.018
+     - 0.013 / -0.030
+     - 0.013 / -0.030
      - +0 ps (0.2%)
    * - typ
      - setup
      - ``reg_addr[0]``
-     - 0.255 / 0.304
-     - 0.255 / 0.304
-     - +0 ps (0.0%)
+     - 0.282 / 0.335
+     - 0.282 / 0.335
+     - -0 ps (0.0%)
    * - typ
      - hold
      - ``reg_addr[0]``
-     - -0.204 / -0.235
-     - -0.204 / -0.235
+     - -0.232 / -0.266
+     - -0.232 / -0.266
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``reg_wdata[31]``
-     - 0.123 / 0.257
-     - 0.123 / 0.257
+     - 0.093 / 0.240
+     - 0.093 / 0.240
      - -0 ps (0.0%)
    * - typ
      - hold
      - ``reg_wdata[31]``
-     - -0.047 / -0.187
-     - -0.046 / -0.187
+     - -0.016 / -0.170
+     - -0.016 / -0.170
      - -0 ps (0.1%)
    * - typ
      - clock to output
      - ``s_axis_tready``
-     - 2.410 / 2.291
-     - 2.410 / 2.291
+     - 2.002 / 1.915
+     - 2.002 / 1.915
      - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.713 / 1.698
-     - 1.713 / 1.698
-     - -0 ps (0.0%)
+     - 1.599 / 1.585
+     - 1.599 / 1.585
+     - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.694 / 1.679
-     - 1.694 / 1.679
-     - -0 ps (0.0%)
+     - 1.649 / 1.629
+     - 1.649 / 1.629
+     - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tvalid``
-     - 1.976 / 1.953
-     - 1.976 / 1.953
-     - -0 ps (0.0%)
+     - 1.802 / 1.760
+     - 1.802 / 1.760
+     - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_ack``
-     - 0.969 / 0.926
-     - 0.969 / 0.926
-     - -0 ps (0.0%)
+     - 0.808 / 0.783
+     - 0.807 / 0.783
+     - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_rdata[0]``
-     - 0.883 / 0.855
-     - 0.882 / 0.855
+     - 0.809 / 0.786
+     - 0.809 / 0.786
      - +0 ps (0.0%)
    * - typ
      - min latency
      - ``clk``
-     - 0.919 / 0.919
-     - 0.919 / 0.919
-     - +0 ps (0.0%)
+     - 0.652 / 0.652
+     - 0.652 / 0.652
+     - -0 ps (0.0%)
    * - typ
      - max latency
      - ``clk``
-     - 2.020 / 2.020
-     - 2.020 / 2.020
-     - +0 ps (0.0%)
-   * - fast
-     - setup
-     - ``s_axis_tdata[0]``
-     - -0.411 / -0.422
-     - -0.411 / -0.422
-     - +0 ps (0.0%)
-   * - fast
-     - hold
-     - ``s_axis_tdata[0]``
-     - 0.438 / 0.458
-     - 0.438 / 0.458
-     - +0 ps (0.0%)
-   * - fast
-     - setup
-     - ``s_axis_tdata[31]``
-     - -0.534 / -0.547
-     - -0.534 / -0.547
-     - +0 ps (0.0%)
-   * - fast
-     - hold
-     - ``s_axis_tdata[31]``
-     - 0.561 / 0.583
-     - 0.561 / 0.583
+     - 1.481 / 1.481
+     - 1.481 / 1.481
      - -0 ps (0.0%)
    * - fast
      - setup
-     - ``s_axis_tvalid``
-     - -0.175 / 0.264
-     - -0.175 / 0.264
+     - ``s_axis_tdata[0]``
+     - -0.337 / -0.335
+     - -0.337 / -0.335
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``s_axis_tdata[0]``
+     - 0.364 / 0.371
+     - 0.364 / 0.371
+     - -0 ps (0.0%)
+   * - fast
+     - setup
+     - ``s_axis_tdata[31]``
+     - -0.320 / -0.337
+     - -0.320 / -0.337
      - -0 ps (0.0%)
    * - fast
      - hold
+     - ``s_axis_tdata[31]``
+     - 0.347 / 0.373
+     - 0.347 / 0.373
+     - +0 ps (0.0%)
+   * - fast
+     - setup
      - ``s_axis_tvalid``
-     - 0.731 / 0.755
-     - 0.731 / 0.755
+     - -0.024 / 0.416
+     - -0.024 / 0.416
+     - +0 ps (0.2%)
+   * - fast
+     - hold
+     - ``s_axis_tvalid``
+     - 0.500 / 0.524
+     - 0.500 / 0.524
      - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tlast``
-     - -0.285 / -0.295
-     - -0.285 / -0.295
+     - -0.147 / -0.155
+     - -0.147 / -0.155
      - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tlast``
-     - 0.696 / 0.703
-     - 0.696 / 0.703
-     - +0 ps (0.0%)
-   * - fast
-     - setup
-     - ``m_axis_tready``
-     - 0.073 / -0.061
-     - 0.073 / -0.061
-     - +0 ps (0.1%)
-   * - fast
-     - hold
-     - ``m_axis_tready``
-     - 0.397 / 0.512
-     - 0.397 / 0.512
-     - +0 ps (0.0%)
-   * - fast
-     - setup
-     - ``reg_req``
-     - 0.937 / 0.904
-     - 0.937 / 0.904
-     - +0 ps (0.0%)
-   * - fast
-     - hold
-     - ``reg_req``
-     - 0.078 / 0.031
-     - 0.078 / 0.031
-     - -0 ps (0.1%)
-   * - fast
-     - setup
-     - ``reg_addr[0]``
-     - 0.130 / 0.147
-     - 0.130 / 0.147
-     - +0 ps (0.0%)
-   * - fast
-     - hold
-     - ``reg_addr[0]``
-     - -0.098 / -0.108
-     - -0.098 / -0.108
-     - +0 ps (0.0%)
-   * - fast
-     - setup
-     - ``reg_wdata[31]``
-     - 0.033 / 0.096
-     - 0.033 / 0.096
+     - 0.529 / 0.538
+     - 0.529 / 0.538
      - -0 ps (0.0%)
    * - fast
+     - setup
+     - ``m_axis_tready``
+     - 0.175 / 0.041
+     - 0.175 / 0.041
+     - -0 ps (0.1%)
+   * - fast
+     - hold
+     - ``m_axis_tready``
+     - 0.314 / 0.422
+     - 0.314 / 0.422
+     - +0 ps (0.0%)
+   * - fast
+     - setup
+     - ``reg_req``
+     - 0.924 / 0.914
+     - 0.924 / 0.914
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``reg_req``
+     - 0.030 / 0.005
+     - 0.030 / 0.005
+     - -0 ps (0.4%)
+   * - fast
+     - setup
+     - ``reg_addr[0]``
+     - 0.170 / 0.187
+     - 0.170 / 0.187
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``reg_addr[0]``
+     - -0.138 / -0.148
+     - -0.138 / -0.148
+     - -0 ps (0.0%)
+   * - fast
+     - setup
+     - ``reg_wdata[31]``
+     - 0.040 / 0.108
+     - 0.040 / 0.108
+     - +0 ps (0.0%)
+   * - fast
      - hold
      - ``reg_wdata[31]``
-     - 0.017 / -0.056
-     - 0.017 / -0.056
-     - -0 ps (0.1%)
+     - 0.011 / -0.068
+     - 0.011 / -0.068
+     - -0 ps (0.4%)
    * - fast
      - clock to output
      - ``s_axis_tready``
-     - 1.610 / 1.552
-     - 1.610 / 1.552
-     - -0 ps (0.0%)
+     - 1.323 / 1.281
+     - 1.323 / 1.281
+     - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.201 / 1.194
-     - 1.201 / 1.194
-     - -0 ps (0.0%)
+     - 1.074 / 1.067
+     - 1.074 / 1.067
+     - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.188 / 1.182
-     - 1.188 / 1.182
+     - 1.100 / 1.091
+     - 1.100 / 1.091
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tvalid``
-     - 1.372 / 1.359
-     - 1.372 / 1.359
+     - 1.194 / 1.173
+     - 1.194 / 1.173
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_ack``
-     - 0.655 / 0.634
-     - 0.655 / 0.634
-     - +0 ps (0.0%)
+     - 0.548 / 0.536
+     - 0.548 / 0.536
+     - -0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_rdata[0]``
-     - 0.606 / 0.593
-     - 0.606 / 0.593
+     - 0.548 / 0.536
+     - 0.548 / 0.536
      - +0 ps (0.0%)
    * - fast
      - min latency
      - ``clk``
-     - 0.673 / 0.673
-     - 0.673 / 0.673
+     - 0.475 / 0.475
+     - 0.475 / 0.475
      - +0 ps (0.0%)
    * - fast
      - max latency
      - ``clk``
-     - 1.484 / 1.484
-     - 1.484 / 1.484
-     - +0 ps (0.0%)
+     - 1.016 / 1.016
+     - 1.016 / 1.016
+     - -0 ps (0.0%)
 
 Every figure agrees within 2% or 1 ps.
 

@@ -24,8 +24,8 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-set core_reference [list -clock clk -reference_pin [get_pins {u_bist.capture_tab[0][0]$_DFF_P_/CLK}]]
-set port_reference [list -clock reg_clk -reference_pin [get_pins {u_reg_port.reg_rdata[8]$_DFFE_PN0P_/CLK}]]
+set core_reference [list -clock clk -reference_pin [get_pins {u_datapath.lane[0].u_lane.imag_high[11]$_DFF_PN0_/CLK}]]
+set port_reference [list -clock reg_clk -reference_pin [get_pins {u_reg_port.reg_rdata[27]$_DFFE_PN0P_/CLK}]]
 
 # west edge, spectrum input
 set west_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
