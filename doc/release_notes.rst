@@ -2,6 +2,45 @@
 Pingtung-AF release notes
 ===========================
 
+Release 1.1
+===========
+
+Release 1.1 is the layout of run route-14, which ``make signoff`` rebuilt from a clean
+clone of commit «BUILD» with an empty HOME. Its views and sign-off record are committed at
+«VIEWS», where ``signoff run`` on the layout ends SIGNOFF PASS and ``signoff run
+--release`` also ends SIGNOFF PASS. The run record route-14 gives the figures, and the
+integration notes give the views with their checksums, which a rebuild of the layout
+reproduces.
+
+Changes from 1.0
+----------------
+
+The function, the RTL, the testbench, the outline, the macros and their placement, the
+clocks and every constraint and limit are those of 1.0. The changes are in the flow:
+
+* The register clock tree is built from ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8``
+  branches with a buffer every 200 um, sized after the tree to a slew of 0.15 ns at
+  slow, without dummy loads, in place of 953 ``sg13g2_buf_16``.
+* Tie cells of one kind within 20 um share one cell, up to eight pins.
+* The global route's repair runs in steps, each followed by legalization and an
+  incremental route, so that the database it writes keeps the repair. Metal3 keeps 70%
+  of its tracks for the global route, which then ends without overflow.
+* Slew and capacitance margins are 18% and 17%, from the measured spread of extraction
+  over the global route's estimate.
+* The memory clock branch is set to 0.95 ns at the tree stage for the faster tree.
+* The GDS and the SPEF are written without dates.
+
+«CHANGES_TABLE»
+
+Listed misses
+-------------
+
+``signoff/pending`` and ``tb/pending`` hold no row. The mutant survivors and the known
+weaknesses of the testbench and the own scripts are those of release 1.0 below, since
+the RTL and the testbench are unchanged. The limits of the sign-off run below also hold
+for 1.1. As in 1.0, the kit's extra DRC rules are covered by the sign-off run without
+the release bars, which ran them and passed.
+
 Release 1.0
 ===========
 

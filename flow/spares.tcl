@@ -69,10 +69,12 @@ proc nearest_free {x0 y0 core keepouts channels dbu} {
 }
 
 # grid of spare groups
-# A grid of 10 by 7 points at under 175 um puts every core point within 121 um of a grid point, and points
-# that fall on a macro or a blockage move to the nearest free place.
-set columns 10
-set rows 7
+# A grid of 9 by 5 points, about 193 by 231 um apart, and points that fall on a macro or a blockage move to
+# the nearest free place. A grid of 10 by 7 needed 109 groups with the additions below, 2.04% of release
+# 1.1's cell area (route-14) against the 2% allowed, and 9 by 5 needs 101 by a model of this step on the
+# same placement, because most groups are added beside the macros either way.
+set columns 9
+set rows 5
 set pitch_x [expr {([$core xMax] - [$core xMin]) / double($columns)}]
 set pitch_y [expr {([$core yMax] - [$core yMin]) / double($rows)}]
 set points {}
@@ -108,7 +110,7 @@ proc farthest_point {points core dbu} {
   }
   return $worst
 }
-for {set extra 0} {$extra < 40} {incr extra} {
+for {set extra 0} {$extra < 80} {incr extra} {
   lassign [farthest_point $points $core $dbu] distance x0 y0
   if {$distance <= 140 * $dbu} {
     break

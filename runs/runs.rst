@@ -518,3 +518,23 @@ except where a row says otherwise.
      - 0 router violations
      - 0.652 (54.05%)
      - tree-ties-1.1
+   * - route-14
+     - ae7f3ce, clean clone, ``make signoff``; views at 1d15857, sign-off with ``--record`` on the same layout
+     - ECO, fill, GDS, views, whole sign-off run (SIGNOFF PASS), own checks (spare share fails), final-netlist simulations
+     - +0.135 (sign-off, func); +0.137 before the ECO
+     - 0 (sign-off, func)
+     - +0.072 (sign-off, fast)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 0.650 (53.86% of core less macros)
+     - route-14
+   * - spares-9x5
+     - working tree after 1d15857, route-14's floorplan
+     - placement with a spare grid of 9 by 5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.616 at placement (51.00%); 101 spare groups, 142.7 um, 1.99% of the placed cell area
+     - route-14

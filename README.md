@@ -7,60 +7,74 @@ and sums the image intensity squared. A golden-section search over the rate retu
 best rate and its metric. The block is one flat level, `pingtung_af`, in IHP SG13G2 at
 115 MHz, with two lanes and ten SRAM macros.
 
-![Final layout, run route-12, commit 7a1dd8f](runs/route-12.png)
+![Layout of run route-14, commit ae7f3ce](runs/route-14.png)
 
-**Status: signed off, release 1.0.** The figures below come from run route-12: `make signoff` of
-commit 7a1dd8f in a clean clone with an empty HOME, which rebuilt the layout from
-synthesis through the detailed route, the ECO stage in five rounds, the final stage, the
-filled GDS and `make views`, then ran `signoff`, the project's own checks and the
-final-netlist simulations. With the views of that run committed (409ef5a), `signoff run`
-on the same layout ends SIGNOFF PASS (30 checks passed, none open), and so does
-`signoff run --release`. Setup and hold are met in every mode and
-corner, every clock pin is within its slew limit, and every own check passes. The run
-records in [runs/](runs/) give the details.
+**Status: release 1.0 signed off; release 1.1 not yet released.** Release 1.0 is the
+layout of run route-12 (commit 7a1dd8f, views at 409ef5a), signed off with SIGNOFF PASS
+and every own check passing. Release 1.1 recovers area and power at the same outline:
+its candidate, run route-14 (`make signoff` of commit ae7f3ce in a clean clone with an
+empty HOME, then `signoff run --record` on the same layout with its views committed at
+1d15857), ends SIGNOFF PASS and brings the standard cells to 53.86% of the core less the
+macros, but its spare groups take 2.04% of the cell area against 2%. The spare grid is
+changed to fit (9 by 5 points, judged at placement) and the layout has to be rebuilt
+with it before 1.1 is released. The figures below come from route-14 and route-12.
+
+Release 1.1 builds the clock tree from `sg13g2_buf_4` leaves and `sg13g2_buf_8`
+branches sized to their load in place of 953 `sg13g2_buf_16`, shares tie cells between
+nearby pins, and keeps the global route's repair in the database it writes, so the
+routed layout needs almost nothing from the ECO. The function, outline, macros, clocks,
+uncertainty, OCV and limits are those of 1.0.
 
 ## Targets
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | sign-off setup +0.025 ns in func and bist; -2.080 ns on 200 endpoints before the ECO | route-12 |
-| Hold, slow and fast | no violation | met in every mode and corner, +0.053 ns at worst (fast) | route-12 |
-| Macro clock lead | about 1.0 ns slow, 0.45 ns fast | 1.020 ns slow, 0.454 ns fast | route-12 |
-| Clock slew at typical | 150 ps at registers | 87.6 ps at worst, 0 of 3,385 pins over | route-12 |
-| Slew and capacitance | the libraries' limits, 64 fF on memory outputs | met at every corner | route-12 |
-| Routing | no overflow, no violation | router violations 0; the global route ended with six tiles over by one track | route-12 |
-| Search turnaround | at most 12 cycles | 8 cycles | sign-off bench run, route-12 |
-| Candidate period | at most 4,128 cycles at two lanes | 4,111 cycles | sign-off bench run, route-12 |
-| Utilization | 56% (cells over core less macros) | 57.9% | route-12 |
-| Outline | rectangle near 1.5:1, die area at most 2,072,000 um2 | core 1,737.60 x 1,156.68 um, die 1,756.80 x 1,179.36 um (2,071,900 um2) | derived at RTL freeze |
-| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 48,751 | route-12 |
-| Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.40% on VDD, 0.43% on VSS (5.14 mV), at 67.3 mW over the search loop | route-12 |
-| Antennas | none | none | route-12 |
-| Fill, DRC, LVS | clean on the filled GDS | clean, density rules met with the memories counted | route-12 |
-| Decap | every row gap wide enough | no gap left, 23,769 decap cells | route-12 |
-| Spares | within 150 um, at most 2% | 140.4 um, 1.90% (109 groups) | route-12 |
-| Final-netlist simulations | BIST and scan shift pass | BIST and scan shift pass at slow and fast | route-12 |
+| Target | Specification | route-14 (1.1 candidate) | Met | route-12 (release 1.0) |
+|---|---|---|---|---|
+| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | setup +0.135 ns in func and bist; +0.137 ns before the ECO | yes | +0.025 ns; -2.080 ns on 200 endpoints before the ECO |
+| Hold, slow and fast | no violation | +0.072 ns at worst (fast), every mode and corner | yes | +0.053 ns |
+| Macro clock lead | about 1.0 ns slow, 0.45 ns fast | 0.972 ns slow, 0.426 ns fast | yes | 1.020 ns, 0.454 ns |
+| Clock slew at typical | 150 ps at registers | 91.7 ps at worst, 0 of 3,385 pins over | yes | 87.6 ps |
+| Slew and capacitance | the libraries' limits, 64 fF on memory outputs | met at every corner | yes | met |
+| Routing | no overflow, no violation | no global-route overflow, router violations 0 | yes | six tiles over by one track in the global route (not met), router violations 0 |
+| Search turnaround | at most 12 cycles | 8 cycles | yes | 8 cycles |
+| Candidate period | at most 4,128 cycles at two lanes | 4,111 cycles | yes | 4,111 cycles |
+| Utilization | 56% (cells over core less macros) | 53.86% | yes | 57.86% (over) |
+| Outline | rectangle near 1.5:1, die area at most 2,072,000 um2 | core 1,737.60 x 1,156.68 um, die 1,756.80 x 1,179.36 um (2,071,900 um2), unchanged | yes | the same |
+| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 46,598 | yes, as corrected | 48,751 |
+| Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.41% on VDD and on VSS (4.91 mV) at 55.2 mW | yes | 0.40% and 0.43% at 67.3 mW |
+| Power over the search loop, typical | reported | 55.15 mW, clock network 9.94 mW (18%) | reported | 67.25 mW, clock network 20.80 mW (31%) |
+| Antennas | none | none | yes | none |
+| Fill, DRC, LVS | clean on the filled GDS | clean with the kit's extra rules, density rules met | yes | clean |
+| Decap | every row gap wide enough | no gap left, 27,696 decap cells | yes | 23,769 decap cells |
+| Spares | within 150 um, at most 2% of cell area | 140.4 um, 2.04% (109 groups) | no | 140.4 um, 1.90% |
+| Final-netlist simulations | BIST and scan shift pass | «SIMS» | «SIMSMET» | pass at slow and fast |
 
 ## Closed and open
 
-Closed: the specification and interface ([doc/](doc/)), the bit-exact model and its
+Closed (release 1.0, and for 1.1 on route-14 unless the open items say otherwise): the specification and interface ([doc/](doc/)), the bit-exact model and its
 cases, the full-size RTL (frozen), the testbench (eight runs passing, coverage and
-mutant bars met, all three in CI), the memory fault test and the bound assertions (in
-CI), constraints for the `func`, `bist` and `shift` modes with every clock-domain
-crossing listed by scheme, the derived outline, a clean detailed route with antenna
-repair, the post-route ECO stage with its clock moves, setup and hold in every mode and
-corner, the project's own fill, a clean DRC and LVS of the filled GDS, slew and
-capacitance, the clock-pin slew at typical, the macro clock lead, the drop, spare coverage, the floorplan and
-scan-chain check in CI, the hand-off views (`make views`, held by sign-off's rebuilt
-check), and BIST and scan shift on the final netlist with back-annotated delays at slow
-and fast. Each own script is seen to fail on a bad input (`make own-checks-damaged`,
-`make final-sims-damaged`).
+mutant bars met, all three in CI, and locked with its cases at release 1.0), the memory
+fault test and the bound assertions (in CI), constraints for the `func`, `bist` and
+`shift` modes with every clock-domain crossing listed by scheme, the derived outline,
+the clock tree sized to its load and the shared tie cells, a global route without
+overflow, a clean detailed route with antenna repair, the post-route ECO stage with its
+clock moves, setup and hold in every mode and corner, the project's own fill, a clean
+DRC (with the kit's extra rules) and LVS of the filled GDS, slew and capacitance, the
+clock-pin slew at typical, the macro clock lead, the drop, spare coverage, utilization
+within the 56% planned, the floorplan and scan-chain check in CI, the hand-off views
+(`make views`, held by sign-off's rebuilt check, with GDS and SPEF that a rebuild
+reproduces byte for byte), and BIST and scan shift on the final netlist with
+back-annotated delays at slow and fast. Each own script is seen to fail on a bad input
+(`make own-checks-damaged`, `make final-sims-damaged`).
 
-Open: no sign-off item is pending, so there is no `signoff/pending` list. The listed misses that remain are the mutant
-survivors and the known weaknesses of the testbench and the own scripts, given with
-their reasons in [doc/verification.rst](doc/verification.rst) and in the release notes
-([doc/release_notes.rst](doc/release_notes.rst)). Release 1.0 is
-the layout of route-12 with the views committed at 409ef5a.
+Open: release 1.1. Route-14 misses the specification's 2% for spare groups (2.04%), so
+its own spare check fails and it is not released. The spare grid is now 9 by 5 points,
+which a model of the step gives as 101 groups (1.89%) and a placement run confirms in
+its run record, and the next work is `make signoff` with it and the release steps below.
+No sign-off item is pending, so there is no `signoff/pending` list, and no testbench run
+is pending (`tb/pending` is absent). The other listed misses are the mutant survivors
+and the known weaknesses of the testbench and the own scripts, given with their reasons
+in [doc/verification.rst](doc/verification.rst) and in the release notes
+([doc/release_notes.rst](doc/release_notes.rst)).
 
 ## Use
 
@@ -93,9 +107,33 @@ clock moves (`ECO_SKEW_FROM=`). In route-12, synthesis to the global route took 
 minutes, the detailed route 45, the five ECO rounds 49, the sign-off run 22 and each
 final-netlist simulation about 8, and `make signoff` 3 hours 35 minutes in all.
 
-A release is judged on the layout that `make signoff` built, with the release bars:
+A release runs in three steps, which route-14 followed up to its failing spare check:
 
-    signoff run signoff/pingtung_af.toml -D flow=build/flow --release --out build/signoff/release
+1. `make signoff` in a clean clone of the release commit, with an empty HOME. Its
+   sign-off run (in `build/signoff/full`, with `--record`) compares the views that it
+   rebuilt with the committed ones, so on a layout that differs from the last release it
+   fails the `rebuilt` check alone, and `make signoff` exits nonzero. Everything else in
+   it must pass.
+2. Copy `build/views/pingtung_af.lef`, `pingtung_af_*.lib` and `pingtung_af_*.sdc` into
+   `views/`, regenerate the integration notes with
+   `python3 scripts/integration_doc.py --run "route-N at commit X" --views build/views --check checksums pins supply clocks budgets liberty chains simulations`,
+   and commit.
+3. Pull that commit into the same clone and run sign-off again on the same layout, once
+   with `--record` (which writes `runs/signoff.csv`, committed next) and then with the
+   release bars, each in its own folder:
+
+        signoff run signoff/pingtung_af.toml -D flow=build/flow --record --out build/signoff/final
+        signoff run signoff/pingtung_af.toml -D flow=build/flow --release --out build/signoff/release
+
+   Both must end SIGNOFF PASS, and every own check of `make signoff` must pass. A release of over 10,000 cells leaves the kit's extra DRC
+   rules out, so the first of the two is the run that covers them.
+
+The GDS and the SPEF carry no dates, so their checksums in the integration notes identify
+the hand-off files, and `make gds views` on the same database gives the same files.
+
+Release 1.0 is commit 7a1dd8f (flow) with its views at 409ef5a and its notes at
+b13edbc. It is rebuilt the same way from a clean clone of b13edbc
+(`git clone REPO pingtung-af-1.0 && cd pingtung-af-1.0 && git checkout b13edbc && make signoff`).
 
 The gate-level scripts need Icarus Verilog 13 or later.
 
