@@ -2,15 +2,16 @@
 Pingtung-AF release notes
 ===========================
 
-Release 1.1
-===========
+Release 1.1 (not yet released)
+==============================
 
-Release 1.1 is the layout of run route-14, which ``make signoff`` rebuilt from a clean
-clone of commit «BUILD» with an empty HOME. Its views and sign-off record are committed at
-«VIEWS», where ``signoff run`` on the layout ends SIGNOFF PASS and ``signoff run
---release`` also ends SIGNOFF PASS. The run record route-14 gives the figures, and the
-integration notes give the views with their checksums, which a rebuild of the layout
-reproduces.
+Release 1.1 recovers area and power at the outline of 1.0. Its candidate layout, run
+route-14, is ``make signoff`` of commit ae7f3ce in a clean clone with an empty HOME, with
+its views committed at 1d15857 and its sign-off record at fc1f6ee. ``signoff run`` on
+that layout ends SIGNOFF PASS, but the spare groups take 2.04% of the cell area against
+the specification's 2%, so the own spare check fails and route-14 is not released. The
+spare grid has been changed to fit (9 by 5 points, 101 groups on route-14's floorplan),
+and 1.1 is released once a rebuild with it passes every check.
 
 Changes from 1.0
 ----------------
@@ -28,18 +29,39 @@ clocks and every constraint and limit are those of 1.0. The changes are in the f
 * Slew and capacitance margins are 18% and 17%, from the measured spread of extraction
   over the global route's estimate.
 * The memory clock branch is set to 0.95 ns at the tree stage for the faster tree.
+* The spare grid is 9 by 5 points in place of 10 by 7 (after route-14).
 * The GDS and the SPEF are written without dates.
 
-«CHANGES_TABLE»
+.. list-table:: Route-14 against release 1.0 (route-12)
+   :header-rows: 1
 
-Listed misses
--------------
+   * - Figure
+     - 1.0
+     - route-14
+   * - standard cells over the core less the macros
+     - 57.86%
+     - 53.86%
+   * - power over the search loop, typical
+     - 67.25 mW
+     - 55.15 mW
+   * - of which the clock network
+     - 20.80 mW
+     - 9.94 mW
+   * - setup before the ECO, slow
+     - -2.080 ns
+     - +0.137 ns
+   * - setup and hold at sign-off
+     - +0.025 ns, +0.053 ns
+     - +0.135 ns, +0.072 ns
+   * - global route overflow
+     - six tiles over by one track
+     - none
+   * - spare groups
+     - 1.90% of the cell area
+     - 2.04% (not met)
 
-``signoff/pending`` and ``tb/pending`` hold no row. The mutant survivors and the known
-weaknesses of the testbench and the own scripts are those of release 1.0 below, since
-the RTL and the testbench are unchanged. The limits of the sign-off run below also hold
-for 1.1. As in 1.0, the kit's extra DRC rules are covered by the sign-off run without
-the release bars, which ran them and passed.
+The checksums of the GDS and the SPEF in the integration notes are those of route-14's
+files, which carry no dates, so a rebuild of the layout gives the same files.
 
 Release 1.0
 ===========
