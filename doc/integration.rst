@@ -372,13 +372,13 @@ only sources.
      - Limit
      - Run
    * - ``VDD``
-     - 0.40% (4.79 mV)
+     - 0.41% (4.91 mV)
      - 1.6%
-     - route-12, sign-off run at 67.3 mW over the search loop
+     - route-14, sign-off run at 55.2 mW over the search loop
    * - ``VSS``
-     - 0.43% (5.14 mV)
+     - 0.41% (4.88 mV)
      - 1.6%
-     - route-12, sign-off run at 67.3 mW over the search loop
+     - route-14, sign-off run at 55.2 mW over the search loop
 
 Clocks and resets
 =================
@@ -1156,16 +1156,18 @@ Fill and density
 The flow places decap and fill cells in every row gap, and ``scripts/fill.py`` adds
 metal, Activ and top-metal fill to the GDS on the fill datatype, in 80 um tiles, as the
 Pingtung-AF specification gives in section Fill and density. The sign-off DRC run of
-route-12 found no fault on the filled GDS, the density rules included, with the
-memories' own shapes counted.
+route-14 found no fault on the filled GDS, the density rules and the kit's extra rules
+included, with the memories' own shapes counted.
 
 Open items
 ==========
 
-No sign-off item is pending, so there is no ``signoff/pending`` list. On route-12 setup at slow
-is met by 0.025 ns and hold at fast by 0.053 ns, and the worst clock-pin slew at typical
-is 87.6 ps. The misses that the verification notes list are summarized in the release
-notes.
+The views are those of route-14, the candidate for release 1.1. ``signoff run`` on its
+layout ends SIGNOFF PASS, with setup at slow met by 0.135 ns, hold at fast by 0.072 ns
+and the worst clock-pin slew at typical at 91.7 ps. Its spare groups take 2.04% of the
+cell area against the specification's 2%, so it is not released, and a rebuild with a
+smaller spare grid follows. Release 1.0's views are those of commit 409ef5a. The misses
+that the verification notes list are summarized in the release notes.
 
 Restrictions
 ============

@@ -809,15 +809,17 @@ tied by a tie-low and a tie-high cell, 121.6 um^2 in all. A group stands in one 
 about 36 um long, except in a capped channel, where it stands one cell a row in a gap
 between two blockage columns, widened by 6 um for the flop.
 
-Groups start on a grid of 10 by 7 points, at most 175 um apart, which puts every core
-point within 121 um of a grid point. A point that falls on a macro or a blockage moves to
-the nearest free place, outside the channels if one lies within 60 um. Groups are then
+Groups start on a grid of 9 by 5 points, about 193 by 231 um apart. A point that falls
+on a macro or a blockage moves to the nearest free place, outside the channels if one
+lies within 60 um. Groups are then
 added at the free place nearest to the farthest core point until every core point is
 within 145 um of the farthest cell of some group, which leaves 5 um for legalization
 within the specification's 150 um. The channels need groups of their own, because their
 west and east ends lie 200 um or more from the strips and the band. The run records give
 the number of groups and their share of the cell area, which the specification holds to
-2%.
+2%. Most groups are those added beside the macros, so a finer grid buys little coverage:
+a grid of 10 by 7 needed 109 groups, 2.04% of release 1.1's cell area, and 9 by 5 needs
+101.
 
 Decap cells go into every row gap of at least 1.92 um (the smallest decap cell) before
 detailed routing, and plain fill takes the rest.

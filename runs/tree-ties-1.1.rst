@@ -236,7 +236,8 @@ The routed lead of the memories, by the own lead check, was 0.724 ns at slow and
 so the fast corner is 0.04 ns short, as predicted above. The stage now aims at 0.95 ns
 and chooses ``sg13g2_buf_2`` (0.987 ns at the tree stage in route-14), which is 0.17 ns
 shorter than that delay cell at slow and 0.08 ns at fast by the library, and is expected
-to give about 0.9 to 1.0 ns at slow and 0.40 ns at fast.
+to give about 0.9 to 1.0 ns at slow and 0.40 ns at fast. Route-14 measured 0.972 ns and
+0.426 ns on its routed layout, both inside the own check's bounds.
 
 Not checked
 -----------
