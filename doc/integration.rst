@@ -1052,7 +1052,7 @@ holds flops of one clock domain:
 
 .. generated chains
 
-Traced in the netlist of route-12 at commit 7a1dd8f.
+Traced in the netlist of route-14 at commit ae7f3ce.
 
 .. list-table::
    :header-rows: 1
@@ -1131,7 +1131,7 @@ modelled.
 
 .. generated simulations
 
-From route-12 at commit 7a1dd8f.
+From route-14 at commit ae7f3ce.
 
 .. list-table::
    :header-rows: 1
@@ -1140,13 +1140,13 @@ From route-12 at commit 7a1dd8f.
    * - Simulation
      - Result
    * - memory BIST, slow
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46586 cells and 104920 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (523 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 45616 cells and 103950 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 7 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 236 wire delays to antenna diodes left out, 8 probed transitions as annotated (602 s)
    * - memory BIST, fast
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46586 cells and 104920 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 2 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 8 probed transitions as annotated (636 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 45616 cells and 103950 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 1 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 236 wire delays to antenna diodes left out, 8 probed transitions as annotated (463 s)
    * - scan shift, slow
-     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46576 cells and 104920 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 549 s
+     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 45606 cells and 103950 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 236 wire delays to antenna diodes left out, 4 probed transitions as annotated, 542 s
    * - scan shift, fast
-     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 46576 cells and 104920 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 241 wire delays to antenna diodes left out, 4 probed transitions as annotated, 535 s
+     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 45606 cells and 103950 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 236 wire delays to antenna diodes left out, 4 probed transitions as annotated, 587 s
 
 .. end generated simulations
 

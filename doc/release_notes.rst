@@ -61,7 +61,8 @@ clocks and every constraint and limit are those of 1.0. The changes are in the f
      - 2.04% (not met)
 
 The checksums of the GDS and the SPEF in the integration notes are those of route-14's
-files, which carry no dates, so a rebuild of the layout gives the same files.
+files, which carry no dates. Filled and extracted a second time from the same layout,
+they came out equal byte for byte.
 
 Release 1.0
 ===========

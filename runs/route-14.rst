@@ -9,7 +9,8 @@ run inside it failed only the ``rebuilt`` check, because the committed views wer
 route-12's. The views were then committed (1d15857), pulled into the clone, and
 ``signoff run --record`` on the same layout ended SIGNOFF PASS (29 checks passed,
 ``record`` not applicable with ``--record``). Its ``runs/signoff.csv`` was committed
-(fc1f6ee), and ``signoff run --release`` was run in its own folder.
+(fc1f6ee), and ``signoff run --release`` in its own folder then ended SIGNOFF PASS too
+(30 checks passed, ``record`` among them).
 
 The layout misses one target of the specification: the spare groups take 2.04% of the
 cell area, against 2%. The own spare check fails on it, so route-14 is not released.
@@ -148,8 +149,12 @@ Other checks
 
 Every other own check passes: utilization 53.86%, decap in every gap (27,696 cells), the
 memory clock lead at both corners, scan shift, reset and BIST on the final netlist, and
-the candidate period of 4,111 cycles. Every own check rejects its damaged input.
+the candidate period of 4,111 cycles. ``make signoff`` stopped its own-check step at the
+failing spare check before the damaged inputs, so ``make own-checks-damaged`` was run by
+hand in the clone afterwards, and every own check rejected its damaged input. BIST and
+scan shift pass on the final netlist with the slow and the fast delays.
 
-A second ``make gds`` fill of the same merged GDS and a second extraction of the views
-gave files equal byte for byte to the first, so the checksums in the integration notes
-identify the hand-off GDS and SPEF.
+``scripts/fill.py`` run a second time on the same merged GDS, and the views' extraction
+run a second time on the same database, gave files equal byte for byte to the first
+(GDS sha256 6f2fadf3...), so the checksums in the integration notes identify the
+hand-off GDS and SPEF. A whole rebuild was not repeated to compare them.

@@ -14,7 +14,7 @@ layout of run route-12 (commit 7a1dd8f, views at 409ef5a), signed off with SIGNO
 and every own check passing. Release 1.1 recovers area and power at the same outline:
 its candidate, run route-14 (`make signoff` of commit ae7f3ce in a clean clone with an
 empty HOME, then `signoff run --record` on the same layout with its views committed at
-1d15857), ends SIGNOFF PASS and brings the standard cells to 53.86% of the core less the
+1d15857), ends SIGNOFF PASS, as does `signoff run --release` on it, and brings the standard cells to 53.86% of the core less the
 macros, but its spare groups take 2.04% of the cell area against 2%. The spare grid is
 changed to fit (9 by 5 points, judged at placement) and the layout has to be rebuilt
 with it before 1.1 is released. The figures below come from route-14 and route-12.
@@ -46,7 +46,7 @@ uncertainty, OCV and limits are those of 1.0.
 | Fill, DRC, LVS | clean on the filled GDS | clean with the kit's extra rules, density rules met | yes | clean |
 | Decap | every row gap wide enough | no gap left, 27,696 decap cells | yes | 23,769 decap cells |
 | Spares | within 150 um, at most 2% of cell area | 140.4 um, 2.04% (109 groups) | no | 140.4 um, 1.90% |
-| Final-netlist simulations | BIST and scan shift pass | «SIMS» | «SIMSMET» | pass at slow and fast |
+| Final-netlist simulations | BIST and scan shift pass | BIST and scan shift pass at slow and fast | yes | pass at slow and fast |
 
 ## Closed and open
 
@@ -61,8 +61,8 @@ clock moves, setup and hold in every mode and corner, the project's own fill, a 
 DRC (with the kit's extra rules) and LVS of the filled GDS, slew and capacitance, the
 clock-pin slew at typical, the macro clock lead, the drop, spare coverage, utilization
 within the 56% planned, the floorplan and scan-chain check in CI, the hand-off views
-(`make views`, held by sign-off's rebuilt check, with GDS and SPEF that a rebuild
-reproduces byte for byte), and BIST and scan shift on the final netlist with
+(`make views`, held by sign-off's rebuilt check, with a GDS and SPEF that carry no
+dates and came out byte for byte the same when written again from route-14's layout), and BIST and scan shift on the final netlist with
 back-annotated delays at slow and fast. Each own script is seen to fail on a bad input
 (`make own-checks-damaged`, `make final-sims-damaged`).
 
@@ -90,8 +90,8 @@ It checks the committed cases against the model, runs the memory fault test and 
 testbench with the bound assertions, runs `signoff` on the lock, design, testbench,
 coverage and mutants, and beside it takes the flow through placement, the floorplan and
 scan-chain check (also on a damaged copy and a cut chain, which must fail) and
-`signoff run --early` on the placed database. It took 7 minutes 46 seconds on a clean
-clone with an empty HOME on 15 cores.
+`signoff run --early` on the placed database. It took 9 minutes 9 seconds on a clean
+clone of 81b3b4d with an empty HOME on 15 cores.
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route` (or `make detail-route` on a saved global route), `make eco`, `make final`, `make gds`
@@ -103,9 +103,9 @@ netlist with its delays. `make signoff` rebuilds from a clean checkout to the GD
 the views and runs `signoff` (recording `runs/signoff.csv`), the own scripts
 (`make own-checks`) and the final-netlist simulations. Every stage runs on eight threads
 (`THREADS=`), and `make eco` runs five repair rounds (`ECO_ROUNDS=`), the last two with
-clock moves (`ECO_SKEW_FROM=`). In route-12, synthesis to the global route took 27
-minutes, the detailed route 45, the five ECO rounds 49, the sign-off run 22 and each
-final-netlist simulation about 8, and `make signoff` 3 hours 35 minutes in all.
+clock moves (`ECO_SKEW_FROM=`). In route-14, synthesis to the global route took 21
+minutes, the detailed route 40, the five ECO rounds 34, the final stage, GDS and views
+17, the sign-off run 23 and each final-netlist simulation about 10.
 
 A release runs in three steps, which route-14 followed up to its failing spare check:
 
@@ -129,7 +129,9 @@ A release runs in three steps, which route-14 followed up to its failing spare c
    rules out, so the first of the two is the run that covers them.
 
 The GDS and the SPEF carry no dates, so their checksums in the integration notes identify
-the hand-off files, and `make gds views` on the same database gives the same files.
+the hand-off files. On route-14, `scripts/fill.py` run again on the same merged GDS and
+the views' extraction run again on the same database gave files equal byte for byte to
+the first. A whole rebuild was not repeated to compare them.
 
 Release 1.0 is commit 7a1dd8f (flow) with its views at 409ef5a and its notes at
 b13edbc. It is rebuilt the same way from a clean clone of b13edbc
