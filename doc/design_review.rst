@@ -125,7 +125,9 @@ yet are marked as still to come.
        command's ``utilisation_pct`` counts the macros and reads about 75%.
      - Low
      - The project's own figure carries the 56%.
-     - ``scripts/check_floorplan`` in CI
+     - ``scripts/check_floorplan.tcl`` in CI (at most 52.5% at placement) and
+       ``scripts/check_utilization.tcl`` on the final layout (at most 56%, 53.86% on
+       route-14)
    * - R11
      - At two lanes the core (Pingtung-AF specification, section Size and LANES) is
        narrower than the 1,666.56 um of four spectrum banks in one row.
