@@ -28,10 +28,13 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 reroute_changed "second setup repair"
 
 # In grt-19 the hold cells and their legalization left 0.300 ns of setup and nine slew limits broken at memory
-# inputs, so limits and setup are repaired once more after hold.
+# inputs, so limits and setup are repaired again after hold, twice, because with the spare grid of 9 by 5 the
+# first pass ended at -0.505 ns and the second at -0.262 ns (spares-9x5).
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 reroute_changed "hold repair"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+reroute_changed "repair after hold"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 reroute_changed "final repair"
 

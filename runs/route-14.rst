@@ -142,7 +142,19 @@ for 8 by 5. The flow now uses 9 by 5. On route-14's floorplan, placed again with
     PASS  spares: 101 complete groups, farthest core point 142.7 um from a group at (1550, 1036) (150 um allowed, 0 points beyond), 1.99% of cell area (2% allowed)
 
 That share is of the placed cells (615,541 um2). Against route-14's routed cell area it
-would be 1.89%. The layout needs a rebuild with the new grid, which was not run here.
+would be 1.89%. The same placement was taken through the tree and the global route on
+eight threads. The route has no overflow, but the hold cells and their legalization took
+setup from -0.095 to -0.727 ns, and one setup pass after them left -0.505 ns, more than
+the 5% of the period (0.43 ns) at which a global route is judged ready::
+
+    global route repair: after second setup repair, setup -0.095 ns (tns -0.289 ns), hold -0.058 ns
+    global route repair: after hold repair, setup -0.727 ns (tns -2.895 ns), hold 0.038 ns
+    global route repair: after final repair, setup -0.505 ns (tns -2.722 ns), hold 0.038 ns
+
+The worst path then runs through six single-fanout ``rebuffer*`` cells in series ahead of
+the butterfly's ``odd_difference_re[17]``. A second setup pass after hold, now in the
+hook, ends at -0.262 ns on the same tree. The layout needs a rebuild with the new grid,
+which was not run here, and the chain of rebuffer cells was not removed at this stage.
 
 Other checks
 ------------

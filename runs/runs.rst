@@ -538,3 +538,13 @@ except where a row says otherwise.
      - n/a
      - 0.616 at placement (51.00%); 101 spare groups, 142.7 um, 1.99% of the placed cell area
      - route-14
+   * - spares-9x5, global route
+     - working tree after 81b3b4d, spares-9x5's placement
+     - tree and global route, then the route again with a second setup pass after hold
+     - -0.505, then -0.262 (global route estimate)
+     - -2.722, then -1.644
+     - +0.038
+     - 0
+     - n/a
+     - n/a
+     - route-14
