@@ -16,7 +16,7 @@ its candidate, run route-14 (`make signoff` of commit ae7f3ce in a clean clone w
 empty HOME, then `signoff run --record` on the same layout with its views committed at
 1d15857), ends SIGNOFF PASS, as does `signoff run --release` on it, and brings the standard cells to 53.86% of the core less the
 macros, but its spare groups take 2.04% of the cell area against 2%. The spare grid is
-changed to fit (9 by 5 points, judged at placement) and the layout has to be rebuilt
+changed to fit (9 by 5 points, judged at placement and global route) and the layout has to be rebuilt
 with it before 1.1 is released. The figures below come from route-14 and route-12.
 
 Release 1.1 builds the clock tree from `sg13g2_buf_4` leaves and `sg13g2_buf_8`
@@ -68,8 +68,10 @@ back-annotated delays at slow and fast. Each own script is seen to fail on a bad
 
 Open: release 1.1. Route-14 misses the specification's 2% for spare groups (2.04%), so
 its own spare check fails and it is not released. The spare grid is now 9 by 5 points,
-which a model of the step gives as 101 groups (1.89%) and a placement run confirms in
-its run record, and the next work is `make signoff` with it and the release steps below.
+which a model of the step gives as 101 groups (1.89%). A placement with it (101 groups,
+142.7 um) and its global route (no overflow, -0.262 ns on the flow's estimate after a
+second setup pass that the hook now makes) are in route-14's record. The next work is
+`make signoff` with it and the release steps below.
 No sign-off item is pending, so there is no `signoff/pending` list, and no testbench run
 is pending (`tb/pending` is absent). The other listed misses are the mutant survivors
 and the known weaknesses of the testbench and the own scripts, given with their reasons
