@@ -6,6 +6,15 @@ set wide [$db findMaster sg13g2_decap_8]
 set narrow [$db findMaster sg13g2_decap_4]
 set wide_width [$wide getWidth]
 set narrow_width [$narrow getWidth]
+set fillers [list [$db findMaster sg13g2_fill_2] [$db findMaster sg13g2_fill_1]]
+
+# placement blockages
+# They have kept logic out of the pin channels and the gaps between macros, and every cell is placed by now.
+# They go, so that decap fills the rows under them too, since the placement check takes a cell under a
+# blockage as one outside the rows. The ECO builds them again for its own placement.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 
 set rows {}
 foreach row [$block getRows] {
@@ -23,18 +32,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# placement blockages hold no cells, so they count as occupied
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  foreach entry $rows {
-    lassign $entry row y row_start row_end top
-    if {$y < [$box yMax] && $top > [$box yMin]} {
-      lappend occupied($y) [list [$box xMin] [$box xMax]]
-    }
-  }
-}
-
 set count 0
+set filled 0
 foreach entry $rows {
   lassign $entry row y row_start row_end top
   set site_width [[$row getSite] getWidth]
@@ -48,6 +47,7 @@ foreach entry $rows {
     }
     set start [expr {min($start, $row_end)}]
     set x [expr {$row_start + int(ceil(($x - $row_start) / double($site_width))) * $site_width}]
+    set gap_start $x
     while {$start - $x >= $narrow_width} {
       set master [expr {$start - $x >= $wide_width ? $wide : $narrow}]
       set inst [odb::dbInst_create $block $master decap_$count]
@@ -57,8 +57,22 @@ foreach entry $rows {
       set x [expr {$x + [$master getWidth]}]
       incr count
     }
+    # the rest of a gap that took decap gets plain fill at once, because the filler skips the rows that
+    # were under a blockage
+    if {$x > $gap_start} {
+      foreach master $fillers {
+        while {$start - $x >= [$master getWidth]} {
+          set inst [odb::dbInst_create $block $master decap_fill_$filled]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          set x [expr {$x + [$master getWidth]}]
+          incr filled
+        }
+      }
+    }
     set x [expr {max($x, $end)}]
   }
 }
 source [file join [file dirname [info script]] connect_supplies.tcl]
-puts "decap cells: $count"
+puts "decap cells: $count, fill cells after them: $filled"

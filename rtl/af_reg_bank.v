@@ -110,8 +110,19 @@ module af_reg_bank #(
     .q     (req_sync)
   );
 
+  // port_alive falls asynchronously with reg_rst_n, and go loads both state and input_hold, so it takes a copy
+  // synchronized for both edges
+  wire port_seen;
+
+  af_sync2 #(.RESET_VALUE(1'b0)) u_port_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (port_alive),
+    .q     (port_seen)
+  );
+
   // access decode
-  wire go           = (state == IDLE) && armed && req_sync && !ack_int && port_alive;
+  wire go           = (state == IDLE) && armed && req_sync && !ack_int && port_seen;
   wire is_write     = hold_we;
   wire table_access = (hold_addr == ADDR_TABLE_DATA);
   wire table_free   = !search_busy && !bist_busy;
@@ -135,7 +146,8 @@ module af_reg_bank #(
   );
 
   // read data
-  wire [31:0] status_word = {18'd0, core_reset_flag, config_refused, bist_refused, table_refused, framing_flag, bist_done_flag,
+  // FRAMING_ERROR also shows the error pulse, which comes with INPUT_IDLE one cycle ahead of the sticky flag
+  wire [31:0] status_word = {18'd0, core_reset_flag, config_refused, bist_refused, table_refused, framing_flag || framing_error, bist_done_flag,
                              2'd0, (|bist_result), input_idle, bist_busy, result_pending, search_busy, block_stored};
   reg  [31:0] read_word;
 

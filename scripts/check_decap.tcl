@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set smallest [[[ord::get_db] findMaster sg13g2_decap_4] getWidth]
 
-# rows, and what occupies them: every cell but plain fill, and placement blockages
+# rows, and what occupies them: every cell but plain fill, and the macros
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -35,15 +35,6 @@ foreach inst [$block getInsts] {
     }
   } elseif {[info exists occupied([$box yMin])]} {
     lappend occupied([$box yMin]) [list [$box xMin] [$box xMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  foreach entry $rows {
-    lassign $entry y1 y2
-    if {[$box yMin] < $y2 && [$box yMax] > $y1} {
-      lappend occupied($y1) [list [$box xMin] [$box xMax]]
-    }
   }
 }
 

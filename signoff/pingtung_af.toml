@@ -23,8 +23,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # workload bench's loop_start_ns and loop_end_ns figures
 [power]
 mode = "func"
-from_ns = 101952
-to_ns = 674410
+from_ns = 102030
+to_ns = 674488
 
 [[mode]]
 name = "func"
