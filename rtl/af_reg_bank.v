@@ -335,7 +335,8 @@ module af_reg_bank #(
       core_reset_flag <= 1'b1;
     end else begin
       bist_done_flag  <= (bist_done_flag && !clear[0]) || bist_done;
-      framing_flag    <= (framing_flag && !clear[1]) || framing_error;
+      // the framing pulse shows in STATUS already, so a clear decided in its cycle takes it too
+      framing_flag    <= (framing_flag || framing_error) && !clear[1];
       table_refused   <= (table_refused && !clear[2]) || (decide && table_access && !table_free);
       bist_refused    <= (bist_refused && !clear[3]) || (decide && bist_request && !bist_allowed);
       config_refused  <= (config_refused && !clear[4]) || (decide && is_write && (((hold_addr == ADDR_EVAL_COUNT) && count_bad) || ((hold_addr == ADDR_CTRL) && valid_bad)));
