@@ -245,8 +245,9 @@ clean:
 # bench and tests
 .PHONY: test test-function test-flow model-check
 
-# what continuous integration runs: function checks and the memory fault test beside the flow through placement
-test: model-check memory-fault
+# what continuous integration runs: function checks, the memory fault test and the reset skew test beside the flow
+# through placement
+test: model-check memory-fault reset-skew
 	$(MAKE) --no-print-directory -j2 test-function test-flow
 
 model-check:
@@ -271,6 +272,14 @@ FAULT_OUT ?= build/tests/memory_fault
 memory-fault:
 	rm -rf $(FAULT_OUT)
 	python3 tests/faults/memory_fault.py --rtl $(FAULT_RTL) --out $(FAULT_OUT)
+
+# the reset_edges run on copies of the RTL in which the other domain's reset state reaches one block 0.3 ns
+# after the rest, each way round
+.PHONY: reset-skew
+
+reset-skew:
+	rm -rf build/tests/reset_skew
+	python3 tests/faults/reset_skew.py --rtl $(FAULT_RTL) --out build/tests/reset_skew
 
 # per-layer wire capacitance and resistance for the flow's estimates, fitted to a sign-off extraction of a
 # routed layout: make layer-rc RC_DB=... RC_SPEF=... RC_RUN="..."

@@ -36,7 +36,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=search", "+test=bracket", "+test=tone", "+test=registers", "+test=framing", "+test=resets", "+test=bist"]
+    "plusargs": ["+test=workload", "+test=search", "+test=bracket", "+test=tone", "+test=registers", "+test=framing", "+test=resets", "+test=bist", "+test=reset_edges"]
   },
   "spec": "doc/specification.rst",
   "model": "model/pingtung_af_model.py",

@@ -222,7 +222,25 @@ module pingtung_af_tb;
   int host_resets = 0;
   int reg_timeout = 40;
   int unsigned reg_request_cycle = 0;
+  int unsigned reg_request_edge = 0;
+  int unsigned reg_edges = 0;
   int unsigned bist_request_cycle = 0;
+
+  // A reset that falls less than RESET_ORDER_NS before an edge may reach a flop only after that edge, so the
+  // reset edge run takes an acknowledge that rises at that edge as given before the reset.
+  localparam real RESET_ORDER_NS = 0.4;
+  bit edge_watch = 1'b0;
+  bit host_keeps_request = 1'b0;
+  real ack_rise_ns = 0.0;
+  real core_fall_ns = 0.0;
+  logic [31:0] watched_rdata = 32'd0;
+  bit watched_ack = 1'b0;
+  bit rdata_cleared = 1'b0;
+  bit request_takeable = 1'b0;
+  bit transfer_cut = 1'b0;
+  bit cut_window = 1'b0;
+  bit rdata_early = 1'b0;
+  string edge_case = "";
 
   // input driver state
   int unsigned last_beat_cycle = 0;
@@ -251,6 +269,7 @@ module pingtung_af_tb;
       "framing": reg_phase_ns = 33.1;
       "resets": reg_phase_ns = 17.9;
       "bist": reg_phase_ns = 5.3;
+      "reset_edges": reg_phase_ns = 29.5;
       default: reg_phase_ns = 11.3;
     endcase
     void'($value$plusargs("reg_phase_ns=%f", reg_phase_ns));
@@ -520,9 +539,11 @@ module pingtung_af_tb;
 
   always @(negedge reg_rst_n) begin
     port_low_seen = 1'b1;
-    // the host shares the register-port reset
-    pin_req = 1'b0;
-    reg_req = 1'b0;
+    // the host shares the register-port reset, unless a run holds the request through it
+    if (!host_keeps_request) begin
+      pin_req = 1'b0;
+      reg_req = 1'b0;
+    end
     host_resets++;
   end
 
@@ -552,6 +573,71 @@ module pingtung_af_tb;
     end
     ack_prev = reg_ack;
     rdata_prev = reg_rdata;
+  end
+
+  always @(posedge reg_clk) reg_edges <= reg_edges + 1;
+
+  // register port watch of the reset edge run
+  always @(negedge rst_n) begin
+    core_fall_ns = $realtime;
+    if (request_takeable && reg_req && !reg_ack) begin
+      transfer_cut = 1'b1;
+      cut_window = 1'b1;
+    end
+  end
+
+  // A transfer that a core reset cuts after the port could take it may load reg_rdata before its reg_ack, which
+  // then comes with 0. A reset that fell less than RESET_ORDER_NS before that edge may still let the port take it.
+  always @(posedge reg_clk) begin
+    if (reg_req && !reg_ack && reg_rst_n && !request_takeable && (rst_n || $realtime < core_fall_ns + RESET_ORDER_NS)) begin
+      request_takeable = 1'b1;
+      if (!rst_n) begin
+        transfer_cut = 1'b1;
+        cut_window = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge reg_ack or negedge reg_req or negedge reg_rst_n) begin
+    request_takeable = 1'b0;
+    transfer_cut = 1'b0;
+  end
+
+  always @(posedge reg_ack) begin
+    ack_rise_ns = $realtime;
+    if (edge_watch && !finished) begin
+      if (!rst_n && $realtime > core_fall_ns + RESET_ORDER_NS)
+        fail($sformatf("%s: reg_ack rose %0.1f ns after rst_n fell, with rst_n still low", edge_case,
+                       $realtime - core_fall_ns));
+      if (!reg_rst_n) fail({edge_case, ": reg_ack rose while reg_rst_n is low"});
+      if (!reg_req) fail({edge_case, ": reg_ack rose without reg_req"});
+    end
+  end
+
+  always @(negedge reg_ack) begin
+    if (edge_watch && !finished && reg_req && reg_rst_n) fail({edge_case, ": reg_ack fell while reg_req was still high"});
+  end
+
+  always @(negedge reg_rst_n) rdata_cleared = 1'b1;
+
+  always @(negedge reg_clk) begin
+    if (edge_watch && !finished) begin
+      if (!reg_rst_n && (reg_ack || reg_rdata != 32'd0))
+        fail($sformatf("%s: reg_ack %0b, reg_rdata %08h while reg_rst_n is low", edge_case, reg_ack, reg_rdata));
+      if (reg_rdata !== watched_rdata && !(reg_ack && !watched_ack) && !rdata_cleared) begin
+        if (!cut_window)
+          fail($sformatf("%s: reg_rdata changed from %08h to %08h without a rising reg_ack, outside a transfer cut by a core reset",
+                         edge_case, watched_rdata, reg_rdata));
+        rdata_early = 1'b1;
+      end
+      if (reg_ack && !watched_ack && rdata_early && reg_rdata !== 32'd0)
+        fail($sformatf("%s: reg_ack of a cut transfer that loaded reg_rdata early came with %08h", edge_case, reg_rdata));
+    end
+    if (reg_ack && !watched_ack || rdata_cleared || !reg_req) rdata_early = 1'b0;
+    watched_rdata = reg_rdata;
+    watched_ack = reg_ack;
+    rdata_cleared = !reg_rst_n;
+    cut_window = transfer_cut;
   end
 
 
@@ -624,6 +710,7 @@ module pingtung_af_tb;
       resets = host_resets;
       drive_reg(1'b1, write, address, data);
       reg_request_cycle = cycle;
+      reg_request_edge = reg_edges;
       waited = 0;
       forever begin
         @(negedge reg_clk);
@@ -958,6 +1045,7 @@ module pingtung_af_tb;
       "framing": bench.run_framing();
       "resets": bench.run_resets();
       "bist": bench.run_bist();
+      "reset_edges": bench.run_reset_edges();
       default: fail({"unknown test ", test_name});
     endcase
     bench.finish_run();

@@ -5,6 +5,15 @@
     bit reset_done;
     bit stop_random;
     int outcomes [6];
+    logic [31:0] swept_status;
+    // the sweep counts are an array, because Verilator read a plain int counter back as 0 after the sweep loop
+    int sweep_reads [2];
+    real edge_fall_ns;
+    bit edge_reset_over;
+    int edge_outcomes [5];
+    real slot_take_ns;
+    real slot_edge_ns;
+    int clear_pairs [2];
 
     // sustained search on full-scale noise, throughput and power window
     task automatic run_workload();
@@ -404,6 +413,54 @@
       note($sformatf("BIST ended within %0d cycles of the last poll", cycle - start));
     endtask
 
+    // STATUS against the end of a BIST run, in every clk cycle around the read
+    task automatic sweep_bist_end();
+      logic [31:0] status;
+      int unsigned start_edge;
+      real rated;
+      int waited;
+      int n;
+      int slow;
+      rated = period_ns;
+      sweep_reads = '{0, 0};
+      for (int step = 0; step < 10; step++) begin
+        n = 1671 + step / 5;
+        slow = step % 5;
+        write_reg(ADDR_BIST_START, 32'd1);
+        start_edge = reg_request_edge;
+
+        // A read starts only at a reg_clk edge, so n alone moves it in steps of 4.6 clk cycles. Stretching 200 clk
+        // periods by slow periods in all fills the steps in, and a slower clk stays within the rating.
+        period_ns = rated + slow * rated / 200.0;
+        clocks(200);
+        period_ns = rated;
+        while (reg_edges < start_edge + n - 1) @(negedge reg_clk);
+        read_reg(ADDR_STATUS, status);
+
+        if ((status & (ST_BIST_BUSY | ST_BIST_DONE)) == 0)
+          fail($sformatf("STATUS %08h read %0d reg_clk cycles after a BIST start, %0d slow clk periods: neither BIST_BUSY nor BIST_DONE",
+                         status, n, slow));
+        else if (status == (ST_BIST_BUSY | ST_INPUT_IDLE))
+          sweep_reads[0]++;
+        else if (status == (ST_BIST_DONE | ST_INPUT_IDLE))
+          sweep_reads[1]++;
+        else
+          fail($sformatf("STATUS %08h read %0d reg_clk cycles after a BIST start, %0d slow clk periods, expected %08h or %08h",
+                         status, n, slow, ST_BIST_BUSY | ST_INPUT_IDLE, ST_BIST_DONE | ST_INPUT_IDLE));
+        waited = 0;
+        while ((status & ST_BIST_DONE) == 0 && waited < 400) begin
+          read_reg(ADDR_STATUS, status);
+          waited++;
+        end
+        if ((status & ST_BIST_DONE) == 0) fail("BIST does not end");
+        expect_reg(ADDR_BIST_RESULT, 32'd0, "BIST_RESULT after a sweep step");
+        clear_status(ST_BIST_DONE);
+      end
+      note($sformatf("BIST end: %0d reads saw the run busy, %0d saw it done", sweep_reads[0], sweep_reads[1]));
+      if (sweep_reads[0] == 0 || sweep_reads[1] == 0) fail("the BIST sweep missed the end of the run");
+      expect_status(ST_INPUT_IDLE, "after the BIST sweep");
+    endtask
+
     task automatic start_bist_watched();
       write_reg(ADDR_BIST_START, 32'd1);
       bist_request_cycle = reg_request_cycle;
@@ -499,6 +556,147 @@
                                                         packet.rise - released));
       ready_mode = 0;
       expect_status(ST_INPUT_IDLE, "after both results");
+
+      // STATUS against the beat that ends a block, in every clk cycle around the read
+      configure(CHIRP_R1K, 1);
+      sweep_block_end(0, "missing end mark");
+      sweep_block_end(1, "early end mark");
+      sweep_block_end(2, "complete block");
+
+      // FRAMING_ERROR clear against the bad beat, paired with a read in the same clk cycle
+      sweep_framing_clear(0, "missing end mark");
+      sweep_framing_clear(1, "early end mark");
+      expect_status(ST_INPUT_IDLE, "after the sweeps");
+    endtask
+
+    // kind 0 ends on beat 2047 without an end mark, 1 on an end mark at beat 39, 2 is a clean block
+    task automatic sweep_block_end(int kind, string what);
+      packet_t packet;
+      logic [31:0] later;
+      int length;
+      length = kind == 1 ? 40 : BLOCK_BEATS;
+      later = kind == 2 ? ST_BLOCK_STORED | ST_INPUT_IDLE : ST_FRAMING_ERROR | ST_INPUT_IDLE;
+      sweep_reads = '{0, 0};
+      for (int j = 0; j < 12; j++) begin
+        clear_status(ST_FRAMING_ERROR);
+        send_beats(CHIRP, 0, length - 1, 1'b1, -1, 0, 1'b0);
+        expect_status(32'd0, {what, ", block loading"});
+
+        // the read is decided about five clk cycles after the port takes it, so j = 0 to 11 straddles it
+        fork
+          read_reg(ADDR_STATUS, swept_status);
+          begin
+            @(posedge reg_req);
+            @(posedge reg_clk);
+            repeat (j) @(negedge clk);
+            send_beat(block_word(CHIRP, length - 1), 1'b0, kind != 0, 1'b1);
+            if (kind == 2) begin
+              input_closed_cycle = cycle;
+              input_closed = 1'b1;
+            end
+            @(negedge clk);
+            input_idle();
+          end
+        join
+
+        if ((swept_status & ST_INPUT_IDLE) != 0 && (swept_status & (ST_BLOCK_STORED | ST_FRAMING_ERROR)) == 0)
+          fail($sformatf("%s taken %0d clk cycles after the port took a STATUS read: STATUS %08h, hunting with neither a stored block nor FRAMING_ERROR",
+                         what, j, swept_status));
+        else if (swept_status == 32'd0)
+          sweep_reads[0]++;
+        else if (swept_status == later || kind == 2 && swept_status == (later | ST_SEARCH_BUSY))
+          sweep_reads[1]++;
+        else
+          fail($sformatf("%s taken %0d clk cycles after the port took a STATUS read: STATUS %08h, expected %08h or %08h",
+                         what, j, swept_status, 32'd0, later));
+
+        if (kind == 2) begin
+          expect_result(CHIRP_R1K, 1, packet);
+          expect_status(ST_INPUT_IDLE, {what, ", after its search"});
+        end else begin
+          clocks(8);
+          expect_status(later, {what, ", after the sweep step"});
+          expect_no_packet(what);
+        end
+      end
+      note($sformatf("%s: %0d reads saw the block loading, %0d the state after the beat", what, sweep_reads[0], sweep_reads[1]));
+      if (sweep_reads[0] == 0 || sweep_reads[1] == 0) fail({what, ": the sweep missed the decision of the read"});
+      clear_status(ST_FRAMING_ERROR);
+    endtask
+
+    // bad beat at clk edge n of a STATUS read, or of a clear followed by a read after the block
+    // Edges are counted from the first clk edge after the port takes the access. Where a clk edge lies within 0.1 ns
+    // of the port's edge the count could slip by one, so the trial is run again a few reg_clk cycles later.
+    task automatic slot_trial(int kind, int n, bit clear, output logic [31:0] status);
+      string kind_names [2] = '{"missing end mark", "early end mark"};
+      string access_names [2] = '{"read", "clear"};
+      string what;
+      int length;
+      bit counted;
+      length = kind == 1 ? 40 : BLOCK_BEATS;
+      what = $sformatf("%s taken at clk edge %0d of a STATUS %s", kind_names[kind], n, access_names[clear]);
+      counted = 1'b0;
+      for (int attempt = 0; attempt < 4 && !counted; attempt++) begin
+        reg_clocks(attempt);
+        clear_status(ST_FRAMING_ERROR);
+        send_beats(CHIRP, 0, length - 1, 1'b1, -1, 0, 1'b0);
+        expect_status(32'd0, {what, ", block loading"});
+
+        fork
+          if (clear) write_reg(ADDR_STATUS, ST_FRAMING_ERROR);
+          else read_reg(ADDR_STATUS, swept_status);
+          begin
+            @(posedge reg_req);
+            @(posedge reg_clk);
+            slot_take_ns = $realtime;
+            @(posedge clk);
+            slot_edge_ns = $realtime;
+            repeat (n - 2) @(posedge clk);
+            send_beat(block_word(CHIRP, length - 1), 1'b0, kind == 1, 1'b0);
+            @(negedge clk);
+            input_idle();
+          end
+        join
+        counted = slot_edge_ns - slot_take_ns > 0.1 && slot_edge_ns - slot_take_ns < period_ns - 0.1;
+        if (!counted && attempt < 3) note({what, ": a clk edge lies at the port's edge, trial repeated"});
+
+        clocks(8);
+        if (clear) read_reg(ADDR_STATUS, status);
+        else begin
+          status = swept_status;
+          expect_status(ST_FRAMING_ERROR | ST_INPUT_IDLE, {what, ", after the block"});
+        end
+        expect_no_packet(what);
+      end
+      if (!counted) fail({what, ": every attempt had a clk edge at the port's edge"});
+    endtask
+
+    // kind 0 ends on beat 2047 without an end mark, 1 on an end mark at beat 39
+    task automatic sweep_framing_clear(int kind, string what);
+      logic [31:0] seen;
+      logic [31:0] left;
+      clear_pairs = '{0, 0};
+      for (int n = 2; n < 14; n++) begin
+        slot_trial(kind, n, 1'b0, seen);
+        slot_trial(kind, n, 1'b1, left);
+        if (seen == (ST_FRAMING_ERROR | ST_INPUT_IDLE)) begin
+          clear_pairs[0]++;
+          if (left != ST_INPUT_IDLE)
+            fail($sformatf("%s at clk edge %0d: a read there shows FRAMING_ERROR, but a clear there leaves STATUS %08h, expected %08h",
+                           what, n, left, ST_INPUT_IDLE));
+        end else if (seen == 32'd0) begin
+          clear_pairs[1]++;
+          if (left != (ST_FRAMING_ERROR | ST_INPUT_IDLE))
+            fail($sformatf("%s at clk edge %0d: a read there shows the block loading, but a clear there leaves STATUS %08h, expected %08h",
+                           what, n, left, ST_FRAMING_ERROR | ST_INPUT_IDLE));
+        end else begin
+          fail($sformatf("%s at clk edge %0d: the read shows STATUS %08h, expected %08h or %08h", what, n, seen, 32'd0,
+                         ST_FRAMING_ERROR | ST_INPUT_IDLE));
+        end
+      end
+      note($sformatf("%s: %0d clears came after the error, %0d before it", what, clear_pairs[0], clear_pairs[1]));
+      if (clear_pairs[0] == 0 || clear_pairs[1] == 0) fail({what, ": the clear sweep missed one order of error and clear"});
+      clear_status(ST_FRAMING_ERROR);
     endtask
 
     bit stop_polling = 1'b0;
@@ -821,6 +1019,178 @@
       expect_status(ST_INPUT_IDLE, "at the end");
     endtask
 
+    // a core reset or a port reset lead ns before reg_clk edge k of a transfer, counted from the edge at which the port
+    // takes it, or before clk edge k + 2 after the request rises
+    task automatic edge_trial(bit core, int access, bit hold, int k, real lead, bit on_clk);
+      string access_names [3] = '{"an ID read", "a RATE_LO write", "a TABLE_DATA read"};
+      string edge_names [2] = '{"reg_clk", "clk"};
+      logic [7:0] address;
+      logic [31:0] value;
+      logic [31:0] rdata;
+      logic [31:0] data;
+      logic [31:0] index;
+      logic [31:0] pattern;
+      real take_ns;
+      real ack_ns;
+      bit acked;
+      bit changed;
+      bit acked_first;
+      bit waiting;
+      bit near_take;
+      int waited;
+      string what;
+      address = access == 0 ? ADDR_ID : access == 1 ? ADDR_RATE_LO : ADDR_TABLE_DATA;
+      value = 32'hE000_0000 | (core << 16) | (access << 12) | (hold << 11) | (on_clk << 10) | k;
+      index = 32'h300 | (16 + k);
+      what = $sformatf("%s reset %0.1f ns before %s edge %0d of %s", core ? "core" : "port", lead,
+                       edge_names[on_clk], k, access_names[access]);
+      if (hold) what = {what, " held through the reset"};
+      edge_case = what;
+      if (access == 2) write_reg(ADDR_TABLE_INDEX, index);
+
+      @(negedge reg_clk);
+      while (reg_ack) @(negedge reg_clk);
+      edge_reset_over = 1'b0;
+      host_keeps_request = hold;
+      drive_reg(1'b1, access == 1, address, value);
+      take_ns = $realtime + reg_period_ns / 2.0;
+      fork
+        begin
+          if (on_clk) begin
+            repeat (k + 1) @(posedge clk);
+            #(period_ns - lead);
+          end else begin
+            #(reg_period_ns / 2.0 + k * reg_period_ns - lead);
+          end
+          edge_fall_ns = $realtime;
+          if (core) begin
+            drive_core_reset(1'b0);
+            #(60.0);
+            drive_core_reset(1'b1);
+          end else begin
+            drive_port_reset(1'b0);
+            #(4.0 * reg_period_ns);
+            drive_port_reset(1'b1);
+          end
+          edge_reset_over = 1'b1;
+        end
+      join_none
+
+      // host, which answers at the next edge
+      acked = 1'b0;
+      changed = 1'b0;
+      rdata = 32'd0;
+      ack_ns = 0.0;
+      waited = 0;
+      forever begin
+        @(negedge reg_clk);
+        if (reg_ack && !acked) begin
+          acked = 1'b1;
+          ack_ns = ack_rise_ns;
+          rdata = reg_rdata;
+          drive_reg(1'b0, random32() % 2 != 0, random32(), random32());
+        end else if (reg_ack && reg_rdata !== rdata && !changed) begin
+          fail($sformatf("%s: reg_rdata changed from %08h to %08h while reg_ack was high", what, rdata, reg_rdata));
+          changed = 1'b1;
+        end
+        if (edge_reset_over && !reg_ack && (acked || !reg_req)) break;
+        waited++;
+        if (waited > 200) begin
+          fail($sformatf("%s: the transfer does not close, reg_ack %0b after %0d reg_clk cycles", what, reg_ack, waited));
+          drive_reg(1'b0, 1'b0, 8'd0, 32'd0);
+          break;
+        end
+      end
+      wait (edge_reset_over);
+      host_keeps_request = 1'b0;
+
+      // phase of the reset, with an edge within RESET_ORDER_NS of it taken either side
+      acked_first = acked && ack_ns < edge_fall_ns + RESET_ORDER_NS;
+      waiting = edge_fall_ns < take_ns - RESET_ORDER_NS;
+      near_take = !waiting && edge_fall_ns <= take_ns + RESET_ORDER_NS;
+
+      if (core) begin
+        if (!acked) fail({what, ": no reg_ack"});
+        if (access == 0) begin
+          if ((acked_first || waiting) && rdata !== ID_VALUE || near_take && rdata !== ID_VALUE && rdata !== 32'd0 ||
+              !acked_first && !waiting && !near_take && rdata !== 32'd0)
+            fail($sformatf("%s: read gave %08h, reg_ack rose %0.1f ns after the reset fell", what, rdata, ack_ns - edge_fall_ns));
+          edge_outcomes[rdata === ID_VALUE ? (acked_first ? 0 : 1) : 2]++;
+        end else begin
+          read_reg(ADDR_RATE_LO, data);
+          // a write done before the reset is overwritten by it, and one cut by it is never done again
+          if (waiting && data !== value || near_take && data !== value && data !== 32'd0 ||
+              !waiting && !near_take && data !== 32'd0)
+            fail($sformatf("%s: RATE_LO reads %08h afterwards, reg_ack rose %0.1f ns after the reset fell", what, data,
+                           ack_ns - edge_fall_ns));
+          edge_outcomes[data === value ? 1 : acked_first ? 0 : 2]++;
+        end
+        expect_status(ST_CORE_RESET | ST_INPUT_IDLE, {what, ", afterwards"});
+        clear_status(ST_CORE_RESET);
+      end else begin
+        if (hold && !acked) fail({what, ": the request held through the reset got no reg_ack"});
+        if (acked && rdata !== (access == 0 ? ID_VALUE : 32'd0))
+          fail($sformatf("%s: read gave %08h", what, rdata));
+        if (access == 2) begin
+          read_reg(ADDR_TABLE_INDEX, data);
+          // a request held through a port reset is taken again, so the read may be done twice
+          if (acked_first && data !== index + 1 || !hold && data !== index && data !== index + 1 ||
+              hold && data !== index + 1 && data !== index + 2)
+            fail($sformatf("%s: TABLE_INDEX %03h after a read at %03h", what, data, index));
+          edge_outcomes[data === index + 2 ? 4 : data === index + 1 ? 3 : 2]++;
+        end
+        expect_status(ST_INPUT_IDLE, {what, ", afterwards"});
+      end
+
+      // plain accesses afterwards
+      expect_reg(ADDR_ID, ID_VALUE, {what, ", ID afterwards"});
+      pattern = value ^ 32'h0F0F_5A5A;
+      write_reg(ADDR_RATE_LO, pattern);
+      expect_reg(ADDR_RATE_LO, pattern, {what, ", RATE_LO afterwards"});
+    endtask
+
+    // resets at the edges of a register transfer, at the rated clocks
+    task automatic run_reset_edges();
+      real leads [3] = '{0.1, 0.5, 5.0};
+      watchdog_ns = 2e6;
+      bring_up();
+      // The shared monitor takes a reset 0.1 ns before a reg_clk edge as seen at that edge, which a flop with a late
+      // copy of the reset state need not do. This run checks the port with its own watch instead.
+      monitor_on = 1'b0;
+      edge_watch = 1'b1;
+      clear_status(ST_CORE_RESET);
+      foreach (edge_outcomes[i]) edge_outcomes[i] = 0;
+
+      // core reset alone
+      for (int k = 0; k < 10; k++)
+        foreach (leads[l]) begin
+          edge_trial(1'b1, 0, 1'b0, k, leads[l], 1'b0);
+          edge_trial(1'b1, 1, 1'b0, k, leads[l], 1'b0);
+        end
+      note($sformatf("core reset: %0d acknowledged before it, %0d served after it, %0d cut", edge_outcomes[0],
+                     edge_outcomes[1], edge_outcomes[2]));
+
+      // port reset alone, at reg_clk edges and at the clk edges where the core takes the request
+      foreach (edge_outcomes[i]) edge_outcomes[i] = 0;
+      for (int k = 0; k < 10; k++)
+        foreach (leads[l])
+          for (int access = 0; access <= 2; access += 2) begin
+            edge_trial(1'b0, access, 1'b0, k, leads[l], 1'b0);
+            edge_trial(1'b0, access, 1'b1, k, leads[l], 1'b0);
+          end
+      for (int k = 0; k < 28; k++)
+        for (int access = 0; access <= 2; access += 2) begin
+          edge_trial(1'b0, access, 1'b0, k, 0.1, 1'b1);
+          edge_trial(1'b0, access, 1'b1, k, 0.1, 1'b1);
+        end
+      note($sformatf("port reset: table read not done %0d, done once %0d, done twice %0d", edge_outcomes[2],
+                     edge_outcomes[3], edge_outcomes[4]));
+
+      edge_watch = 1'b0;
+      monitor_on = 1'b1;
+      expect_status(ST_INPUT_IDLE, "at the end");
+    endtask
+
     // BIST, its refusals and the state it leaves
     task automatic run_bist();
       packet_t packet;
@@ -839,6 +1209,7 @@
       expect_status(ST_INPUT_IDLE | ST_BIST_DONE | ST_BIST_REFUSED, "after BIST");
       clear_status(ST_BIST_DONE | ST_BIST_REFUSED);
       expect_status(ST_INPUT_IDLE, "BIST flags cleared");
+      sweep_bist_end();
 
       // during a search, and while a result waits
       load_tables();

@@ -24,12 +24,12 @@ class Failure(Exception):
     pass
 
 
-def build(top, files, rtl, out):
+def build(top, files, rtl, out, threads=jobs, options=()):
     design = json.loads((root / "design.json").read_text())
     out.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", top, "-Itb/gate", "--Mdir", str(out), "-o", top, "-j", str(jobs)]
+               "--top-module", top, "-Itb/gate", "--Mdir", str(out), "-o", top, "-j", str(threads)] + list(options)
     command += [str(sram_dir / name) for name in sram_models]
     command += ["-v", str(cell_dir / "sg13g2_stdcell.v"), "-v", str(cell_dir / "sg13g2_udp.v")]
     command += [str(Path(rtl) / Path(name).name) for name in design["files"]]
