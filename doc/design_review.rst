@@ -149,13 +149,28 @@ yet are marked as still to come.
        137 and 152 in grt-11 and grt-12, where the south rows were moved and TopMetal1
        counted at its true pitch (runs/ record route-2)
    * - A
-     - A core reset during a register access could hang the port or replay the access,
-       and a request synchronizer cleared to 0 by the reset shows a false low.
+     - ``core_alive`` falls asynchronously with ``rst_n`` and was plain data in decisions
+       that load several flops. A core reset 0.1 ns before the ``reg_clk`` edge at which
+       the port raises ``reg_ack`` can leave the state in DONE with ``reg_ack`` low, which
+       hangs the port under a held request. One before the edge that takes a request can
+       raise the internal request with the state still idle, so the core never sees the
+       request low and never arms. ``port_alive`` gates the core's step out of idle in
+       the same way. A request synchronizer cleared to 0 by the reset would show a false
+       low.
      - High
-     - Settled. The register side ends a cut access exactly once after the core leaves
-       reset, and the request synchronizer resets to 1, so the core arms only on a
-       sampled low.
-     - ``resets`` and ``registers`` runs
+     - The port's state is one-hot with idle as none. Only ``req_int`` (starting a
+       transfer) and ``reg_ack`` read ``core_alive``, one flop each, and every other
+       decision reads a copy synchronized for both edges. A done transfer whose
+       acknowledge a core reset held back closes through cut with ``reg_rdata`` 0. The
+       core's step out of idle reads a synchronized copy of ``port_alive``. The request
+       synchronizer resets to 1, so the core arms only on a sampled low.
+     - ``reset_edges`` run (each reset 0.1, 0.5 and 5 ns before every ``reg_clk`` edge of
+       a read and a write, the register-port reset also before 28 ``clk`` edges), and
+       ``tests/faults/reset_skew.py``, which runs it on copies of the RTL in which the
+       reset state reaches each block 0.3 ns later than the others (it fails on the RTL
+       of 4bbdeb9). Also the ``resets`` and ``registers`` runs. The sign-off crossing
+       check finds the reset pins reaching only the reset synchronizers, on the netlist
+       of 4bbdeb9 as well, since it does not follow a reset state through a register.
    * - B
      - A search could start while BIST runs, with a block stored, tables valid and
        searching enabled.

@@ -408,6 +408,10 @@ The block contains its own clock tree, clock gates and reset synchronizers. ``cl
 and the reset synchronizers, which the block's SDC bounds to one receiving period. The
 clock and reset pins stand together at the middle of the north edge.
 
+The edge table of Pingtung-AF interface, section Register port, holds at 8.695 ns and
+40 ns. Either clock may run slower, provided that the ``clk`` period stays at most half
+the ``reg_clk`` period.
+
 The insertion delays below are measured from each clock pin to the registers' clock
 pins, and the memory clock lead is the registers' mean less the memory clock pins' mean.
 They are taken from the same flat timing as the models.
@@ -446,7 +450,7 @@ From route-14 at commit ae7f3ce.
 The resets need no order. Each asserts asynchronously and is released inside the block
 at the second edge of its own clock, and each clock must run for its domain to leave
 reset. After the later of the two releases, the register port takes no request before the
-third ``reg_clk`` edge, and ``s_axis_tready`` rises no earlier than the third ``clk``
+fifth ``reg_clk`` edge, and ``s_axis_tready`` rises no earlier than the third ``clk``
 edge after ``rst_n`` rises.
 
 Port budgets
@@ -1031,8 +1035,9 @@ The BIST runs March C- on all ten macros at once from the register port:
 
 1. Wait until STATUS reads SEARCH_BUSY, RESULT_PENDING and BIST_BUSY low and INPUT_IDLE
    high, then write 0x1 to BIST_START (0x03).
-2. Poll STATUS (0x02) until BIST_DONE (bit 8) is set, 7,686 ``clk`` cycles after the
-   accepted start. BIST_REFUSED (bit 11) set instead means the start was refused.
+2. Poll STATUS (0x02) until BIST_DONE (bit 8) is set, 7,687 ``clk`` cycles after the
+   cycle in which the start is accepted. BIST_REFUSED (bit 11) set instead means the
+   start was refused.
 3. Read BIST_RESULT (0x04) and write 0x100 to STATUS to clear BIST_DONE.
 
 A good block reads BIST_RESULT 0x000 and STATUS 0x2110 after a run from reset (CORE_RESET,

@@ -207,11 +207,13 @@ both high. A block is one packet of 2,048 beats, 8 lines of 256 bins in natural 
 order, line 0 first. Beat n is bin n[7:0] of line n[10:8]. ``s_axis_tuser`` marks beat 0
 and ``s_axis_tlast`` marks beat 2,047. Neither mark is needed on any other beat.
 
-``s_axis_tready`` is high exactly when the core is out of reset, no block is stored, no
+``s_axis_tready`` is high only when the core is out of reset, no block is stored, no
 search runs, no BIST runs and no BIST start is being decided. It is low from the cycle
 after a block's beat 2,047 is taken until that block's search ends, so the stored block
-is never overwritten. It is held low from the first core cycle of a BIST_START access
-(see BIST start) until the start is refused or the BIST ends.
+is never overwritten. It is held low from the first core cycle of a write to BIST_START
+with bit 0 set (see BIST start) until the start is refused or the BIST ends. It rises one
+cycle after a search or BIST run ends, and in the third cycle after a refused BIST start
+is decided.
 
 The input unit is either hunting for a start mark or loading a block. It hunts after
 reset, after a complete block and after a framing error (STATUS.INPUT_IDLE is 1 while it
@@ -227,7 +229,7 @@ hunts). Malformed blocks are handled as follows:
      - a block starts with this beat as beat 0
    * - no start mark while hunting
      - discarded without a flag
-   * - start mark while loading
+   * - start mark while loading (on any beat, beat 2,047 included)
      - the partial block is dropped, FRAMING_ERROR is set, and a block starts with this
        beat as beat 0
    * - end mark on a beat below 2,047
@@ -286,8 +288,9 @@ The register port is a four-phase handshake sampled on the rising edge of
 
 The port copies address, write enable and write data into holding registers when it
 takes the request, and the core uses those copies. ``reg_rdata`` holds its value until
-the next transfer's ``reg_ack`` or a register-port reset. After a write its value is not
-defined and must be ignored. With both domains out of reset and a host that answers at
+the next transfer's ``reg_ack`` or a register-port reset. A transfer that a core reset
+cuts can load ``reg_rdata`` before the port raises its ``reg_ack`` with 0. After a write
+its value is not defined and must be ignored. With both domains out of reset and a host that answers at
 the next edge, a transfer runs as follows, counting ``reg_clk`` edges from the edge E0
 at which the port takes the request:
 
@@ -311,6 +314,9 @@ at which the port takes the request:
      - The port first sees ``reg_req`` low.
    * - F0 to F0 + 2
      - ``reg_ack`` falls once the core has dropped its acknowledge.
+
+The edge table holds at 8.695 ns on ``clk`` and 40 ns on ``reg_clk``. Either clock may
+run slower, provided that the ``clk`` period stays at most half the ``reg_clk`` period.
 
 With such a host a transfer takes about 8 to 10 ``reg_clk`` cycles from one request to the
 next. The core decides every access (its write, refusal or index increment) in one
@@ -445,14 +451,18 @@ next measurement, and a search of count 1 updates neither. The start of a search
 first candidate are not measured. The 64-bit values are read in two transfers and are
 not read atomically. RESULT_METRIC changes only when a search ends and LAST_METRIC only
 when an evaluation ends, so a host that reads SEARCH_INDEX before and after the two
-halves, and reads again on a change, gets a consistent pair.
+halves, and reads again on a change, gets a consistent pair, provided that its first and
+last reads of SEARCH_INDEX lie less than one candidate period apart (Pingtung-AF
+specification, section Candidate period).
 
 STATUS bits
 -----------
 
 Bits 0 to 5 follow the state. Bits 8 to 13 are sticky and are cleared by writing 1.
 When the event that sets a sticky bit meets a write that clears it in one cycle, the bit
-stays set.
+stays set. A read decided in the next cycle shows the bit set together with the state
+that the event left (for FRAMING_ERROR, INPUT_IDLE set), and a clear decided then clears
+it.
 
 .. list-table::
    :header-rows: 1
@@ -546,21 +556,23 @@ Search start and block release
 
 A search starts in the first cycle in which all of these hold: BLOCK_STORED,
 TABLES_VALID, ENABLE, and none of RESULT_PENDING, BIST_BUSY and SEARCH_BUSY. It is also
-held off in the cycle in which the core decides a register access, and while a
-TABLE_DATA access owns the table port. It copies RATE_LO, RATE_HI and EVAL_COUNT in the
-cycle in which it starts. When it ends, the RESULT registers are
-loaded, RESULT_PENDING is set and BLOCK_STORED is cleared, which releases the block and
-opens the input.
+held off in the cycle in which the core decides a register access, in the next cycle
+after a TABLE_DATA write and in the next three cycles after a TABLE_DATA read, so a
+search waiting for a read decided in cycle D starts in D + 4. It copies RATE_LO,
+RATE_HI and EVAL_COUNT in the cycle in which it starts. When it ends, the RESULT
+registers are loaded, RESULT_PENDING is set and BLOCK_STORED is cleared, which releases
+the block and opens the input.
 
 BIST start
 ----------
 
 A BIST start is accepted only when no search runs, no result waits, no BIST runs, and
-the input unit is between blocks. From the first core cycle of a BIST_START access
-``s_axis_tready`` is held low, so no beat is taken while the start is decided and the
-check sees a settled input. On acceptance BLOCK_STORED and TABLES_VALID are cleared at
-once. BIST_RESULT is loaded and BIST_DONE is set 7,686 ``clk`` cycles after the accepted
-start, and the block and TABLES_VALID stay cleared.
+the input unit is between blocks. From the first core cycle of a write to BIST_START
+with bit 0 set ``s_axis_tready`` is held low, so no beat is taken while the start is
+decided and the check sees a settled input. On acceptance BLOCK_STORED and TABLES_VALID
+are cleared at once. BIST_RESULT is loaded, BIST_BUSY is cleared and BIST_DONE is set
+7,687 ``clk`` cycles after the cycle in which the start is accepted, and the block and
+TABLES_VALID stay cleared.
 Any other start is refused and sets BIST_REFUSED, and nothing else changes. A write to
 BIST_START with bit 0 clear does nothing.
 
@@ -635,7 +647,8 @@ withdrawn under a held request. The core takes a request
 only after it has seen the request low once since its own reset, so a transfer cut by a
 core reset is performed at most once and never replayed. A register-port reset leaves
 the holding registers as they are, so the core never performs an access with a mixed
-address or data.
+address or data. A reset that asserts close to a ``reg_clk`` edge gives the outcome of
+the phase before that edge or of the phase after it.
 
 The phases of a transfer are:
 
@@ -660,9 +673,10 @@ The phases of a transfer are:
      - The access is performed at most once. The port drops its internal request and,
        once the core is out of reset and has dropped its acknowledge, raises
        ``reg_ack`` with ``reg_rdata`` equal to 0. The transfer then closes normally.
-     - ``reg_ack`` stays low and ``reg_rdata`` reads 0. The core ignores requests from
-       the moment ``reg_rst_n`` asserts, so the access is performed at most once. A
-       request still high when the port leaves reset is taken then as a new transfer.
+     - ``reg_ack`` stays low and ``reg_rdata`` reads 0. The core takes no request from
+       the fourth ``clk`` edge after ``reg_rst_n`` asserts, so the access is performed at
+       most once. A request still high when the port leaves reset is taken then as a new
+       transfer.
    * - acknowledged
      - ``reg_ack`` stays high with the read data already given. The access was
        performed once, and the transfer closes normally when the host drops ``reg_req``.
@@ -681,7 +695,7 @@ afterwards is taken as a new transfer once both domains are out of reset.
 
 After a reset ends:
 
-* The register port takes no request before the third ``reg_clk`` edge after the last of
+* The register port takes no request before the fifth ``reg_clk`` edge after the last of
   ``rst_n`` and ``reg_rst_n`` rises. A request raised in the first cycle after a reset
   therefore waits with ``reg_ack`` low and is then served normally.
 * ``s_axis_tready`` stays low until the core is out of reset and rises no earlier than

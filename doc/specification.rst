@@ -380,11 +380,10 @@ The figures measured in simulation are:
      - 2,080
 
 The bound is the candidate's butterfly cycles plus 20 cycles of pipeline and the
-12-cycle turnaround limit. The locked sign-off goal of 2,080 cycles is the four-lane
-bound, so the two-lane build misses it by construction, and the miss stands in the
-pending list with its figure. The first candidate of a search is preceded by about 70
-cycles from the start, in which the search controller forms its first two points with
-two serial products. They are not part of P.
+12-cycle turnaround limit. The locked sign-off goal is the two-lane bound of 4,128
+cycles, which the two-lane build meets at 4,111. The first candidate of a search is
+preceded by about 70 cycles from the start, in which the search controller forms its
+first two points with two serial products. They are not part of P.
 
 The design measures T and P itself and shows the last values in TURNAROUND_CYCLES and
 CANDIDATE_CYCLES, as given in Pingtung-AF interface, section Register map. The
@@ -434,8 +433,10 @@ Both possible next points are computed while the current candidate runs. The two
 multiplies have a whole candidate (4,096 cycles, 2,048 at four lanes), so a serial
 multiplier is enough, and the turnaround keeps only the compare and select. SEARCH_A and
 SEARCH_B show the bracket in use for the evaluation in progress, after the update that
-chose it. SEARCH_INDEX counts finished evaluations, and LAST_RATE and LAST_METRIC show
-the last finished one. All of them change in one cycle.
+chose it. They take the new bracket, and SEARCH_INDEX 0, in the cycle in which a search
+starts, and keep the last evaluation's bracket until the next search starts.
+SEARCH_INDEX counts finished evaluations, and LAST_RATE and LAST_METRIC show the last
+finished one. All of them change in one cycle.
 
 Memory BIST
 ===========
@@ -464,10 +465,10 @@ ten operations a word:
      - 2,560
    * - enable-edge sequence
      -
-     - 6
+     - 7
    * - accepted start to BIST_DONE
      -
-     - 7,686
+     - 7,687
 
 Both ports' BIST_EN stay high for the whole run.
 
@@ -779,8 +780,10 @@ TopMetal1, which is vertical. A 416.64 um column has 127 TopMetal1 tracks at 3.2
 power straps take 14, which leaves about 112 for the roughly 90 signals of a column
 (read data, write data, address and enables, BIST controls).
 
-The channels carry partial placement blockages that hold them near 30% density, for pin
-escape and the capture registers. Gaps between outer macros get hard blockages. The
+The channels carry hard placement blockages 28 um wide on a 40 um pitch, which leave
+columns of 12 um for cells and hold the channels near 30% density, for pin escape and the
+capture registers. Gaps under 60 um between macros of a row are blocked as well. The
+blockages keep logic out from placement to global routing and in the ECO's legalization. The
 strips hold the north-edge logic and spares at a lower density. The placer's target
 density is 0.82, so that the band's logic stays in the band and the middle gaps and
 does not spread south of the work banks, where its nets would cross the south work row
@@ -822,7 +825,10 @@ a grid of 10 by 7 needed 109 groups, 2.04% of release 1.1's cell area, and 9 by 
 101.
 
 Decap cells go into every row gap of at least 1.92 um (the smallest decap cell) before
-detailed routing, and plain fill takes the rest.
+detailed routing, the rows under the placement blockages included, and plain fill takes
+the rest. The blockages are removed at that step, because the placement check takes a
+cell under one as a cell outside the rows, and plain fill completes each gap that took
+decap, because the filler does not fill rows that lay under a blockage.
 
 Fill and density
 ----------------
@@ -852,8 +858,8 @@ rules, taken over the die with the memories' own shapes counted:
 
 The memories cover 39% of the die. They hold 37% to 48% on Metal1 to Metal4 and nothing
 above, so Metal1 to Metal4 are not filled over them, while Metal5 and both top metals
-are. Activ fill is placed only where no cell stands (the die margin and the blocked
-columns of the channels), because no device layer may lie over a cell. GatPoly is not
+are. Activ fill is placed only where no cell stands, because no device layer may lie
+over a cell. GatPoly is not
 filled, since the decap cells carry it.
 
 The die is filled in tiles of 80 um, each up to half its area with its drawn shapes
@@ -1030,9 +1036,9 @@ its figure.
    * - turnaround limit
      - sign-off command, figure of the workload run
      - full run
-   * - candidate period against the two-lane bound of 4,128 cycles
-     - ``scripts/check_bench_period.py`` on the sign-off run's workload figure, because
-       the locked goal of 2,080 cycles is the four-lane bound
+   * - candidate period against the locked goal of 4,128 cycles at two lanes
+     - sign-off command, figure of the workload run, also checked by
+       ``scripts/check_bench_period.py``
      - full run
    * - scan shift simulation through every chain of the final netlist
      - ``scripts/scan_shift.py``

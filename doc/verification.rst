@@ -12,8 +12,8 @@ Testbench runs
 
 The testbench (``tb/pingtung_af_tb.sv``) drives the ports only. Every run ends with
 BENCH PASS or BENCH FAIL and carries a watchdog. The figures below come from the run of
-commit 73ce723 (``signoff run --only design,bench,mutants``, all eight runs passing in
-35 s with the build).
+commit f3bafa8 (``signoff run --only lock,design,bench,coverage,mutants``, all nine runs
+passing in 34 s with the build).
 
 .. list-table::
    :header-rows: 1
@@ -41,15 +41,28 @@ commit 73ce723 (``signoff run --only design,bench,mutants``, all eight runs pass
    * - ``framing``
      - Early and missing end marks, a start mark in mid-block and a core reset in
        mid-block, each followed by a clean block, and a result held by back-pressure
-       while the next block arrives.
+       while the next block arrives. The beat that ends a bad or a clean block is swept
+       cycle by cycle around a STATUS read, which must show one order of events, and
+       each offset is paired with a clear of FRAMING_ERROR in the same slot, which must
+       clear the bit where the read already shows it and leave it set where the block
+       still loads.
    * - ``resets``
      - Each reset alone in mid-traffic and both together at the minimum length, from a
        random start, cut in every ``reg_clk`` cycle of a table write and a read, and an
        access in the first cycle after each reset.
    * - ``bist``
-     - A BIST run over every macro with its length of 7,686 cycles, starts refused
+     - A BIST run over every macro with its length of 7,687 cycles, starts refused
        during a search, a load and a waiting result, the cleared state afterwards and a
-       correct search after the tables are reloaded.
+       correct search after the tables are reloaded. STATUS reads swept across the end
+       of ten runs never show BIST_DONE and BIST_BUSY together or neither.
+   * - ``reset_edges``
+     - Each reset alone, 0.1, 0.5 and 5 ns before every ``reg_clk`` edge of a read and a
+       write from the request to past its acknowledge, and the register-port reset also
+       before 28 successive ``clk`` edges, with the host dropping or holding its
+       request. Every transfer closes, ``reg_ack`` never rises while a reset is low, the
+       read data is that of the phase, a write is done at most once, ``reg_rdata``
+       changes only with ``reg_ack``, a register-port reset or inside a transfer cut by a
+       core reset, and the port works afterwards.
 
 .. list-table:: Figures from the ``workload`` run
    :header-rows: 1
@@ -61,7 +74,7 @@ commit 73ce723 (``signoff run --only design,bench,mutants``, all eight runs pass
    * - ``turnaround_cycles``
      - 8
    * - power window
-     - 101,952 ns to 674,410 ns
+     - 102,030 ns to 674,488 ns
 
 Memory fault test
 -----------------
@@ -125,6 +138,20 @@ where the bench reaches inside the design), while all twelve bench items passed.
 ``make memory-fault`` (``tests/faults/memory_fault.py``) therefore builds both benches
 itself with Verilator and runs the memory fault test and the testbench's eight runs, three
 at a time. On the RTL of commit f3e24be it passed all nine runs in 20 s, builds included.
+
+Reset skew test
+---------------
+
+In simulation every register samples a signal at the same instant, so a reset state
+that falls asynchronously and feeds several registers cannot show a split there.
+``make reset-skew`` (``tests/faults/reset_skew.py``) copies the RTL and, for each always
+block and instance that reads ``core_alive`` in ``af_reg_port`` or ``port_alive`` in
+``af_reg_bank``, builds a copy in which only that block sees the signal 0.3 ns late and
+one in which every other block does. It runs ``reset_edges`` on each and fails on any
+error, a time-out or a file in which no block reads the signal. On the RTL of 4bbdeb9
+four of eight copies fail (the port hangs in DONE with ``reg_ack`` low, or ``reg_rdata``
+changes under ``reg_ack``). On commit f3bafa8 all eight pass, in 64 s with the builds.
+Continuous integration runs it after the memory fault test.
 
 Mutants
 -------
@@ -230,6 +257,18 @@ Known weaknesses
   is caught only by the rule that reads belong to a search.
 * ``af_gate_check`` is silent while the test enable is high and before the first falling
   ``clk`` edge, where its model of the latch and the cell can differ.
+* The reset skew test splits registers only between always blocks and instances. On
+  the RTL of 4bbdeb9 the core's step out of idle loaded ``state`` and ``input_hold`` in
+  one block, so that split is not shown there.
+* ``reset_edges`` does not check the documented first edges after a reset (the fifth
+  ``reg_clk`` edge for the port and the fourth ``clk`` edge for the core), and its
+  ``reg_rdata`` rule is not watched in the other runs. It takes a reset less than 0.4 ns
+  before an edge as falling on either side of it.
+* The framing sweep cannot see a one-cycle lag for a start mark while loading, because
+  INPUT_IDLE does not change there, and the clear pairs assume that a STATUS read and a
+  write are decided the same number of ``clk`` edges after the port takes them.
+* The bist sweep covers the end of the run only while the run keeps its length. The
+  testbenches take 7,686 cycles as the nominal run length in a loose window.
 * The scan trace of ``scripts/check_floorplan.tcl`` passes through buffers and delay
   cells only, so an inverter in a chain counts as a cut. It checks neither the clock
   domain of a chain nor that no chain ends on a synchronizer's first stage.
@@ -272,7 +311,7 @@ bits). Clock gates keep their own models.
        (``--damage``)
    * - ``scripts/gate_sim.py bist``
      - starts the memory BIST through the register port and checks BIST_DONE, the
-       busy flag, BIST_RESULT 0 and a run length of about 7,686 cycles
+       busy flag, BIST_RESULT 0 and a run length of about 7,687 cycles
      - bit 13 of one macro's read data held at 0 (``--inject-fault``), which must set
        exactly that macro's result bit
 

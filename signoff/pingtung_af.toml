@@ -59,8 +59,9 @@ reason = "held address, write data and read data, stable while the request or ac
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
+to = ["u_core_reset.stage*", "u_core_alive.stage*", "u_port_reset.stage*", "u_port_alive.stage*"]
 modes = ["func", "bist"]
-reason = "each reset asserts asynchronously and is released through a synchronizer in every domain that it reaches"
+reason = "each reset pin reaches only the reset pins of the reset synchronizers, which assert at once and release on their own clock"
 
 [[crossing]]
 scheme = "other"
