@@ -165,10 +165,11 @@ yet are marked as still to come.
        core's step out of idle reads a synchronized copy of ``port_alive``. The request
        synchronizer resets to 1, so the core arms only on a sampled low.
      - ``reset_edges`` run (each reset 0.1, 0.5 and 5 ns before every ``reg_clk`` edge of
-       a read and a write, the register-port reset also before 28 ``clk`` edges), and
+       a read and a write, the register-port reset also before 28 ``clk`` edges and
+       before ten of a BIST_START write), and
        ``tests/faults/reset_skew.py``, which runs it on copies of the RTL in which the
-       reset state reaches each block 0.3 ns later than the others (it fails on the RTL
-       of 4bbdeb9). Also the ``resets`` and ``registers`` runs. The sign-off crossing
+       reset state reaches each block or register 0.3 ns later than the others (it fails
+       on the RTL of 4bbdeb9 on both sides of the crossing). Also the ``resets`` and ``registers`` runs. The sign-off crossing
        check finds the reset pins reaching only the reset synchronizers, on the netlist
        of 4bbdeb9 as well, since it does not follow a reset state through a register.
    * - B

@@ -59,10 +59,12 @@ passing in 34 s with the build).
      - Each reset alone, 0.1, 0.5 and 5 ns before every ``reg_clk`` edge of a read and a
        write from the request to past its acknowledge, and the register-port reset also
        before 28 successive ``clk`` edges, with the host dropping or holding its
-       request. Every transfer closes, ``reg_ack`` never rises while a reset is low, the
+       request, and the register-port reset before ten ``clk`` edges of a BIST_START
+       write. Every transfer closes, ``reg_ack`` never rises while a reset is low, the
        read data is that of the phase, a write is done at most once, ``reg_rdata``
        changes only with ``reg_ack``, a register-port reset or inside a transfer cut by a
-       core reset, and the port works afterwards.
+       core reset, the port works afterwards, and after the BIST_START trials
+       ``s_axis_tready`` is low for no cycle or for one BIST run.
 
 .. list-table:: Figures from the ``workload`` run
    :header-rows: 1
@@ -147,11 +149,16 @@ that falls asynchronously and feeds several registers cannot show a split there.
 ``make reset-skew`` (``tests/faults/reset_skew.py``) copies the RTL and, for each always
 block and instance that reads ``core_alive`` in ``af_reg_port`` or ``port_alive`` in
 ``af_reg_bank``, builds a copy in which only that block sees the signal 0.3 ns late and
-one in which every other block does. It runs ``reset_edges`` on each and fails on any
-error, a time-out or a file in which no block reads the signal. On the RTL of 4bbdeb9
-four of eight copies fail (the port hangs in DONE with ``reg_ack`` low, or ``reg_rdata``
-changes under ``reg_ack``). On commit f3bafa8 all eight pass, in 64 s with the builds.
-Continuous integration runs it after the memory fault test.
+one in which every other block does. A block that loads several registers under a
+condition that reads the signal is also split by register, with each register's copy
+late in turn. It runs ``reset_edges`` on each and fails on any error, a time-out, a
+statement that it cannot read or a file in which no block reads the signal. On the RTL
+of 4bbdeb9, 9 of 22 copies fail: the port hangs in DONE with ``reg_ack`` low,
+``reg_rdata`` changes under ``reg_ack``, or ``input_hold`` is set with the core idle and
+holds ``s_axis_tready`` low after a BIST_START write cut by a register-port reset. On
+the RTL of this release no block reads either signal for more than one register, so it
+builds 8 copies, and all pass in about 60 s with the builds. Continuous integration runs
+it after the memory fault test.
 
 Mutants
 -------
@@ -257,9 +264,9 @@ Known weaknesses
   is caught only by the rule that reads belong to a search.
 * ``af_gate_check`` is silent while the test enable is high and before the first falling
   ``clk`` edge, where its model of the latch and the cell can differ.
-* The reset skew test splits registers only between always blocks and instances. On
-  the RTL of 4bbdeb9 the core's step out of idle loaded ``state`` and ``input_hold`` in
-  one block, so that split is not shown there.
+* In the reset skew test some splits of the RTL of 4bbdeb9 pass, for example
+  ``input_hold`` on time with the rest of its block late, because no beat is offered in
+  the cycles that the start is decided. Each split adds two builds of about 25 s.
 * ``reset_edges`` does not check the documented first edges after a reset (the fifth
   ``reg_clk`` edge for the port and the fourth ``clk`` edge for the core), and its
   ``reg_rdata`` rule is not watched in the other runs. It takes a reset less than 0.4 ns

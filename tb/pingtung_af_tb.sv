@@ -241,6 +241,7 @@ module pingtung_af_tb;
   bit cut_window = 1'b0;
   bit rdata_early = 1'b0;
   string edge_case = "";
+  int unsigned ready_low_cycles = 0;
 
   // input driver state
   int unsigned last_beat_cycle = 0;
@@ -619,6 +620,9 @@ module pingtung_af_tb;
   end
 
   always @(negedge reg_rst_n) rdata_cleared = 1'b1;
+
+  // s_axis_tready low time of a trial
+  always @(negedge clk) if (edge_watch && rst_n && !s_axis_tready) ready_low_cycles++;
 
   always @(negedge reg_clk) begin
     if (edge_watch && !finished) begin

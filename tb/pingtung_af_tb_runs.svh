@@ -1022,7 +1022,7 @@
     // a core reset or a port reset lead ns before reg_clk edge k of a transfer, counted from the edge at which the port
     // takes it, or before clk edge k + 2 after the request rises
     task automatic edge_trial(bit core, int access, bit hold, int k, real lead, bit on_clk);
-      string access_names [3] = '{"an ID read", "a RATE_LO write", "a TABLE_DATA read"};
+      string access_names [4] = '{"an ID read", "a RATE_LO write", "a TABLE_DATA read", "a BIST_START write"};
       string edge_names [2] = '{"reg_clk", "clk"};
       logic [7:0] address;
       logic [31:0] value;
@@ -1039,8 +1039,8 @@
       bit near_take;
       int waited;
       string what;
-      address = access == 0 ? ADDR_ID : access == 1 ? ADDR_RATE_LO : ADDR_TABLE_DATA;
-      value = 32'hE000_0000 | (core << 16) | (access << 12) | (hold << 11) | (on_clk << 10) | k;
+      address = access == 0 ? ADDR_ID : access == 1 ? ADDR_RATE_LO : access == 2 ? ADDR_TABLE_DATA : ADDR_BIST_START;
+      value = 32'hE000_0000 | (core << 16) | (access << 12) | (hold << 11) | (on_clk << 10) | k | (access == 3);
       index = 32'h300 | (16 + k);
       what = $sformatf("%s reset %0.1f ns before %s edge %0d of %s", core ? "core" : "port", lead,
                        edge_names[on_clk], k, access_names[access]);
@@ -1052,7 +1052,8 @@
       while (reg_ack) @(negedge reg_clk);
       edge_reset_over = 1'b0;
       host_keeps_request = hold;
-      drive_reg(1'b1, access == 1, address, value);
+      ready_low_cycles = 0;
+      drive_reg(1'b1, access == 1 || access == 3, address, value);
       take_ns = $realtime + reg_period_ns / 2.0;
       fork
         begin
@@ -1129,7 +1130,7 @@
         clear_status(ST_CORE_RESET);
       end else begin
         if (hold && !acked) fail({what, ": the request held through the reset got no reg_ack"});
-        if (acked && rdata !== (access == 0 ? ID_VALUE : 32'd0))
+        if (acked && access != 3 && rdata !== (access == 0 ? ID_VALUE : 32'd0))
           fail($sformatf("%s: read gave %08h", what, rdata));
         if (access == 2) begin
           read_reg(ADDR_TABLE_INDEX, data);
@@ -1139,6 +1140,7 @@
             fail($sformatf("%s: TABLE_INDEX %03h after a read at %03h", what, data, index));
           edge_outcomes[data === index + 2 ? 4 : data === index + 1 ? 3 : 2]++;
         end
+        if (access == 3) bist_start_outcome(what);
         expect_status(ST_INPUT_IDLE, {what, ", afterwards"});
       end
 
@@ -1149,10 +1151,48 @@
       expect_reg(ADDR_RATE_LO, pattern, {what, ", RATE_LO afterwards"});
     endtask
 
+    // A BIST start cut by a port reset is either not performed or accepted. Its s_axis_tready must rise without
+    // another register access, which would end a hold left behind by the cut.
+    task automatic bist_start_outcome(string what);
+      logic [31:0] status;
+      int waited;
+      waited = 0;
+      while (!s_axis_tready && waited < BIST_CYCLES + 40) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!s_axis_tready) begin
+        fail($sformatf("%s: s_axis_tready still low after %0d clk cycles, longer than a BIST run", what, ready_low_cycles));
+        return;
+      end
+      if (ready_low_cycles != 0 && (ready_low_cycles < BIST_CYCLES || ready_low_cycles > BIST_CYCLES + 8))
+        fail($sformatf("%s: s_axis_tready was low for %0d clk cycles, expected 0 or one BIST run", what, ready_low_cycles));
+      read_reg(ADDR_STATUS, status);
+      if (status !== (ready_low_cycles != 0 ? ST_BIST_DONE | ST_INPUT_IDLE : ST_INPUT_IDLE))
+        fail($sformatf("%s: STATUS %08h after s_axis_tready was low for %0d clk cycles", what, status, ready_low_cycles));
+      if ((status & ST_BIST_DONE) != 0) clear_status(ST_BIST_DONE);
+      edge_outcomes[ready_low_cycles != 0]++;
+    endtask
+
+    // returns before the reg_clk falling edge that comes the given fraction of a clk period after a rising clk edge
+    task automatic request_phase(real phase);
+      real rise;
+      real next;
+      for (int i = 0; i < 10; i++) begin
+        @(negedge reg_clk);
+        rise = clk ? clk_edge_ns : clk_edge_ns - period_ns / 2.0;
+        next = ($realtime + reg_period_ns - rise) / period_ns;
+        next = next - $floor(next);
+        if (next > phase - 0.1 && next < phase + 0.1) return;
+      end
+      fail($sformatf("no reg_clk falling edge at clk phase %0.2f", phase));
+    endtask
+
     // resets at the edges of a register transfer, at the rated clocks
     task automatic run_reset_edges();
       real leads [3] = '{0.1, 0.5, 5.0};
-      watchdog_ns = 2e6;
+      real phases [2] = '{0.35, 0.85};
+      watchdog_ns = 3e6;
       bring_up();
       // The shared monitor takes a reset 0.1 ns before a reg_clk edge as seen at that edge, which a flop with a late
       // copy of the reset state need not do. This run checks the port with its own watch instead.
@@ -1185,6 +1225,18 @@
         end
       note($sformatf("port reset: table read not done %0d, done once %0d, done twice %0d", edge_outcomes[2],
                      edge_outcomes[3], edge_outcomes[4]));
+
+      // The port takes a request 20 ns after it rises, two clk edges later below phase 0.7 and three above it, so
+      // the BIST start steps through the clk edges at a phase of each kind. Either way one trial falls on the edge at
+      // which the core leaves idle.
+      foreach (edge_outcomes[i]) edge_outcomes[i] = 0;
+      foreach (phases[p])
+        for (int k = 0; k < 10; k++) begin
+          request_phase(phases[p]);
+          edge_trial(1'b0, 3, 1'b0, k, 0.1, 1'b1);
+        end
+      note($sformatf("port reset: BIST start not performed %0d, accepted %0d", edge_outcomes[0], edge_outcomes[1]));
+      if (edge_outcomes[0] == 0 || edge_outcomes[1] == 0) fail("the BIST start trials missed the edge where the core takes it");
 
       edge_watch = 1'b0;
       monitor_on = 1'b1;

@@ -152,6 +152,92 @@ class Scanner:
             return self.statement(pos + len(word))
         return self.semicolon(pos)
 
+    # assignments of an always block
+    def label(self, pos):
+        after = self.skip(pos)
+        if after < len(self.text) and self.text[after] == ":" and self.text[after:after + 2] != "::":
+            after = self.skip(after + 1)
+            return after + len(self.word(after) or self.error(after, "bad block label"))
+        return pos
+
+    def item_labels(self, pos):
+        depth = 0
+        choices = 0
+        for i in range(pos, len(self.text)):
+            if self.text[i] in "([{":
+                depth += 1
+            elif self.text[i] in ")]}":
+                depth -= 1
+            elif depth == 0 and self.text[i] == "?":
+                choices += 1
+            elif depth == 0 and self.text[i] == ":":
+                if choices == 0:
+                    return i
+                choices -= 1
+            elif depth == 0 and self.text[i] == ";":
+                break
+        self.error(pos, "case item without :")
+
+    def assignments(self, pos, depends, guarded, found):
+        pos = self.skip(pos)
+        if self.text[pos] == ";":
+            return pos + 1
+        word = self.word(pos)
+        if word == "begin":
+            pos = self.label(pos + len(word))
+            while True:
+                pos = self.skip(pos)
+                if pos >= len(self.text):
+                    self.error(pos, "begin without end")
+                if self.word(pos) == "end":
+                    return self.label(pos + 3)
+                pos = self.assignments(pos, depends, guarded, found)
+        if word == "if":
+            condition = self.skip(pos + 2)
+            pos = self.balanced(condition)
+            inner = guarded or depends(self.text[condition:pos])
+            pos = self.assignments(pos, depends, inner, found)
+            after = self.skip(pos)
+            if self.word(after) == "else":
+                return self.assignments(after + 4, depends, inner, found)
+            return pos
+        if word in ("case", "casez", "casex"):
+            selector = self.skip(pos + len(word))
+            pos = self.balanced(selector)
+            inner = guarded or depends(self.text[selector:pos])
+            while True:
+                pos = self.skip(pos)
+                if pos >= len(self.text):
+                    self.error(pos, "case without endcase")
+                item = self.word(pos)
+                if item == "endcase":
+                    return pos + len(item)
+                if item == "default":
+                    pos = self.skip(pos + len(item))
+                    if self.text[pos] == ":":
+                        pos += 1
+                    pos = self.assignments(pos, depends, inner, found)
+                else:
+                    colon = self.item_labels(pos)
+                    pos = self.assignments(colon + 1, depends, inner or depends(self.text[pos:colon]), found)
+        if word in ("for", "while", "repeat"):
+            header = self.skip(pos + len(word))
+            pos = self.balanced(header)
+            return self.assignments(pos, depends, guarded or depends(self.text[header:pos]), found)
+        if word in ("fork", "forever", "wait", "disable") or self.text[pos] in "@#":
+            self.error(pos, f"cannot split a block with '{word or self.text[pos]}'")
+
+        stop = self.semicolon(pos)
+        piece = self.text[pos:stop]
+        if piece.startswith("$"):
+            return stop
+        match = re.match(r"([A-Za-z_][\w$]*)\s*(?:\[[^\]]*\]\s*)*(<=|=)(?!=)", piece)
+        if not match:
+            self.error(pos, f"cannot read the statement '{' '.join(piece.split())}'")
+        found.append({"start": pos, "stop": stop, "target": match.group(1), "guarded": guarded or depends(piece),
+                      "blocking": match.group(2) == "="})
+        return stop
+
 
 def module_items(text, name, module):
     scanner = Scanner(text, name)
@@ -279,17 +365,56 @@ def readers(name, text, signal):
     return stripped, body, blocks, dependent
 
 
-def variant_text(stripped, body, late_blocks, dependent, signal):
-    late = signal + "_late"
-    names = {signal: late}
+# registers of an always block that load under a condition or a value that reads the signal
+def split_targets(stripped, name, block, signal, dependent):
+    scanner = Scanner(stripped, name)
+    word = scanner.word(block["start"])
+    if word not in ("always", "always_ff", "always_comb", "always_latch"):
+        return [], []
+    found = []
+    stop = scanner.assignments(scanner.control(block["start"] + len(word)),
+                               lambda piece: reads(piece, signal) or any(reads(piece, w) for w in dependent),
+                               False, found)
+    if stop != block["stop"]:
+        scanner.error(stop, "cannot read the statements of the always block to its end")
+    targets = []
+    for assignment in found:
+        if assignment["target"] not in targets:
+            targets.append(assignment["target"])
+    guarded = [target for target in targets if any(a["guarded"] for a in found if a["target"] == target)]
+    if len(targets) < 2 or not guarded:
+        return found, []
+
+    # a blocking assignment may feed others in its block, which a split would cut
+    blocking = [a for a in found if a["blocking"]]
+    if blocking:
+        scanner.error(blocking[0]["start"], f"cannot split {block['label']}, it assigns {blocking[0]['target']} with =")
+    return found, guarded
+
+
+def without(stripped, block, found, kept):
+    text = stripped[block["start"]:block["stop"]]
+    for assignment in sorted(found, key=lambda a: a["start"], reverse=True):
+        if assignment["target"] not in kept:
+            start = assignment["start"] - block["start"]
+            stop = assignment["stop"] - block["start"]
+            text = text[:start] + ";" + "\n" * text.count("\n", start, stop) + text[stop:]
+    return text
+
+
+def late_names(signal, dependent):
+    names = {signal: signal + "_late"}
     names.update({wire: wire + "_late" for wire in dependent})
-    edits = []
-    for block in late_blocks:
-        edits.append((block["start"], block["stop"], substitute(stripped[block["start"]:block["stop"]], names)))
+    return names
+
+
+def variant_text(stripped, body, edits, dependent, signal):
+    names = late_names(signal, dependent)
+    edits = list(edits)
     for wire, (item, expression) in dependent.items():
         copy = f"\n  wire {width_of(stripped, wire)} {wire}_late;\n  assign {wire}_late = {substitute(expression, names).strip()};"
         edits.append((item["stop"], item["stop"], copy))
-    edits.append((body, body, f"\n  wire {late};\n  assign #{skew_ns} {late} = {signal};\n"))
+    edits.append((body, body, f"\n  wire {names[signal]};\n  assign #{skew_ns} {names[signal]} = {signal};\n"))
     text = stripped
     for start, stop, new in sorted(edits, key=lambda edit: (edit[0], edit[1]), reverse=True):
         text = text[:start] + new + text[stop:]
@@ -304,6 +429,7 @@ def variants(rtl):
             raise Failure(f"{path} not found")
         original = path.read_text()
         stripped, body, blocks, dependent = readers(name, original, signal)
+        names = late_names(signal, dependent)
         seen = set()
         for block in blocks:
             others = [other for other in blocks if other is not block]
@@ -312,9 +438,26 @@ def variants(rtl):
                 if not late_blocks or key in seen:
                     continue
                 seen.add(key)
-                text = variant_text(stripped, body, late_blocks, dependent, signal)
+                edits = [(late["start"], late["stop"], substitute(stripped[late["start"]:late["stop"]], names))
+                         for late in late_blocks]
+                text = variant_text(stripped, body, edits, dependent, signal)
                 title = f"{name}: {signal} {skew_ns} ns late {how} {block['label']}"
                 found.append((title, name, text))
+
+            # the block split in two by target, one copy late
+            assignments, targets = split_targets(stripped, name, block, signal, dependent)
+            registers = {a["target"] for a in assignments}
+            splits = set()
+            for target in targets:
+                for late, how in (({target}, f"only for {target} in"), (registers - {target}, f"in all but {target} of")):
+                    if frozenset(late) in splits:
+                        continue
+                    splits.add(frozenset(late))
+                    copies = (substitute(without(stripped, block, assignments, late), names) + "\n\n  "
+                              + without(stripped, block, assignments, registers - late))
+                    text = variant_text(stripped, body, [(block["start"], block["stop"], copies)], dependent, signal)
+                    title = f"{name}: {signal} {skew_ns} ns late {how} {block['label']}"
+                    found.append((title, name, text))
     return found
 
 
