@@ -783,7 +783,8 @@ power straps take 14, which leaves about 112 for the roughly 90 signals of a col
 The channels carry hard placement blockages 28 um wide on a 40 um pitch, which leave
 columns of 12 um for cells and hold the channels near 30% density, for pin escape and the
 capture registers. Gaps under 60 um between macros of a row are blocked as well. The
-blockages keep logic out from placement to global routing and in the ECO's legalization. The
+blockages keep logic out from placement to global routing. The ECO's few cells and the
+antenna diodes are legalized without them. The
 strips hold the north-edge logic and spares at a lower density. The placer's target
 density is 0.82, so that the band's logic stays in the band and the middle gaps and
 does not spread south of the work banks, where its nets would cross the south work row

@@ -9,11 +9,22 @@ set narrow_width [$narrow getWidth]
 set fillers [list [$db findMaster sg13g2_fill_2] [$db findMaster sg13g2_fill_1]]
 
 # placement blockages
-# They have kept logic out of the pin channels and the gaps between macros, and every cell is placed by now.
-# They go, so that decap fills the rows under them too, since the placement check takes a cell under a
-# blockage as one outside the rows. The ECO builds them again for its own placement.
+# They have kept logic out of the pin channels and the gaps between macros up to the global route. They go,
+# so that decap fills the rows under them too, since the placement check takes a cell under a blockage as
+# one outside the rows. Their boxes stay in a property of the block.
+set boxes {}
 foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   odb::dbBlockage_destroy $blockage
+}
+if {[llength $boxes] > 0} {
+  set property [odb::dbStringProperty_find $block placement_blockages]
+  if {$property eq "NULL"} {
+    odb::dbStringProperty_create $block placement_blockages $boxes
+  } else {
+    $property setValue $boxes
+  }
 }
 
 set rows {}

@@ -232,9 +232,6 @@ puts "eco: $mended nets over a slew or capacitance limit buffered at the driver"
 figures estimated func
 
 # legalize the new and resized cells alone
-# The placement blockages are built again for this placement, since decap removed them, and decap removes
-# them once more below.
-apply {{script} {source $script}} $flow_dir/blockages.tcl
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
