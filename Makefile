@@ -190,8 +190,8 @@ own-checks:
 	exit $$status
 
 # each own check on an input that it must reject: 2,000 sg13g2_buf_16 added (90,720 um2, 7.5% of the core less
-# the macros), the layout before decap, the layout without the decap under the placement blockages (built
-# again in it from the boxes that decap kept), one spare group removed, the placed design before the clock tree, a cut
+# the macros), the layout before decap, the layout without the decap that stands wholly under a placement
+# blockage (built again in it from the boxes that decap kept), one spare group removed, the placed design before the clock tree, a cut
 # scan chain, a control flop without its reset, a stuck memory bit, and a candidate period one cycle over the
 # bound
 own-checks-damaged:
@@ -202,7 +202,7 @@ own-checks-damaged:
 		'write_db $(checks)/6_final_with_extra_cells.odb' | openroad -no_init
 	printf '%s\n' 'read_db $(results)/6_final.odb' \
 		'foreach box [[odb::dbStringProperty_find [ord::get_db_block] placement_blockages] getValue] { odb::dbBlockage_create [ord::get_db_block] {*}$$box }' \
-		'foreach inst [[ord::get_db_block] getInsts] { if {[string match sg13g2_decap_* [[$$inst getMaster] getName]]} { set box [$$inst getBBox]; foreach blockage [[ord::get_db_block] getBlockages] { set area [$$blockage getBBox]; if {[$$box xMin] < [$$area xMax] && [$$box xMax] > [$$area xMin] && [$$box yMin] < [$$area yMax] && [$$box yMax] > [$$area yMin]} { odb::dbInst_destroy $$inst; break } } } }' \
+		'foreach inst [[ord::get_db_block] getInsts] { if {[string match sg13g2_decap_* [[$$inst getMaster] getName]]} { set box [$$inst getBBox]; foreach blockage [[ord::get_db_block] getBlockages] { set area [$$blockage getBBox]; if {[$$box xMin] >= [$$area xMin] && [$$box xMax] <= [$$area xMax] && [$$box yMin] >= [$$area yMin] && [$$box yMax] <= [$$area yMax]} { odb::dbInst_destroy $$inst; break } } } }' \
 		'write_db $(checks)/6_final_without_channel_decap.odb' | openroad -no_init
 	printf '%s\n' 'read_db $(results)/6_final.odb' \
 		'foreach inst [[ord::get_db_block] getInsts] { if {[string match spare_2_* [$$inst getName]]} { $$inst setDoNotTouch 0; foreach iterm [$$inst getITerms] { if {[$$iterm getNet] ne "NULL"} { [$$iterm getNet] setDoNotTouch 0 } }; odb::dbInst_destroy $$inst } }' \

@@ -114,7 +114,7 @@ the date at which they were written, so their checksums change with every run.
 
 .. generated checksums
 
-From route-14 at commit ae7f3ce.
+From route-15 at commit ffb0d10.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +123,17 @@ From route-14 at commit ae7f3ce.
    * - View
      - SHA-256
    * - ``build/views/pingtung_af.gds``
-     - ``6f2fadf3d38a5b33cf2803531f5ed101b9da6eea50f0889114111168b35c9ad8``
+     - ``12126b0eebac730acf46690119637c3582924f11a6b921678d0a2160cb600030``
    * - ``build/views/pingtung_af.v``
-     - ``4d56fcd7d29fa10c8e0de443ed04298d3f7ebc1dc8692ccf221aa87916c9f6ad``
+     - ``0b38b33ab7ac6f21c36c41975d838ef4e50e306af957c37e3948a5d6f5d42f7f``
    * - ``build/views/pingtung_af_pg.v``
-     - ``48133b4b55c8e902972648d46a258835af0fa2599593e4338026c5c535d66697``
+     - ``cb24086de01dfaadee60f620d9f59548bed520f55ec14a95a19d8e70925083fc``
    * - ``build/views/pingtung_af_slow.spef``
-     - ``c722726f3df8cc258bd6aa92ba354a8fe51f5bfa0b1c37da5b297dc6e16ea766``
+     - ``4eb08b2f0ddc177249ef6e11ac353682468c93787b9c3c5dd5c7222faeab83dc``
    * - ``build/views/pingtung_af_typ.spef``
-     - ``746b7d664e38e67a82086a459ef1de762dd0daa865ea8664926e954310f771a6``
+     - ``8b9c3baa58f7b351f60438e9f0ae307fd82e8d6e58ce0114f67e5b9b712e4628``
    * - ``build/views/pingtung_af_fast.spef``
-     - ``e12e78f0c2e6f182f4cd7f56d26d8160dafe8e1af9d2a5568df0297069dcf3d3``
+     - ``b1ef5262c71a347869b299f489168ab25a9dac0d05d0cfb36967bb65f1c051fd``
 
 .. end generated checksums
 
@@ -145,7 +145,7 @@ the centre of the pin along its edge, measured from the block's lower left corne
 
 .. generated pins
 
-Generated from the abstract of route-14 at commit ae7f3ce.
+Generated from the abstract of route-15 at commit ffb0d10.
 
 .. list-table::
    :header-rows: 1
@@ -182,34 +182,34 @@ Generated from the abstract of route-14 at commit ae7f3ce.
      - 723.66
      - y
    * - north
-     - ``reg_wdata[31:0]``
-     - Metal2
-     - 729.12 to 1027.68
-     - x
-   * - north
-     - ``scan_en``
-     - Metal2
-     - 739.68
-     - x
-   * - north
-     - ``scan_out[7:0]``
-     - Metal2
-     - 740.64 to 748.32
-     - x
-   * - north
-     - ``reg_rdata[31:0]``
-     - Metal2
-     - 750.24 to 1025.76
-     - x
-   * - north
      - ``reg_addr[7:0]``
      - Metal2
-     - 806.88 to 1026.72
+     - 729.12 to 860.64
+     - x
+   * - north
+     - ``reg_wdata[31:0]``
+     - Metal2
+     - 732.00 to 1027.68
      - x
    * - north
      - ``reg_we``
      - Metal2
-     - 835.68
+     - 737.76
+     - x
+   * - north
+     - ``scan_en``
+     - Metal2
+     - 742.56
+     - x
+   * - north
+     - ``scan_out[7:0]``
+     - Metal2
+     - 743.52 to 750.24
+     - x
+   * - north
+     - ``reg_rdata[31:0]``
+     - Metal2
+     - 824.16 to 1026.72
      - x
    * - north
      - ``rst_n``
@@ -234,22 +234,22 @@ Generated from the abstract of route-14 at commit ae7f3ce.
    * - north
      - ``scan_in[7:0]``
      - Metal2
-     - 990.24 to 996.96
+     - 987.36 to 995.04
      - x
    * - north
      - ``reg_ack``
      - Metal2
-     - 997.92
+     - 996.00
      - x
    * - north
      - ``test_mode``
      - Metal2
-     - 1004.64
+     - 1014.24
      - x
    * - north
      - ``reg_req``
      - Metal2
-     - 1014.24
+     - 1021.92
      - x
    * - east
      - ``m_axis_tdata[31:0]``
@@ -286,7 +286,7 @@ generated from the abstract.
 
 .. generated supply
 
-Generated from the abstract of route-14 at commit ae7f3ce.
+Generated from the abstract of route-15 at commit ffb0d10.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +418,7 @@ They are taken from the same flat timing as the models.
 
 .. generated clocks
 
-From route-14 at commit ae7f3ce.
+From route-15 at commit ffb0d10.
 
 .. list-table::
    :header-rows: 1
@@ -430,20 +430,20 @@ From route-14 at commit ae7f3ce.
      - ``clk`` memory pins, mean (ns)
      - Memory clock lead (ns)
    * - slow
-     - 1.853 / 1.994 / 2.305
-     - 0.521 / 0.573 / 0.638
-     - 1.008
-     - 0.986
+     - 1.920 / 2.070 / 2.577
+     - 0.375 / 0.409 / 0.487
+     - 1.253
+     - 0.817
    * - typ
-     - 1.176 / 1.274 / 1.481
-     - 0.340 / 0.382 / 0.425
-     - 0.695
-     - 0.579
+     - 1.218 / 1.315 / 1.657
+     - 0.240 / 0.262 / 0.315
+     - 0.852
+     - 0.463
    * - fast
-     - 0.799 / 0.869 / 1.016
-     - 0.233 / 0.272 / 0.306
-     - 0.503
-     - 0.366
+     - 0.823 / 0.893 / 1.144
+     - 0.167 / 0.180 / 0.218
+     - 0.613
+     - 0.280
 
 .. end generated clocks
 
@@ -466,7 +466,7 @@ well, and on route-trial-2 they equal those of its sign-off run.
 
 .. generated budgets
 
-From route-14 at commit ae7f3ce.
+From route-15 at commit ffb0d10.
 
 .. list-table::
    :header-rows: 1
@@ -485,51 +485,51 @@ From route-14 at commit ae7f3ce.
      - clk
      - 3.5
      - 5.195
-     - 0.139
-     - 5.056 (97%)
-     - 0.082
+     - 0.244
+     - 4.950 (95%)
+     - 0.058
    * - west
      - ``s_axis_tready``
      - clk
      - 3.5
      - 5.195
-     - 3.707
-     - 1.488 (29%)
-     - 0.332
+     - 3.266
+     - 1.929 (37%)
+     - 0.449
    * - east
      - ``m_axis_t*`` out
      - clk
      - 4.3
      - 4.395
-     - 3.168
-     - 1.227 (28%)
-     - 0.114
+     - 2.454
+     - 1.941 (44%)
+     - 0.136
    * - east
      - ``m_axis_tready``
      - clk
      - 4.3
      - 4.395
-     - 0.959
-     - 3.436 (78%)
-     - 0.294
+     - 0.520
+     - 3.875 (88%)
+     - 0.279
    * - north
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - reg_clk
      - 18
      - 22.000
-     - 18.244
-     - 3.756 (17%)
-     - 0.085
+     - 17.895
+     - 4.105 (19%)
+     - 0.128
    * - north
      - ``reg_ack``, ``reg_rdata``
      - reg_clk
      - 18
      - 22.000
-     - 20.976
-     - 1.024 (5%)
-     - 0.155
+     - 20.731
+     - 1.269 (6%)
+     - 0.161
 
-Over every path the worst setup slack is 0.139 ns at slow and the worst hold slack 0.071 ns at fast.
+Over every path the worst setup slack is 0.244 ns at slow and the worst hold slack 0.037 ns at fast.
 
 .. end generated budgets
 
@@ -544,7 +544,7 @@ difference above 2% fails ``make views``.
 
 .. generated liberty
 
-From route-14 at commit ae7f3ce.
+From route-15 at commit ffb0d10.
 
 .. list-table::
    :header-rows: 1
@@ -559,435 +559,435 @@ From route-14 at commit ae7f3ce.
    * - slow
      - setup
      - ``s_axis_tdata[0]``
-     - -0.614 / -0.599
-     - -0.614 / -0.599
+     - -1.083 / -1.054
+     - -1.083 / -1.054
      - +0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[0]``
-     - 0.692 / 0.706
-     - 0.692 / 0.706
-     - -0 ps (0.0%)
+     - 1.161 / 1.161
+     - 1.161 / 1.161
+     - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tdata[31]``
-     - -0.366 / -0.417
-     - -0.366 / -0.417
+     - -0.816 / -0.798
+     - -0.816 / -0.798
      - +0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[31]``
-     - 0.443 / 0.524
-     - 0.443 / 0.524
-     - -0 ps (0.0%)
+     - 0.894 / 0.905
+     - 0.894 / 0.905
+     - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tvalid``
-     - 0.290 / 1.498
-     - 0.290 / 1.498
-     - +0 ps (0.0%)
+     - 0.253 / 1.353
+     - 0.253 / 1.353
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tvalid``
-     - 1.062 / 1.127
-     - 1.062 / 1.127
-     - -0 ps (0.0%)
+     - 1.022 / 1.130
+     - 1.022 / 1.130
+     - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tlast``
-     - -0.145 / -0.168
-     - -0.145 / -0.168
-     - -0 ps (0.0%)
+     - -0.222 / -0.251
+     - -0.222 / -0.251
+     - +0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tlast``
-     - 1.143 / 1.164
-     - 1.143 / 1.164
-     - +0 ps (0.0%)
-   * - slow
-     - setup
-     - ``m_axis_tready``
-     - 0.823 / 0.435
-     - 0.823 / 0.435
-     - +0 ps (0.0%)
-   * - slow
-     - hold
-     - ``m_axis_tready``
-     - 0.520 / 0.812
-     - 0.520 / 0.812
+     - 1.279 / 1.269
+     - 1.279 / 1.269
      - -0 ps (0.0%)
    * - slow
      - setup
-     - ``reg_req``
-     - 2.568 / 2.448
-     - 2.568 / 2.448
-     - +0 ps (0.0%)
-   * - slow
-     - hold
-     - ``reg_req``
-     - -0.028 / -0.085
-     - -0.028 / -0.085
-     - +0 ps (0.0%)
-   * - slow
-     - setup
-     - ``reg_addr[0]``
-     - 0.511 / 0.595
-     - 0.511 / 0.595
+     - ``m_axis_tready``
+     - 1.155 / 0.778
+     - 1.155 / 0.778
      - -0 ps (0.0%)
    * - slow
      - hold
+     - ``m_axis_tready``
+     - 0.589 / 0.944
+     - 0.589 / 0.944
+     - +0 ps (0.0%)
+   * - slow
+     - setup
+     - ``reg_req``
+     - 3.074 / 2.297
+     - 3.074 / 2.297
+     - -0 ps (0.0%)
+   * - slow
+     - hold
+     - ``reg_req``
+     - -0.504 / -0.410
+     - -0.504 / -0.410
+     - -0 ps (0.0%)
+   * - slow
+     - setup
      - ``reg_addr[0]``
-     - -0.425 / -0.473
-     - -0.425 / -0.473
+     - 0.190 / 0.228
+     - 0.190 / 0.228
+     - +0 ps (0.0%)
+   * - slow
+     - hold
+     - ``reg_addr[0]``
+     - -0.105 / -0.108
+     - -0.105 / -0.108
      - +0 ps (0.0%)
    * - slow
      - setup
      - ``reg_wdata[31]``
-     - 0.220 / 0.463
-     - 0.220 / 0.463
-     - -0 ps (0.0%)
+     - 0.259 / 0.331
+     - 0.259 / 0.331
+     - +0 ps (0.0%)
    * - slow
      - hold
      - ``reg_wdata[31]``
-     - -0.090 / -0.337
-     - -0.090 / -0.337
-     - -0 ps (0.0%)
+     - -0.122 / -0.194
+     - -0.122 / -0.194
+     - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``s_axis_tready``
-     - 3.186 / 3.073
-     - 3.186 / 3.073
+     - 3.682 / 3.522
+     - 3.682 / 3.522
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[0]``
-     - 2.541 / 2.522
-     - 2.541 / 2.522
-     - -0 ps (0.0%)
+     - 2.765 / 2.739
+     - 2.765 / 2.739
+     - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[31]``
-     - 2.633 / 2.606
-     - 2.633 / 2.606
+     - 2.719 / 2.689
+     - 2.719 / 2.689
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tvalid``
-     - 2.894 / 2.836
-     - 2.894 / 2.836
+     - 3.677 / 3.494
+     - 3.677 / 3.494
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_ack``
-     - 1.265 / 1.231
-     - 1.265 / 1.231
+     - 1.374 / 1.315
+     - 1.374 / 1.315
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_rdata[0]``
-     - 1.264 / 1.234
-     - 1.264 / 1.234
-     - -0 ps (0.0%)
+     - 1.176 / 1.131
+     - 1.176 / 1.131
+     - +0 ps (0.0%)
    * - slow
      - min latency
      - ``clk``
-     - 0.934 / 0.934
-     - 0.934 / 0.934
-     - -0 ps (0.0%)
+     - 1.107 / 1.107
+     - 1.106 / 1.106
+     - +0 ps (0.0%)
    * - slow
      - max latency
      - ``clk``
-     - 2.305 / 2.305
-     - 2.305 / 2.305
+     - 2.577 / 2.577
+     - 2.577 / 2.577
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[0]``
-     - -0.451 / -0.438
-     - -0.451 / -0.438
+     - -0.708 / -0.686
+     - -0.709 / -0.686
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[0]``
-     - 0.495 / 0.501
-     - 0.495 / 0.501
-     - -0 ps (0.0%)
+     - 0.752 / 0.749
+     - 0.752 / 0.749
+     - +0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[31]``
-     - -0.356 / -0.386
-     - -0.356 / -0.386
-     - +0 ps (0.0%)
+     - -0.560 / -0.544
+     - -0.560 / -0.544
+     - -0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[31]``
-     - 0.400 / 0.448
-     - 0.400 / 0.448
+     - 0.604 / 0.607
+     - 0.604 / 0.607
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tvalid``
-     - 0.102 / 0.771
-     - 0.102 / 0.771
-     - +0 ps (0.0%)
-   * - typ
-     - hold
-     - ``s_axis_tvalid``
-     - 0.696 / 0.746
-     - 0.696 / 0.746
-     - -0 ps (0.0%)
-   * - typ
-     - setup
-     - ``s_axis_tlast``
-     - -0.145 / -0.161
-     - -0.144 / -0.161
-     - +0 ps (0.0%)
-   * - typ
-     - hold
-     - ``s_axis_tlast``
-     - 0.742 / 0.760
-     - 0.742 / 0.760
-     - -0 ps (0.0%)
-   * - typ
-     - setup
-     - ``m_axis_tready``
-     - 0.395 / 0.187
-     - 0.395 / 0.187
-     - -0 ps (0.0%)
-   * - typ
-     - hold
-     - ``m_axis_tready``
-     - 0.406 / 0.556
-     - 0.406 / 0.556
-     - -0 ps (0.0%)
-   * - typ
-     - setup
-     - ``reg_req``
-     - 1.446 / 1.490
-     - 1.446 / 1.490
-     - +0 ps (0.0%)
-   * - typ
-     - hold
-     - ``reg_req``
-     - 0.013 / -0.030
-     - 0.013 / -0.030
-     - +0 ps (0.2%)
-   * - typ
-     - setup
-     - ``reg_addr[0]``
-     - 0.282 / 0.335
-     - 0.282 / 0.335
-     - -0 ps (0.0%)
-   * - typ
-     - hold
-     - ``reg_addr[0]``
-     - -0.232 / -0.266
-     - -0.232 / -0.266
-     - +0 ps (0.0%)
-   * - typ
-     - setup
-     - ``reg_wdata[31]``
-     - 0.093 / 0.240
-     - 0.093 / 0.240
-     - -0 ps (0.0%)
-   * - typ
-     - hold
-     - ``reg_wdata[31]``
-     - -0.016 / -0.170
-     - -0.016 / -0.170
+     - 0.088 / 0.689
+     - 0.088 / 0.689
      - -0 ps (0.1%)
    * - typ
+     - hold
+     - ``s_axis_tvalid``
+     - 0.672 / 0.750
+     - 0.672 / 0.750
+     - -0 ps (0.0%)
+   * - typ
+     - setup
+     - ``s_axis_tlast``
+     - -0.166 / -0.186
+     - -0.166 / -0.186
+     - +0 ps (0.0%)
+   * - typ
+     - hold
+     - ``s_axis_tlast``
+     - 0.800 / 0.800
+     - 0.800 / 0.800
+     - +0 ps (0.0%)
+   * - typ
+     - setup
+     - ``m_axis_tready``
+     - 0.592 / 0.383
+     - 0.592 / 0.383
+     - -0 ps (0.0%)
+   * - typ
+     - hold
+     - ``m_axis_tready``
+     - 0.442 / 0.618
+     - 0.442 / 0.618
+     - +0 ps (0.0%)
+   * - typ
+     - setup
+     - ``reg_req``
+     - 1.758 / 1.311
+     - 1.758 / 1.311
+     - +0 ps (0.0%)
+   * - typ
+     - hold
+     - ``reg_req``
+     - -0.292 / -0.240
+     - -0.292 / -0.240
+     - -0 ps (0.0%)
+   * - typ
+     - setup
+     - ``reg_addr[0]``
+     - 0.105 / 0.135
+     - 0.105 / 0.135
+     - +0 ps (0.0%)
+   * - typ
+     - hold
+     - ``reg_addr[0]``
+     - -0.056 / -0.066
+     - -0.056 / -0.066
+     - -0 ps (0.0%)
+   * - typ
+     - setup
+     - ``reg_wdata[31]``
+     - 0.140 / 0.191
+     - 0.140 / 0.191
+     - +0 ps (0.0%)
+   * - typ
+     - hold
+     - ``reg_wdata[31]``
+     - -0.061 / -0.114
+     - -0.061 / -0.114
+     - +0 ps (0.0%)
+   * - typ
      - clock to output
      - ``s_axis_tready``
-     - 2.002 / 1.915
-     - 2.002 / 1.915
+     - 2.280 / 2.159
+     - 2.280 / 2.159
      - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.599 / 1.585
-     - 1.599 / 1.585
+     - 1.729 / 1.710
+     - 1.729 / 1.710
      - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.649 / 1.629
-     - 1.649 / 1.629
+     - 1.705 / 1.684
+     - 1.705 / 1.684
      - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tvalid``
-     - 1.802 / 1.760
-     - 1.802 / 1.760
+     - 2.255 / 2.124
+     - 2.255 / 2.124
      - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_ack``
-     - 0.808 / 0.783
-     - 0.807 / 0.783
-     - +0 ps (0.0%)
+     - 0.842 / 0.799
+     - 0.842 / 0.799
+     - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_rdata[0]``
-     - 0.809 / 0.786
-     - 0.809 / 0.786
+     - 0.729 / 0.694
+     - 0.729 / 0.694
      - +0 ps (0.0%)
    * - typ
      - min latency
      - ``clk``
-     - 0.652 / 0.652
-     - 0.652 / 0.652
-     - -0 ps (0.0%)
+     - 0.742 / 0.742
+     - 0.742 / 0.742
+     - +0 ps (0.1%)
    * - typ
      - max latency
      - ``clk``
-     - 1.481 / 1.481
-     - 1.481 / 1.481
-     - -0 ps (0.0%)
+     - 1.657 / 1.657
+     - 1.657 / 1.657
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tdata[0]``
-     - -0.337 / -0.335
-     - -0.337 / -0.335
+     - -0.484 / -0.481
+     - -0.484 / -0.481
      - +0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[0]``
-     - 0.364 / 0.371
-     - 0.364 / 0.371
+     - 0.511 / 0.518
+     - 0.511 / 0.518
      - -0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tdata[31]``
-     - -0.320 / -0.337
-     - -0.320 / -0.337
-     - -0 ps (0.0%)
+     - -0.404 / -0.400
+     - -0.404 / -0.400
+     - +0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[31]``
-     - 0.347 / 0.373
-     - 0.347 / 0.373
-     - +0 ps (0.0%)
+     - 0.431 / 0.436
+     - 0.431 / 0.436
+     - -0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tvalid``
-     - -0.024 / 0.416
-     - -0.024 / 0.416
-     - +0 ps (0.2%)
+     - -0.032 / 0.370
+     - -0.032 / 0.370
+     - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tvalid``
-     - 0.500 / 0.524
-     - 0.500 / 0.524
-     - +0 ps (0.0%)
+     - 0.490 / 0.529
+     - 0.490 / 0.529
+     - -0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tlast``
-     - -0.147 / -0.155
-     - -0.147 / -0.155
+     - -0.161 / -0.170
+     - -0.161 / -0.170
      - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tlast``
-     - 0.529 / 0.538
-     - 0.529 / 0.538
-     - -0 ps (0.0%)
+     - 0.554 / 0.552
+     - 0.554 / 0.552
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``m_axis_tready``
-     - 0.175 / 0.041
-     - 0.175 / 0.041
+     - 0.295 / 0.161
+     - 0.295 / 0.161
+     - -0 ps (0.0%)
+   * - fast
+     - hold
+     - ``m_axis_tready``
+     - 0.328 / 0.451
+     - 0.328 / 0.452
+     - -0 ps (0.0%)
+   * - fast
+     - setup
+     - ``reg_req``
+     - 1.041 / 0.776
+     - 1.041 / 0.776
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``reg_req``
+     - -0.181 / -0.141
+     - -0.181 / -0.141
+     - +0 ps (0.0%)
+   * - fast
+     - setup
+     - ``reg_addr[0]``
+     - 0.063 / 0.074
+     - 0.063 / 0.074
+     - +0 ps (0.1%)
+   * - fast
+     - hold
+     - ``reg_addr[0]``
+     - -0.031 / -0.035
+     - -0.031 / -0.035
      - -0 ps (0.1%)
    * - fast
-     - hold
-     - ``m_axis_tready``
-     - 0.314 / 0.422
-     - 0.314 / 0.422
-     - +0 ps (0.0%)
-   * - fast
      - setup
-     - ``reg_req``
-     - 0.924 / 0.914
-     - 0.924 / 0.914
-     - +0 ps (0.0%)
-   * - fast
-     - hold
-     - ``reg_req``
-     - 0.030 / 0.005
-     - 0.030 / 0.005
-     - -0 ps (0.4%)
-   * - fast
-     - setup
-     - ``reg_addr[0]``
-     - 0.170 / 0.187
-     - 0.170 / 0.187
-     - +0 ps (0.0%)
-   * - fast
-     - hold
-     - ``reg_addr[0]``
-     - -0.138 / -0.148
-     - -0.138 / -0.148
+     - ``reg_wdata[31]``
+     - 0.084 / 0.101
+     - 0.084 / 0.101
      - -0 ps (0.0%)
    * - fast
-     - setup
-     - ``reg_wdata[31]``
-     - 0.040 / 0.108
-     - 0.040 / 0.108
-     - +0 ps (0.0%)
-   * - fast
      - hold
      - ``reg_wdata[31]``
-     - 0.011 / -0.068
-     - 0.011 / -0.068
-     - -0 ps (0.4%)
+     - -0.034 / -0.056
+     - -0.034 / -0.056
+     - +0 ps (0.1%)
    * - fast
      - clock to output
      - ``s_axis_tready``
-     - 1.323 / 1.281
-     - 1.323 / 1.281
+     - 1.486 / 1.427
+     - 1.486 / 1.427
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.074 / 1.067
-     - 1.074 / 1.067
+     - 1.150 / 1.140
+     - 1.150 / 1.140
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.100 / 1.091
-     - 1.100 / 1.091
-     - +0 ps (0.0%)
-   * - fast
-     - clock to output
-     - ``m_axis_tvalid``
-     - 1.194 / 1.173
-     - 1.194 / 1.173
-     - +0 ps (0.0%)
-   * - fast
-     - clock to output
-     - ``reg_ack``
-     - 0.548 / 0.536
-     - 0.548 / 0.536
+     - 1.140 / 1.129
+     - 1.140 / 1.129
      - -0 ps (0.0%)
    * - fast
      - clock to output
+     - ``m_axis_tvalid``
+     - 1.457 / 1.393
+     - 1.457 / 1.393
+     - -0 ps (0.0%)
+   * - fast
+     - clock to output
+     - ``reg_ack``
+     - 0.541 / 0.519
+     - 0.541 / 0.519
+     - +0 ps (0.0%)
+   * - fast
+     - clock to output
      - ``reg_rdata[0]``
-     - 0.548 / 0.536
-     - 0.548 / 0.536
+     - 0.475 / 0.459
+     - 0.475 / 0.459
      - +0 ps (0.0%)
    * - fast
      - min latency
      - ``clk``
-     - 0.475 / 0.475
-     - 0.475 / 0.475
-     - +0 ps (0.0%)
+     - 0.526 / 0.526
+     - 0.526 / 0.526
+     - +0 ps (0.1%)
    * - fast
      - max latency
      - ``clk``
-     - 1.016 / 1.016
-     - 1.016 / 1.016
-     - -0 ps (0.0%)
+     - 1.144 / 1.144
+     - 1.144 / 1.144
+     - +0 ps (0.0%)
 
 Every figure agrees within 2% or 1 ps.
 

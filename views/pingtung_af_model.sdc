@@ -60,8 +60,9 @@ set_max_delay -ignore_clock_latency $crossing_delay -from $held_response -to [ge
 set_false_path -hold -from $held_response -to [get_clocks reg_clk]
 
 # asynchronous resets
-# Both resets assert asynchronously and are released through a synchronizer in each domain that they reach,
-# so only a bound on their wires is kept.
+# Both reset pins reach only the reset pins of the reset synchronizers, which assert at once and release on the
+# clock of their domain, so only a bound on their wires is kept. A reset state carried into the other domain
+# is a register output there and is timed as such.
 set_max_delay -ignore_clock_latency $crossing_delay -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

@@ -24,8 +24,8 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-set core_reference [list -clock clk -reference_pin [get_pins {u_datapath.lane[0].u_lane.imag_high[11]$_DFF_PN0_/CLK}]]
-set port_reference [list -clock reg_clk -reference_pin [get_pins {u_reg_port.reg_rdata[27]$_DFFE_PN0P_/CLK}]]
+set core_reference [list -clock clk -reference_pin [get_pins {u_datapath.u_golden.next_high[20]$_DFFE_PN0P_/CLK}]]
+set port_reference [list -clock reg_clk -reference_pin [get_pins {u_reg_port.hold_wdata[15]$_DFFE_PP_/CLK}]]
 
 # west edge, spectrum input
 set west_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
@@ -90,7 +90,8 @@ set_max_delay -ignore_clock_latency $crossing_delay -from $held_response -to [ge
 set_false_path -hold -from $held_response -to [get_clocks reg_clk]
 
 # asynchronous resets
-# Both resets assert asynchronously and are released through a synchronizer in each domain that they reach,
-# so only a bound on their wires is kept.
+# Both reset pins reach only the reset pins of the reset synchronizers, which assert at once and release on the
+# clock of their domain, so only a bound on their wires is kept. A reset state carried into the other domain
+# is a register output there and is timed as such.
 set_max_delay -ignore_clock_latency $crossing_delay -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
