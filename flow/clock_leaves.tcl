@@ -5,6 +5,25 @@
 # also gives it the same depth as the registers around it.
 set block [ord::get_db_block]
 set moved 0
+
+proc nearest_leaf {buffers x y with_room} {
+  set best ""
+  set best_distance 0
+  foreach entry $buffers {
+    lassign $entry buffer output
+    if {$with_room && [llength [$output getITerms]] > 8} {
+      continue
+    }
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $entry
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -43,23 +62,12 @@ foreach net [$block getNets] {
 
   foreach register $registers {
     lassign [[$register getInst] getLocation] x y
-    set best ""
-    set best_distance 0
-    foreach entry $buffers {
-      lassign $entry buffer output
-      if {[llength [$output getITerms]] > 8} {
-        continue
-      }
-      lassign [$buffer getLocation] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $entry
-        set best_distance $distance
-      }
-    }
+    set best [nearest_leaf $buffers $x $y 1]
+
+    # with every leaf full the nearest one takes the register, and the fanout split below clones it
     if {$best eq ""} {
-      puts "clock leaves: no buffer with room for [[$register getInst] getName]"
-      continue
+      set best [nearest_leaf $buffers $x $y 0]
+      puts "clock leaves: [[$register getInst] getName] joins a full leaf"
     }
     $register disconnect
     $register connect [lindex $best 1]
