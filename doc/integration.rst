@@ -372,13 +372,13 @@ only sources.
      - Limit
      - Run
    * - ``VDD``
-     - 0.41% (4.91 mV)
+     - 0.37% (4.40 mV)
      - 1.6%
-     - route-14, sign-off run at 55.2 mW over the search loop
+     - route-15, sign-off run at 56.4 mW over the search loop
    * - ``VSS``
-     - 0.41% (4.88 mV)
+     - 0.37% (4.43 mV)
      - 1.6%
-     - route-14, sign-off run at 55.2 mW over the search loop
+     - route-15, sign-off run at 56.4 mW over the search loop
 
 Clocks and resets
 =================
@@ -1161,18 +1161,19 @@ Fill and density
 The flow places decap and fill cells in every row gap, and ``scripts/fill.py`` adds
 metal, Activ and top-metal fill to the GDS on the fill datatype, in 80 um tiles, as the
 Pingtung-AF specification gives in section Fill and density. The sign-off DRC run of
-route-14 found no fault on the filled GDS, the density rules and the kit's extra rules
+route-15 found no fault on the filled GDS, the density rules and the kit's extra rules
 included, with the memories' own shapes counted.
 
 Open items
 ==========
 
-The views are those of route-14, the candidate for release 1.1. ``signoff run`` on its
-layout ends SIGNOFF PASS, with setup at slow met by 0.135 ns, hold at fast by 0.072 ns
-and the worst clock-pin slew at typical at 91.7 ps. Its spare groups take 2.04% of the
-cell area against the specification's 2%, so it is not released, and a rebuild with a
-smaller spare grid follows. Release 1.0's views are those of commit 409ef5a. The misses
-that the verification notes list are summarized in the release notes.
+The views are those of route-15, the candidate for release 1.1. ``signoff run`` on its
+layout ends SIGNOFF PASS, with setup at slow met by 0.244 ns, hold at fast by 0.037 ns
+and the worst clock-pin slew at typical at 116.8 ps. At the slow corner two registers
+take the clock 0.403 and 0.308 ns ahead of the registers' mean, against the 0.3 ns that
+the memory clock lead check allows, so it is not released, and a rebuild with a mended
+tree step follows. Release 1.0's views are those of commit 409ef5a. The misses that the
+verification notes list are summarized in the release notes.
 
 Restrictions
 ============

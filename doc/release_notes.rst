@@ -5,20 +5,37 @@ Pingtung-AF release notes
 Release 1.1 (not yet released)
 ==============================
 
-Release 1.1 recovers area and power at the outline of 1.0. Its candidate layout, run
-route-14, is ``make signoff`` of commit ae7f3ce in a clean clone with an empty HOME, with
-its views committed at 1d15857 and its sign-off record at fc1f6ee. ``signoff run`` on
-that layout ends SIGNOFF PASS, but the spare groups take 2.04% of the cell area against
-the specification's 2%, so the own spare check fails and route-14 is not released. The
-spare grid has been changed to fit (9 by 5 points, 101 groups on route-14's floorplan),
-and 1.1 is released once a rebuild with it passes every check.
+Release 1.1 recovers area and power at the outline of 1.0 and mends three faults of 1.0.
+Its candidate layout, run route-15, is ``make signoff`` of commit ffb0d10 in a clean
+clone with an empty HOME, with the views of the same layout committed at d78add0.
+``signoff run`` on that layout ends SIGNOFF PASS, but the own memory clock lead check
+fails at the slow corner, where two registers take the clock 0.403 and 0.308 ns ahead of
+the registers' mean against 0.3 ns. Route-15 is therefore not released. The tree step has
+been changed to fit (2960e55), and 1.1 is released once a rebuild with it passes every
+check.
 
 Changes from 1.0
 ----------------
 
-The function, the RTL, the testbench, the outline, the macros and their placement, the
-clocks and every constraint and limit are those of 1.0. The changes are in the flow:
+The outline, the macros and their placement, the clocks and every limit are those of
+1.0. The function changes only where the three mends below change it.
 
+* A reset of one domain at the edge at which the register port takes a transfer or
+  raises ``reg_ack`` could split the port's registers and hang the port under a held
+  request. The port's state is now one-hot with idle as none. Only ``req_int`` and
+  ``reg_ack`` read the core's reset state directly, one flop each, every other decision
+  reads a copy synchronized for both edges, and a transfer whose acknowledge a core reset
+  held back closes with ``reg_rdata`` 0. The core's step out of idle reads a synchronized
+  copy of the port's reset state. After a reset ends, the port takes its first request at
+  the fifth ``reg_clk`` edge in place of the third, and after ``reg_rst_n`` asserts the
+  core can still take a request up to its third ``clk`` edge.
+* STATUS could show INPUT_IDLE set with FRAMING_ERROR clear in the cycle after a framing
+  error. FRAMING_ERROR now shows the error in that cycle, and a clear decided then clears
+  it.
+* Decap now fills the rows under the placement blockages as well (37,231 decap cells in
+  place of 27,696 on route-14), and its check counts only cells and macros as occupied.
+  The blockages are removed ahead of the detailed route, and the ECO legalizes without
+  them.
 * The register clock tree is built from ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8``
   branches with a buffer every 200 um, sized after the tree to a slew of 0.15 ns at
   slow, without dummy loads, in place of 953 ``sg13g2_buf_16``.
@@ -29,40 +46,47 @@ clocks and every constraint and limit are those of 1.0. The changes are in the f
 * Slew and capacitance margins are 18% and 17%, from the measured spread of extraction
   over the global route's estimate.
 * The memory clock branch is set to 0.95 ns at the tree stage for the faster tree.
-* The spare grid is 9 by 5 points in place of 10 by 7 (after route-14).
+* The spare grid is 9 by 5 points in place of 10 by 7.
 * The GDS and the SPEF are written without dates.
+* The testbench has a ninth run, ``reset_edges``, and the reset skew test runs in
+  continuous integration.
 
-.. list-table:: Route-14 against release 1.0 (route-12)
+.. list-table:: Route-15 against release 1.0 (route-12)
    :header-rows: 1
 
    * - Figure
      - 1.0
-     - route-14
+     - route-15
    * - standard cells over the core less the macros
      - 57.86%
-     - 53.86%
+     - 54.52%
    * - power over the search loop, typical
      - 67.25 mW
-     - 55.15 mW
+     - 56.36 mW
    * - of which the clock network
      - 20.80 mW
-     - 9.94 mW
+     - 10.54 mW
    * - setup before the ECO, slow
      - -2.080 ns
-     - +0.137 ns
+     - +0.246 ns
    * - setup and hold at sign-off
      - +0.025 ns, +0.053 ns
-     - +0.135 ns, +0.072 ns
+     - +0.244 ns, +0.037 ns
    * - global route overflow
      - six tiles over by one track
      - none
    * - spare groups
      - 1.90% of the cell area
-     - 2.04% (not met)
+     - 1.87%
+   * - decap cells
+     - 23,769, none under the placement blockages
+     - 37,231
+   * - earliest register ahead of the mean, slow
+     - within 0.3 ns
+     - 0.403 ns (not met)
 
-The checksums of the GDS and the SPEF in the integration notes are those of route-14's
-files, which carry no dates. Filled and extracted a second time from the same layout,
-they came out equal byte for byte.
+The checksums of the GDS and the SPEF in the integration notes are those of route-15's
+files, which carry no dates.
 
 Release 1.0
 ===========

@@ -802,7 +802,8 @@ The tree builder leaves some registers on branch nets that also feed the next le
 buffers, and some leaf buffers of the gated branches far from their registers. Both
 give a clock slew above the 150 ps allowed at the typical corner. After the tree is
 built, each such register moves to the nearest leaf buffer on its net that has room
-under the fanout limit of 8, and each leaf buffer more than 50 um from its registers'
+under the fanout limit of 8, or to the nearest one when every leaf is full, since the
+fanout split then clones that leaf. Each leaf buffer more than 50 um from its registers'
 centre moves to that centre.
 
 Spare groups and decap
@@ -822,8 +823,8 @@ within the specification's 150 um. The channels need groups of their own, becaus
 west and east ends lie 200 um or more from the strips and the band. The run records give
 the number of groups and their share of the cell area, which the specification holds to
 2%. Most groups are those added beside the macros, so a finer grid buys little coverage:
-a grid of 10 by 7 needed 109 groups, 2.04% of release 1.1's cell area, and 9 by 5 needs
-101.
+a grid of 10 by 7 needed 109 groups, 2.04% of route-14's cell area, and 9 by 5 needs
+101, 1.87% of route-15's.
 
 Decap cells go into every row gap of at least 1.92 um (the smallest decap cell) before
 detailed routing, the rows under the placement blockages included, and plain fill takes

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per decisive run. ``runs/signoff.csv`` holds the main figures of the sign-off run
-on route-12 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
+on route-15 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
 except where a row says otherwise.
 
 .. list-table::
@@ -548,3 +548,43 @@ except where a row says otherwise.
      - n/a
      - n/a
      - route-14
+   * - route-15, first attempt
+     - c1cdd80, clean clone, ``make signoff``
+     - global route (stopped in the detailed route for the FRAMING_ERROR clear)
+     - -0.261 (global route estimate)
+     - -0.555
+     - -0.210
+     - 0
+     - n/a
+     - n/a
+     - route-15
+   * - route-15a
+     - 9f69b44, clean clone, ``make signoff``; ECO, final stage, GDS and views again with ffb0d10's flow
+     - first ECO round failed on rebuilt blockages; then views and a whole sign-off run (rebuilt and record fail, as expected before the views are committed)
+     - +0.244 (sign-off, func); +0.246 before the ECO
+     - 0
+     - +0.037 (sign-off, fast)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 0.658 (54.52% of core less macros)
+     - route-15
+   * - cts-8
+     - 2960e55 on route-15's placement, four threads
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a (earliest register 0.158 ns ahead of the mean on placement parasitics, 0.180 before)
+     - route-15
+   * - route-15
+     - ffb0d10, clean clone, ``make signoff``, with route-15a's views committed at d78add0 and pulled in during its ECO
+     - ECO, fill, GDS, views, whole sign-off run (SIGNOFF PASS), own checks (the slow clock lead check fails on two early registers), final-netlist simulations
+     - +0.244 (sign-off, func); +0.246 before the ECO
+     - 0 (sign-off, func)
+     - +0.037 (sign-off, fast)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 0.658 (54.52% of core less macros)
+     - route-15
