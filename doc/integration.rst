@@ -1057,7 +1057,7 @@ holds flops of one clock domain:
 
 .. generated chains
 
-Traced in the netlist of route-14 at commit ae7f3ce.
+Traced in the netlist of route-15 at commit ffb0d10.
 
 .. list-table::
    :header-rows: 1
@@ -1073,11 +1073,11 @@ Traced in the netlist of route-14 at commit ae7f3ce.
      - as shifted in
    * - ``scan_in[1]`` to ``scan_out[1]``
      - clk
-     - 471
+     - 474
      - as shifted in
    * - ``scan_in[2]`` to ``scan_out[2]``
      - clk
-     - 472
+     - 470
      - as shifted in
    * - ``scan_in[3]`` to ``scan_out[3]``
      - clk
@@ -1089,7 +1089,7 @@ Traced in the netlist of route-14 at commit ae7f3ce.
      - as shifted in
    * - ``scan_in[5]`` to ``scan_out[5]``
      - clk
-     - 471
+     - 472
      - as shifted in
    * - ``scan_in[6]`` to ``scan_out[6]``
      - clk
@@ -1136,7 +1136,7 @@ modelled.
 
 .. generated simulations
 
-From route-14 at commit ae7f3ce.
+From route-15 at commit ffb0d10.
 
 .. list-table::
    :header-rows: 1
@@ -1145,13 +1145,13 @@ From route-14 at commit ae7f3ce.
    * - Simulation
      - Result
    * - memory BIST, slow
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 45616 cells and 103950 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 7 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 236 wire delays to antenna diodes left out, 8 probed transitions as annotated (602 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46126 cells and 104494 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 1 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 244 wire delays to antenna diodes left out, 8 probed transitions as annotated (1016 s)
    * - memory BIST, fast
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 45616 cells and 103950 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 1 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 236 wire delays to antenna diodes left out, 8 probed transitions as annotated (463 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46126 cells and 104494 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 244 wire delays to antenna diodes left out, 8 probed transitions as annotated (1035 s)
    * - scan shift, slow
-     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 45606 cells and 103950 wire delays from pingtung_af_slow.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 236 wire delays to antenna diodes left out, 4 probed transitions as annotated, 542 s
+     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46116 cells and 104494 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 244 wire delays to antenna diodes left out, 4 probed transitions as annotated, 1019 s
    * - scan shift, fast
-     - PASS  scan shift: 8 chains, 3385 flops, traced and observed lengths 471 471 472 471 472 471 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 536 shift cycles, 45606 cells and 103950 wire delays from pingtung_af_fast.sdf, 10496 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 236 wire delays to antenna diodes left out, 4 probed transitions as annotated, 587 s
+     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46116 cells and 104494 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 244 wire delays to antenna diodes left out, 4 probed transitions as annotated, 1002 s
 
 .. end generated simulations
 

@@ -132,6 +132,13 @@ join a leaf, three leaves are cloned in place of one, and on placement parasitic
 earliest register is 0.158 ns ahead of the mean in place of 0.180 ns. The routed layout
 with that change has not been built.
 
+BIST and scan shift on the final netlist pass with the slow and the fast delays. They were
+run beside ``make signoff``'s own sequential runs, with the same scripts, netlist and SDF,
+four at once, and their results are the ones in the integration notes. Every own check
+rejected its damaged input, the new decap input among them (1,332 gaps). ``make signoff``
+stops its own-check step after the failing check, so ``make own-checks-damaged`` was run by
+hand in the clone.
+
 Reproducibility
 ---------------
 

@@ -7,76 +7,87 @@ and sums the image intensity squared. A golden-section search over the rate retu
 best rate and its metric. The block is one flat level, `pingtung_af`, in IHP SG13G2 at
 115 MHz, with two lanes and ten SRAM macros.
 
-![Layout of run route-14, commit ae7f3ce](runs/route-14.png)
+![Layout of run route-15, commit ffb0d10](runs/route-15.png)
 
 **Status: release 1.0 signed off; release 1.1 not yet released.** Release 1.0 is the
 layout of run route-12 (commit 7a1dd8f, views at 409ef5a), signed off with SIGNOFF PASS
-and every own check passing. Release 1.1 recovers area and power at the same outline:
-its candidate, run route-14 (`make signoff` of commit ae7f3ce in a clean clone with an
-empty HOME, then `signoff run --record` on the same layout with its views committed at
-1d15857), ends SIGNOFF PASS, as does `signoff run --release` on it, and brings the standard cells to 53.86% of the core less the
-macros, but its spare groups take 2.04% of the cell area against 2%. The spare grid is
-changed to fit (9 by 5 points, judged at placement and global route) and the layout has to be rebuilt
-with it before 1.1 is released. The figures below come from route-14 and route-12.
+and every own check passing. Release 1.1 recovers area and power at the same outline and
+mends three faults of 1.0: a reset of one domain at a register transfer's edge could hang
+the register port, STATUS could show a framing error's dropped block one cycle before
+FRAMING_ERROR, and no decap went into the rows under the placement blockages. Its
+candidate, run route-15 (`make signoff` of commit ffb0d10 in a clean clone with an empty
+HOME, with the views of the same layout committed at d78add0 and pulled in before its
+sign-off step), ends SIGNOFF PASS, but the own memory clock lead check fails at the slow
+corner: two registers take the clock 0.403 and 0.308 ns ahead of the registers' mean,
+against 0.3 ns. The clock tree step is changed to fit (2960e55, judged at the tree stage),
+and the layout has to be rebuilt with it before 1.1 is released. `signoff run --release`
+was not run on route-15. The figures below come from route-15's sign-off run and own
+checks and from route-12.
 
 Release 1.1 builds the clock tree from `sg13g2_buf_4` leaves and `sg13g2_buf_8`
 branches sized to their load in place of 953 `sg13g2_buf_16`, shares tie cells between
 nearby pins, and keeps the global route's repair in the database it writes, so the
-routed layout needs almost nothing from the ECO. The function, outline, macros, clocks,
+routed layout needs almost nothing from the ECO. The outline, macros, clocks,
 uncertainty, OCV and limits are those of 1.0.
 
 ## Targets
 
-| Target | Specification | route-14 (1.1 candidate) | Met | route-12 (release 1.0) |
+| Target | Specification | route-15 (1.1 candidate) | Met | route-12 (release 1.0) |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | setup +0.135 ns in func and bist; +0.137 ns before the ECO | yes | +0.025 ns; -2.080 ns on 200 endpoints before the ECO |
-| Hold, slow and fast | no violation | +0.072 ns at worst (fast), every mode and corner | yes | +0.053 ns |
-| Macro clock lead | about 1.0 ns slow, 0.45 ns fast | 0.972 ns slow, 0.426 ns fast | yes | 1.020 ns, 0.454 ns |
-| Clock slew at typical | 150 ps at registers | 91.7 ps at worst, 0 of 3,385 pins over | yes | 87.6 ps |
+| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | setup +0.244 ns in func and bist; +0.246 ns before the ECO | yes | +0.025 ns; -2.080 ns on 200 endpoints before the ECO |
+| Hold, slow and fast | no violation | +0.037 ns at worst (fast), every mode and corner | yes | +0.053 ns |
+| Macro clock lead | about 1.0 ns slow, 0.45 ns fast, every register within 0.3 ns of the registers' mean | 0.860 ns slow, 0.383 ns fast; two registers 0.403 and 0.308 ns early at slow | no | 1.020 ns, 0.454 ns |
+| Clock slew at typical | 150 ps at registers | 116.8 ps at worst, 0 of 3,387 pins over | yes | 87.6 ps |
 | Slew and capacitance | the libraries' limits, 64 fF on memory outputs | met at every corner | yes | met |
 | Routing | no overflow, no violation | no global-route overflow, router violations 0 | yes | six tiles over by one track in the global route (not met), router violations 0 |
 | Search turnaround | at most 12 cycles | 8 cycles | yes | 8 cycles |
 | Candidate period | at most 4,128 cycles at two lanes | 4,111 cycles | yes | 4,111 cycles |
-| Utilization | 56% (cells over core less macros) | 53.86% | yes | 57.86% (over) |
+| Utilization | 56% (cells over core less macros) | 54.52% | yes | 57.86% (over) |
 | Outline | rectangle near 1.5:1, die area at most 2,072,000 um2 | core 1,737.60 x 1,156.68 um, die 1,756.80 x 1,179.36 um (2,071,900 um2), unchanged | yes | the same |
-| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 46,598 | yes, as corrected | 48,751 |
-| Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.41% on VDD and on VSS (4.91 mV) at 55.2 mW | yes | 0.40% and 0.43% at 67.3 mW |
-| Power over the search loop, typical | reported | 55.15 mW, clock network 9.94 mW (18%) | reported | 67.25 mW, clock network 20.80 mW (31%) |
+| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 47,112 | yes, as corrected | 48,751 |
+| Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.37% on VDD and on VSS (4.43 mV) at 56.4 mW | yes | 0.40% and 0.43% at 67.3 mW |
+| Power over the search loop, typical | reported | 56.36 mW, clock network 10.54 mW (19%) | reported | 67.25 mW, clock network 20.80 mW (31%) |
 | Antennas | none | none | yes | none |
 | Fill, DRC, LVS | clean on the filled GDS | clean with the kit's extra rules, density rules met | yes | clean |
-| Decap | every row gap wide enough | no gap left, 27,696 decap cells | yes | 23,769 decap cells |
-| Spares | within 150 um, at most 2% of cell area | 140.4 um, 2.04% (109 groups) | no | 140.4 um, 1.90% |
+| Decap | every row gap wide enough, the rows under placement blockages included | no gap left, 37,231 decap cells | yes | 23,769 decap cells, none under the blockages (not met) |
+| Spares | within 150 um, at most 2% of cell area | 142.7 um, 1.87% (101 groups) | yes | 140.4 um, 1.90% |
 | Final-netlist simulations | BIST and scan shift pass | BIST and scan shift pass at slow and fast | yes | pass at slow and fast |
 
 ## Closed and open
 
-Closed (release 1.0, and for 1.1 on route-14 unless the open items say otherwise): the specification and interface ([doc/](doc/)), the bit-exact model and its
-cases, the full-size RTL (frozen), the testbench (eight runs passing, coverage and
-mutant bars met, all three in CI, and locked with its cases at release 1.0), the memory
-fault test and the bound assertions (in CI), constraints for the `func`, `bist` and
-`shift` modes with every clock-domain crossing listed by scheme, the derived outline,
-the clock tree sized to its load and the shared tie cells, a global route without
-overflow, a clean detailed route with antenna repair, the post-route ECO stage with its
-clock moves, setup and hold in every mode and corner, the project's own fill, a clean
-DRC (with the kit's extra rules) and LVS of the filled GDS, slew and capacitance, the
-clock-pin slew at typical, the macro clock lead, the drop, spare coverage, utilization
-within the 56% planned, the floorplan and scan-chain check in CI, the hand-off views
-(`make views`, held by sign-off's rebuilt check, with a GDS and SPEF that carry no
-dates and came out byte for byte the same when written again from route-14's layout), and BIST and scan shift on the final netlist with
-back-annotated delays at slow and fast. Each own script is seen to fail on a bad input
+Closed (release 1.0, and for 1.1 on route-15 unless the open items say otherwise): the
+specification and interface ([doc/](doc/)), the bit-exact model and its cases, the
+full-size RTL with the register crossing, STATUS and framing-clear mends, the testbench
+(nine runs passing, coverage and mutant bars met, all in CI), the memory fault test, the
+reset skew test and the bound assertions (in CI), constraints for the `func`, `bist` and
+`shift` modes with every clock-domain crossing listed by scheme, the derived outline, the
+clock tree sized to its load and the shared tie cells, a global route without overflow,
+a clean detailed route with antenna repair, decap in every row gap including those under
+the placement blockages, the post-route ECO stage, setup and hold in every mode and
+corner, the project's own fill, a clean DRC (with the kit's extra rules) and LVS of the
+filled GDS, slew and capacitance, the clock-pin slew at typical, the drop, spare coverage
+and share, utilization within the 56% planned, the floorplan and scan-chain check in CI,
+the hand-off views (`make views`, held by sign-off's rebuilt check, with a GDS and SPEF
+that carry no dates), and BIST and scan shift on the final netlist with back-annotated
+delays at slow and fast. Each own script is seen to fail on a bad input
 (`make own-checks-damaged`, `make final-sims-damaged`).
 
-Open: release 1.1. Route-14 misses the specification's 2% for spare groups (2.04%), so
-its own spare check fails and it is not released. The spare grid is now 9 by 5 points,
-which a model of the step gives as 101 groups (1.89%). A placement with it (101 groups,
-142.7 um) and its global route (no overflow, -0.262 ns on the flow's estimate after a
-second setup pass that the hook now makes) are in route-14's record. The next work is
-`make signoff` with it and the release steps below.
+Open: release 1.1. Route-15 misses the memory clock lead check's register spread at the
+slow corner (0.403 ns against 0.3 ns, two registers that the tree step left on branch
+nets), so it is not released. The tree step now moves such registers to their nearest
+leaf (2960e55), which the tree stage on route-15's placement confirms (cts-8 in
+[runs/route-15.rst](runs/route-15.rst)), and the next work is `make signoff` of that
+commit and the release steps below. The flow of the current commit therefore differs
+from route-15's in `flow/clock_leaves.tcl` alone, and route-15 is rebuilt from ffb0d10
+with the views of d78add0. The committed views are route-15's.
 No sign-off item is pending, so there is no `signoff/pending` list, and no testbench run
 is pending (`tb/pending` is absent). The other listed misses are the mutant survivors
 and the known weaknesses of the testbench and the own scripts, given with their reasons
 in [doc/verification.rst](doc/verification.rst) and in the release notes
-([doc/release_notes.rst](doc/release_notes.rst)).
+([doc/release_notes.rst](doc/release_notes.rst)). The sign-off crossing check does not
+follow a reset state through a register, so it passed on the RTL before the register
+crossing mend as well; the testbench's `reset_edges` run and the reset skew test
+(`make reset-skew`) cover that crossing.
 
 ## Use
 
@@ -89,11 +100,12 @@ The test command, which continuous integration runs through `.ci/run`:
     make test
 
 It checks the committed cases against the model, runs the memory fault test and the
-testbench with the bound assertions, runs `signoff` on the lock, design, testbench,
-coverage and mutants, and beside it takes the flow through placement, the floorplan and
-scan-chain check (also on a damaged copy and a cut chain, which must fail) and
-`signoff run --early` on the placed database. It took 9 minutes 9 seconds on a clean
-clone of 81b3b4d with an empty HOME on 15 cores.
+testbench with the bound assertions, runs the reset skew test, runs `signoff` on the
+lock, design, testbench, coverage and mutants, and beside it takes the flow through
+placement, the floorplan and scan-chain check (also on a damaged copy and a cut chain,
+which must fail) and `signoff run --early` on the placed database. It took 14 minutes
+3 seconds on a clean clone of 2960e55 with an empty HOME on 15 cores, with a layout run
+on eight threads beside it.
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route` (or `make detail-route` on a saved global route), `make eco`, `make final`, `make gds`
@@ -107,9 +119,12 @@ the views and runs `signoff` (recording `runs/signoff.csv`), the own scripts
 (`THREADS=`), and `make eco` runs five repair rounds (`ECO_ROUNDS=`), the last two with
 clock moves (`ECO_SKEW_FROM=`). In route-14, synthesis to the global route took 21
 minutes, the detailed route 40, the five ECO rounds 34, the final stage, GDS and views
-17, the sign-off run 23 and each final-netlist simulation about 10.
+17, the sign-off run 23 and each final-netlist simulation about 10. Route-15 took 20, 57,
+61 and 17 minutes to the views, with a second build of the same layout running beside
+it for most of that time.
 
-A release runs in three steps, which route-14 followed up to its failing spare check:
+A release runs in three steps, which route-15 followed up to its failing clock lead
+check:
 
 1. `make signoff` in a clean clone of the release commit, with an empty HOME. Its
    sign-off run (in `build/signoff/full`, with `--record`) compares the views that it
@@ -130,10 +145,16 @@ A release runs in three steps, which route-14 followed up to its failing spare c
    Both must end SIGNOFF PASS, and every own check of `make signoff` must pass. A release of over 10,000 cells leaves the kit's extra DRC
    rules out, so the first of the two is the run that covers them.
 
+Where an earlier build of the same commit's flow has already written the views, as
+route-15a did for route-15, steps 2 and 3 can come first: the views are committed and
+pulled into the clone while `make signoff` is still routing, and its own sign-off run is
+then the recorded one.
+
 The GDS and the SPEF carry no dates, so their checksums in the integration notes identify
-the hand-off files. On route-14, `scripts/fill.py` run again on the same merged GDS and
-the views' extraction run again on the same database gave files equal byte for byte to
-the first. A whole rebuild was not repeated to compare them.
+the hand-off files. Route-15 and route-15a, two builds in separate clones, wrote the same
+GDS, netlists, SPEF, LEF, Liberty and SDC byte for byte. Route-15a's stages up to the
+detailed route ran the decap step of 9f69b44, which differs from ffb0d10's only in not
+keeping the removed blockages in a property.
 
 Release 1.0 is commit 7a1dd8f (flow) with its views at 409ef5a and its notes at
 b13edbc. It is rebuilt the same way from a clean clone of b13edbc
