@@ -202,8 +202,9 @@ puts "clock leaves: $rehung registers moved to a closer leaf buffer"
 # registers across a macro row from their driver
 # A register that is still more than 150 um from the buffer that drives it is mostly across a work bank
 # row, where the leaf net must run round the bank. Such registers are grouped by 60 um, up to eight, and
-# each group gets a buffer of its own at its centre, driven from the same net. The buffer adds one stage to
-# those registers only, and hold repair follows.
+# each group gets a buffer of its own at its centre. The buffer is driven from the net ahead of the leaf
+# buffer, so the group keeps the depth of the registers around it. Driven from the leaf net itself, such
+# groups came 0.33 ns after the registers' mean at the slow corner in route-15, against 0.3 ns allowed.
 set across [expr {150 * $dbu}]
 set group_reach [expr {60 * $dbu}]
 set split 0
@@ -222,6 +223,11 @@ foreach net [$block getNets] {
     continue
   }
   lassign [$driver getLocation] dx dy
+  set source $net
+  set driver_input [$driver findITerm A]
+  if {$driver_input ne "NULL" && [$driver_input getNet] ne "NULL"} {
+    set source [$driver_input getNet]
+  }
   set far_registers {}
   foreach iterm [$net getITerms] {
     set register [$iterm getInst]
@@ -256,7 +262,7 @@ foreach net [$block getNets] {
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set leaf_net [odb::dbNet_create $block "clknet_across_$split"]
     $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $leaf_net
     foreach entry $group {
       set iterm [lindex $entry 0]
