@@ -202,9 +202,12 @@ puts "clock leaves: $rehung registers moved to a closer leaf buffer"
 # registers across a macro row from their driver
 # A register that is still more than 150 um from the buffer that drives it is mostly across a work bank
 # row, where the leaf net must run round the bank. Such registers are grouped by 60 um, up to eight, and
-# each group gets a buffer of its own at its centre. The buffer is driven from the net ahead of the leaf
-# buffer, so the group keeps the depth of the registers around it. Driven from the leaf net itself, such
-# groups came 0.33 ns after the registers' mean at the slow corner in route-15, against 0.3 ns allowed.
+# each group gets a buffer of its own at its centre. For registers the buffer is driven from the net ahead
+# of the leaf buffer, so the group keeps the depth of the registers around it. Driven from the leaf net
+# itself, such groups came 0.33 ns after the registers' mean at the slow corner in route-15, against 0.3 ns
+# allowed. A clock gate's buffer stays on the gate's own net, one stage down, because the memory branch's
+# lead is set against the gated branches with that stage. Moved up with the registers, every gated branch
+# came 0.1 ns earlier and the lead fell from 0.92 to 0.87 ns at the tree stage (cts-9).
 set across [expr {150 * $dbu}]
 set group_reach [expr {60 * $dbu}]
 set split 0
@@ -241,11 +244,13 @@ foreach net [$block getNets] {
   }
   while {[llength $far_registers] > 0} {
     lassign [lindex $far_registers 0] first fx fy
+    set gates [expr {[[[$first getInst] getMaster] findMTerm GCLK] ne "NULL"}]
     set group {}
     set rest {}
     foreach entry $far_registers {
       lassign $entry iterm x y
-      if {[llength $group] < 8 && abs($x - $fx) + abs($y - $fy) <= $group_reach} {
+      set gate [expr {[[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"}]
+      if {[llength $group] < 8 && $gate == $gates && abs($x - $fx) + abs($y - $fy) <= $group_reach} {
         lappend group $entry
       } else {
         lappend rest $entry
@@ -262,7 +267,7 @@ foreach net [$block getNets] {
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set leaf_net [odb::dbNet_create $block "clknet_across_$split"]
     $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $source
+    [$buffer findITerm A] connect [expr {$gates ? $net : $source}]
     [$buffer findITerm X] connect $leaf_net
     foreach entry $group {
       set iterm [lindex $entry 0]
