@@ -124,13 +124,23 @@ under the fanout limit, which both nets lacked::
     clock leaves: no buffer with room for u_reg_bank.result_metric\[8\]$_DFFE_PN0P_
     clock leaves: no buffer with room for u_reg_bank.result_metric\[46\]$_DFFE_PN0P_
 
+The check fails on the latest registers as well, which the first reading of its line
+missed: ``u_datapath.lane[0].u_lane.table_men`` takes the clock at 1.906 ns, 0.331 ns after
+the mean, and ``u_datapath.lane[0].u_lane.imag_high[17]`` at 1.901 ns. Both hang on buffers
+that the step adds for registers across a macro row (``clknet_across_0`` and
+``clknet_across_11``), which were driven from the leaf net and so put those registers one
+stage below their neighbours. The other registers of lane 0's gated branch come at
+1.811 ns at the latest.
+
 Sign-off's timing passes with them, since the early clock only costs hold on their
-inputs, and the lead itself (0.860 ns) is within 1.0 +- 0.2 ns. The step now puts such a
+inputs and the late one setup at their outputs, and the lead itself (0.860 ns) is within
+1.0 +- 0.2 ns. The step now puts such a
 register on its nearest leaf and lets the fanout split clone that leaf (2960e55). On
 route-15's placement taken through the tree again on four threads (cts-8), both registers
 join a leaf, three leaves are cloned in place of one, and on placement parasitics the
-earliest register is 0.158 ns ahead of the mean in place of 0.180 ns. The routed layout
-with that change has not been built.
+earliest register is 0.158 ns ahead of the mean in place of 0.180 ns. That change alone
+leaves the late registers as they are, and its layout was stopped after the tree stage
+(route-16 records the change that followed).
 
 BIST and scan shift on the final netlist pass with the slow and the fast delays. They were
 run beside ``make signoff``'s own sequential runs, with the same scripts, netlist and SDF,

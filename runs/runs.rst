@@ -580,7 +580,7 @@ except where a row says otherwise.
      - route-15
    * - route-15
      - ffb0d10, clean clone, ``make signoff``, with route-15a's views committed at d78add0 and pulled in during its ECO
-     - ECO, fill, GDS, views, whole sign-off run (SIGNOFF PASS), own checks (the slow clock lead check fails on two early registers), final-netlist simulations
+     - ECO, fill, GDS, views, whole sign-off run (SIGNOFF PASS), own checks (the slow clock lead check fails on two early and two late registers), final-netlist simulations
      - +0.244 (sign-off, func); +0.246 before the ECO
      - 0 (sign-off, func)
      - +0.037 (sign-off, fast)
