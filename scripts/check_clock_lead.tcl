@@ -35,7 +35,13 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # The timer takes extracted parasitics only from a SPEF file. Without this step the routed design was timed
+  # with pin loads alone, which read route-16's register spread at the slow corner as 0.245 ns for 0.460.
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  close [file tempfile spef .spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
