@@ -106,13 +106,12 @@ foreach inst [$block getInsts] {
 }
 set pin_y [expr {[$core yMax] - 30 * $dbu}]
 
-# Placement parasitics misread the register tree. With the tree of sg13g2_buf_16 the first routed layout was
-# set to 0.99 ns here and led by 1.27 ns once extracted. The smaller tree of release 1.1 reads faster once
-# routed: set to 0.73 ns here (grt-21), the placement and global-route estimates of the own lead check both
-# put the routed lead near 0.83 ns at slow and 0.30 ns at fast, under the 0.36 ns that the fast corner needs.
-# The branch is set to 0.95 ns here, which moves both by the same delay cell.
-set target 0.95
-set tolerance 0.1
+# Placement parasitics misread the tree. Set to 0.925 ns here, route-16 led by 0.888 ns at slow and 0.328 ns at
+# fast once routed and extracted, so the fast lead is about 0.37 of the slow one, and the 0.36 ns that the fast
+# corner needs takes about 1.0 ns at slow. The branch is set to 1.14 ns here, within 0.05 ns, which should put
+# the routed lead near 1.1 ns at slow and 0.4 ns at fast.
+set target 1.14
+set tolerance 0.05
 
 proc insert_delay {block master name moved clock_net x y} {
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -161,13 +160,14 @@ if {$lead < $target - $tolerance} {
   puts [format "memory clock lead %.3f ns with a buffer at the root of the register tree (slow)" $lead]
 }
 set round 0
-foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1} {
+foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
   while {$lead > $target + $tolerance && $round < 12} {
     set delay [insert_delay $block $master macro_clock_delay_$round [list [$root findITerm A]] $clock_net $pin_x $pin_y]
     estimate_parasitics -placement
     set trial [expr {[mean_latency $register_pins] - [mean_latency $side_pins]}]
     incr round
     if {$trial < $target - $tolerance} {
+      puts [format "memory clock lead %.3f ns with %s, too short (slow)" $trial $master]
       remove_delay $delay $clock_net
       break
     }

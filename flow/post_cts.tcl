@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC_FILE)
 
 source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]
 read_sdc $::env(MODE_SDC_FILE)
 
