@@ -79,9 +79,11 @@ yet are marked as still to come.
        fast corner), delay cells cover the rest and are counted in the size, and the macro
        figures are corrected.
      - The clock lead script (``scripts/check_clock_lead.tcl``) at both corners on the
-       routed design of run route-12 (1.020 ns at slow, 0.454 ns at fast), and sign-off
-       hold at both corners in every mode in the same run, which passes (runs/ record
-       route-12)
+       routed design, and sign-off hold at both corners in every mode. Hold passes on
+       route-12 and route-15. The script timed routed designs without their wires until
+       75c672a. With them, route-15 misses at fast (0.293 ns of lead) and in register
+       spread at slow (0.511 ns), so this row is open (runs/ records route-15 and
+       route-16)
    * - R6
      - The size estimate counted 31,800 logic cells against a target counted as placed,
        which with tree, delay cells, ties, spares and repair is about 36,500.

@@ -1167,12 +1167,13 @@ included, with the memories' own shapes counted.
 Open items
 ==========
 
-The views are those of route-15, the candidate for release 1.1. ``signoff run`` on its
-layout ends SIGNOFF PASS, with setup at slow met by 0.244 ns, hold at fast by 0.037 ns
-and the worst clock-pin slew at typical at 116.8 ps. At the slow corner two registers
-take the clock 0.403 and 0.308 ns ahead of the registers' mean, against the 0.3 ns that
-the memory clock lead check allows, so it is not released, and a rebuild with a mended
-tree step follows. Release 1.0's views are those of commit 409ef5a. The misses that the
+The views are those of route-15, the last complete candidate for release 1.1. ``signoff
+run`` on its layout ends SIGNOFF PASS, with setup at slow met by 0.244 ns, hold at fast by
+0.037 ns and the worst clock-pin slew at typical at 116.8 ps. Its memories lead the
+registers by 0.293 ns at the fast corner, against at least 0.36 ns, and its latest
+register comes 0.511 ns after the registers' mean at slow, against 0.3 ns, so it is not
+released, and a rebuild with a changed tree step follows. The insertion delays above show
+the same spread. Release 1.0's views are those of commit 409ef5a. The misses that the
 verification notes list are summarized in the release notes.
 
 Restrictions

@@ -6,13 +6,14 @@ Release 1.1 (not yet released)
 ==============================
 
 Release 1.1 recovers area and power at the outline of 1.0 and mends three faults of 1.0.
-Its candidate layout, run route-15, is ``make signoff`` of commit ffb0d10 in a clean
-clone with an empty HOME, with the views of the same layout committed at d78add0.
-``signoff run`` on that layout ends SIGNOFF PASS, but the own memory clock lead check
-fails at the slow corner, where two registers take the clock 0.403 and 0.308 ns ahead of
-the registers' mean against 0.3 ns. Route-15 is therefore not released. The tree step has
-been changed to fit (2960e55), and 1.1 is released once a rebuild with it passes every
-check.
+Its last complete candidate layout, run route-15, is ``make signoff`` of commit ffb0d10
+in a clean clone with an empty HOME, with the views of the same layout committed at
+d78add0. ``signoff run`` on that layout ends SIGNOFF PASS, but the own memory clock lead
+check, timed with the layout's wires, fails at both corners: the memories lead by
+0.293 ns at fast, against at least 0.36 ns, and registers come up to 0.511 ns after the
+registers' mean at slow, against 0.3 ns. Route-15 is therefore not released. The tree
+step has been changed to fit (665409b, judged at the global route), and 1.1 is released
+once a rebuild with it passes every check.
 
 Changes from 1.0
 ----------------
@@ -45,7 +46,11 @@ The outline, the macros and their placement, the clocks and every limit are thos
   of its tracks for the global route, which then ends without overflow.
 * Slew and capacitance margins are 18% and 17%, from the measured spread of extraction
   over the global route's estimate.
-* The memory clock branch is set to 0.95 ns at the tree stage for the faster tree.
+* Delay buffers that the tree builder put ahead of clock gates are removed while the
+  registers behind them come later than the core registers' mean, and the memory clock
+  branch is set to 1.14 ns at the tree stage, for a lead of about 0.4 ns at fast once
+  routed.
+* The clock lead check times a routed design with its extracted wires.
 * The spare grid is 9 by 5 points in place of 10 by 7.
 * The GDS and the SPEF are written without dates.
 * The testbench has a ninth run, ``reset_edges``, and the reset skew test runs in
@@ -81,9 +86,12 @@ The outline, the macros and their placement, the clocks and every limit are thos
    * - decap cells
      - 23,769, none under the placement blockages
      - 37,231
-   * - earliest register ahead of the mean, slow
-     - within 0.3 ns
-     - 0.403 ns (not met)
+   * - memory clock lead, slow and fast, own check
+     - 1.020 and 0.454 ns, timed without wires
+     - 0.856 and 0.293 ns (fast not met)
+   * - latest register after the mean, slow, own check
+     - within 0.3 ns, timed without wires
+     - 0.511 ns (not met)
 
 The checksums of the GDS and the SPEF in the integration notes are those of route-15's
 files, which carry no dates.
@@ -101,7 +109,8 @@ checksums.
 Targets
 -------
 
-Every target of the specification is met on the filled GDS. Setup at the slow corner is
+Every target of the specification is met on the filled GDS, except that the memory
+clock lead was measured without wires (see Listed misses). Setup at the slow corner is
 met by 0.025 ns and hold at the fast corner by 0.053 ns in func, bist and shift, the
 worst clock-pin slew at typical is 87.6 ps against 150 ps, and DRC, LVS and antenna
 checks are clean. The search turnaround is 8 cycles and the candidate period 4,111
@@ -113,6 +122,13 @@ Listed misses
 
 ``signoff/pending`` holds no row. The following misses are listed with their reasons in
 the verification notes and stay in this release:
+
+* The memory clock lead figures of 1.0 (1.020 ns at slow, 0.454 ns at fast, every
+  register within 0.3 ns of the mean) were taken by a check that timed the routed design
+  without its wires. The same check with the wires fails on route-15, a layout of the same
+  outline and tree structure, at both corners. Release 1.0's layout was not measured
+  again, so its lead and register spread are not known to meet the target. Sign-off's
+  setup and hold, which are timed with the wires, pass on it.
 
 * Nine mutants survive the sign-off mutant run, which catches 27 of 30 over all modules
   and 14 of 20 in control logic (bars 85% and 70%): the lane 0 clock gate's ``test_en``

@@ -627,12 +627,15 @@ corner. The advance shortens the read paths, leaving about 2.8 ns for the wire f
 5.8 ns remain. Delay cells cover the hold that the advance leaves, and they are counted
 in the size.
 
-The clock tree stage sets the lead with delay cells at the root of the branch, measured
-on placement parasitics, which misread the register tree. With a tree of
-``sg13g2_buf_16`` the first routed layout, set to 0.99 ns at the tree stage, led by
-1.27 ns once extracted, and release 1.0 was set to 0.84 ns for 1.02 ns routed. The
-smaller tree of release 1.1 reads faster once routed, and the tree stage aims at
-0.95 ns.
+The tree builder balances each clock gate's branch with a chain of delay buffers ahead
+of the gate, judged on its own estimate of the branch. After the leaf steps, a buffer of
+such a chain is removed while the registers behind it come later than the core
+registers' mean by more than half the buffer's delay.
+
+The clock tree stage then sets the lead with a delay cell at the root of the branch,
+measured on placement parasitics, which read the routed lead about 0.2 ns short at slow.
+Once routed, the lead at fast is about 0.37 of the lead at slow, so the stage aims at
+1.14 ns, for about 1.1 ns at slow and 0.4 ns at fast once routed.
 
 The post-route ECO ends with two rounds that also move register clock pins on the last
 failing paths. A register that launches such a path from a late leaf takes its clock

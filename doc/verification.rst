@@ -276,6 +276,13 @@ Known weaknesses
   write are decided the same number of ``clk`` edges after the port takes them.
 * The bist sweep covers the end of the run only while the run keeps its length. The
   testbenches take 7,686 cycles as the nominal run length in a loose window.
+* Until 75c672a the clock lead check timed a routed design without its wires, because it
+  extracted them into the database and never read them back as SPEF. Its routed figures
+  for route-12 (release 1.0) and route-15 were too short and too even. It passed route-15's
+  fast corner, which fails with the wires timed, and route-12, which was not measured
+  again. Its damaged input
+  is a placed design, which does not reach the routed branch. The check uses the nominal
+  extraction, while sign-off times the slow corner with capacitance 12% up.
 * The scan trace of ``scripts/check_floorplan.tcl`` passes through buffers and delay
   cells only, so an inverter in a chain counts as a cut. It checks neither the clock
   domain of a chain nor that no chain ends on a synchronizer's first stage.

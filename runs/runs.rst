@@ -580,7 +580,7 @@ except where a row says otherwise.
      - route-15
    * - route-15
      - ffb0d10, clean clone, ``make signoff``, with route-15a's views committed at d78add0 and pulled in during its ECO
-     - ECO, fill, GDS, views, whole sign-off run (SIGNOFF PASS), own checks (the slow clock lead check fails on two early and two late registers), final-netlist simulations
+     - ECO, fill, GDS, views, whole sign-off run (SIGNOFF PASS), own checks (the clock lead check fails, at slow on two early and two late registers as it then ran, and with the wires timed at fast on the lead and at slow on a register 0.511 ns late), final-netlist simulations
      - +0.244 (sign-off, func); +0.246 before the ECO
      - 0 (sign-off, func)
      - +0.037 (sign-off, fast)
@@ -588,3 +588,53 @@ except where a row says otherwise.
      - 0 router violations, DRC and LVS clean
      - 0.658 (54.52% of core less macros)
      - route-15
+   * - route-16, first attempt
+     - e64608e, clean clone, ``make signoff``
+     - clock tree (stopped: the tree left route-15's late registers as they were)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a (latest register 0.347 ns after the mean on placement parasitics)
+     - route-16
+   * - cts-9
+     - 5c836b0 on route-16's placement, four threads
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a (gated branches 0.1 ns earlier, memory branch set to 0.867 ns)
+     - route-16
+   * - cts-10
+     - 0779648 on route-16's placement, four threads
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a (memory branch 0.925 ns, latest register 0.269 ns after the mean on placement parasitics)
+     - route-16
+   * - route-16
+     - 0779648, clean clone, ``make signoff`` (a second attempt of 5c836b0 stopped in its tree stage)
+     - detailed route, first ECO round (stopped in the second: the clock lead check fails with the wires timed)
+     - -0.060 (global route estimate); +0.223 on the ECO's extraction of the route
+     - -0.442 (global route estimate)
+     - +0.027 (ECO's extraction, fast)
+     - 0
+     - 0 router violations
+     - n/a
+     - route-16
+   * - cts-12 and grt-12
+     - 665409b's flow on route-16's placement, four threads for the tree and eight for the global route
+     - global route
+     - -0.103 (global route estimate)
+     - -0.596
+     - +0.005 (flow estimate)
+     - 0
+     - n/a
+     - n/a (lead 1.178 ns at slow and 0.471 ns at fast, latest register 0.279 ns after the mean, global-route parasitics)
+     - route-16

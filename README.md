@@ -11,18 +11,21 @@ best rate and its metric. The block is one flat level, `pingtung_af`, in IHP SG1
 
 **Status: release 1.0 signed off; release 1.1 not yet released.** Release 1.0 is the
 layout of run route-12 (commit 7a1dd8f, views at 409ef5a), signed off with SIGNOFF PASS
-and every own check passing. Release 1.1 recovers area and power at the same outline and
-mends three faults of 1.0: a reset of one domain at a register transfer's edge could hang
-the register port, STATUS could show a framing error's dropped block one cycle before
-FRAMING_ERROR, and no decap went into the rows under the placement blockages. Its
-candidate, run route-15 (`make signoff` of commit ffb0d10 in a clean clone with an empty
-HOME, with the views of the same layout committed at d78add0 and pulled in before its
-sign-off step), ends SIGNOFF PASS, but the own memory clock lead check fails at the slow
-corner: two registers take the clock 0.403 and 0.308 ns ahead of the registers' mean,
-against 0.3 ns. The clock tree step is changed to fit (2960e55, judged at the tree stage),
-and the layout has to be rebuilt with it before 1.1 is released. `signoff run --release`
-was not run on route-15. The figures below come from route-15's sign-off run and own
-checks and from route-12.
+and every own check passing as the checks then ran. Release 1.1 recovers area and power
+at the same outline and mends three faults of 1.0: a reset of one domain at a register
+transfer's edge could hang the register port, STATUS could show a framing error's dropped
+block one cycle before FRAMING_ERROR, and no decap went into the rows under the placement
+blockages. Its last complete candidate, run route-15 (`make signoff` of commit ffb0d10 in
+a clean clone with an empty HOME, with the views of the same layout committed at d78add0
+and pulled in before its sign-off step), ends SIGNOFF PASS, but it misses the own memory
+clock lead target. Timed with its wires, its memories lead by 0.293 ns at the fast corner,
+against at least 0.36 ns, and registers come up to 0.511 ns after the registers' mean at
+the slow corner, against 0.3 ns. The clock lead check had timed routed designs without
+their wires, which hid both misses, until 75c672a. Route-16 (commit 0779648) was stopped
+in its ECO for the same misses. The tree step is changed again (665409b), judged on
+route-16's placement at the global route, and 1.1 is released once a rebuild with it
+passes every check. `signoff run --release` was not run on route-15. The figures below
+come from route-15's sign-off run and own checks and from route-12.
 
 Release 1.1 builds the clock tree from `sg13g2_buf_4` leaves and `sg13g2_buf_8`
 branches sized to their load in place of 953 `sg13g2_buf_16`, shares tie cells between
@@ -36,7 +39,7 @@ uncertainty, OCV and limits are those of 1.0.
 |---|---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | setup +0.244 ns in func and bist; +0.246 ns before the ECO | yes | +0.025 ns; -2.080 ns on 200 endpoints before the ECO |
 | Hold, slow and fast | no violation | +0.037 ns at worst (fast), every mode and corner | yes | +0.053 ns |
-| Macro clock lead | about 1.0 ns slow, 0.45 ns fast, every register within 0.3 ns of the registers' mean | 0.860 ns slow, 0.383 ns fast; two registers 0.403 and 0.308 ns early at slow | no | 1.020 ns, 0.454 ns |
+| Macro clock lead | about 1.0 ns slow, 0.45 ns fast, every register within 0.3 ns of the registers' mean | 0.856 ns slow, 0.293 ns fast; registers 0.156 ns early and 0.511 ns late at slow | no | 1.020 ns, 0.454 ns, timed without wires and not measured again |
 | Clock slew at typical | 150 ps at registers | 116.8 ps at worst, 0 of 3,387 pins over | yes | 87.6 ps |
 | Slew and capacitance | the libraries' limits, 64 fF on memory outputs | met at every corner | yes | met |
 | Routing | no overflow, no violation | no global-route overflow, router violations 0 | yes | six tiles over by one track in the global route (not met), router violations 0 |
@@ -72,14 +75,18 @@ that carry no dates), and BIST and scan shift on the final netlist with back-ann
 delays at slow and fast. Each own script is seen to fail on a bad input
 (`make own-checks-damaged`, `make final-sims-damaged`).
 
-Open: release 1.1. Route-15 misses the memory clock lead check's register spread at the
-slow corner (0.403 ns against 0.3 ns, two registers that the tree step left on branch
-nets), so it is not released. The tree step now moves such registers to their nearest
-leaf (2960e55), which the tree stage on route-15's placement confirms (cts-8 in
-[runs/route-15.rst](runs/route-15.rst)), and the next work is `make signoff` of that
-commit and the release steps below. The flow of the current commit therefore differs
-from route-15's in `flow/clock_leaves.tcl` alone, and route-15 is rebuilt from ffb0d10
-with the views of d78add0. The committed views are route-15's.
+Open: release 1.1. Route-15 misses the memory clock lead target at both corners once
+its wires are timed (0.293 ns of lead at fast, a register 0.511 ns late at slow), so it is
+not released. The late registers are lane 0's, the phase generators' and the input
+unit's, whose clock gates share one chain of delay buffers that the tree builder sized to
+its own estimate. The tree step now removes buffers of such chains while the registers
+behind them are late, and sets the memory branch for the fast corner's lead (665409b).
+On route-16's placement its global route reads 1.178 and 0.471 ns of lead and 0.279 ns
+of late spread (cts-12 and grt-12 in [runs/route-16.rst](runs/route-16.rst)), but no
+layout with it has been through the detailed route, the ECO and sign-off. The next work
+is `make signoff` of that commit and the release steps below. The committed views are
+route-15's. Release 1.0's clock lead figures were taken without wires as well, and its
+layout was not measured again.
 No sign-off item is pending, so there is no `signoff/pending` list, and no testbench run
 is pending (`tb/pending` is absent). The other listed misses are the mutant survivors
 and the known weaknesses of the testbench and the own scripts, given with their reasons
@@ -124,7 +131,7 @@ minutes, the detailed route 40, the five ECO rounds 34, the final stage, GDS and
 it for most of that time.
 
 A release runs in three steps, which route-15 followed up to its failing clock lead
-check:
+check (route-16 stopped in the ECO):
 
 1. `make signoff` in a clean clone of the release commit, with an empty HOME. Its
    sign-off run (in `build/signoff/full`, with `--record`) compares the views that it
