@@ -12,7 +12,7 @@ d78add0. ``signoff run`` on that layout ends SIGNOFF PASS, but the own memory cl
 check, timed with the layout's wires, fails at both corners: the memories lead by
 0.293 ns at fast, against at least 0.36 ns, and registers come up to 0.511 ns after the
 registers' mean at slow, against 0.3 ns. Route-15 is therefore not released. The tree
-step has been changed to fit (665409b, judged at the global route), and 1.1 is released
+step has been changed to fit (b9f6976, judged at the global route), and 1.1 is released
 once a rebuild with it passes every check.
 
 Changes from 1.0

@@ -629,7 +629,7 @@ except where a row says otherwise.
      - n/a
      - route-16
    * - cts-12 and grt-12
-     - 665409b's flow on route-16's placement, four threads for the tree and eight for the global route
+     - b9f6976's flow on route-16's placement, four threads for the tree and eight for the global route
      - global route
      - -0.103 (global route estimate)
      - -0.596

@@ -22,7 +22,7 @@ clock lead target. Timed with its wires, its memories lead by 0.293 ns at the fa
 against at least 0.36 ns, and registers come up to 0.511 ns after the registers' mean at
 the slow corner, against 0.3 ns. The clock lead check had timed routed designs without
 their wires, which hid both misses, until 75c672a. Route-16 (commit 0779648) was stopped
-in its ECO for the same misses. The tree step is changed again (665409b), judged on
+in its ECO for the same misses. The tree step is changed again (b9f6976), judged on
 route-16's placement at the global route, and 1.1 is released once a rebuild with it
 passes every check. `signoff run --release` was not run on route-15. The figures below
 come from route-15's sign-off run and own checks and from route-12.
@@ -80,7 +80,7 @@ its wires are timed (0.293 ns of lead at fast, a register 0.511 ns late at slow)
 not released. The late registers are lane 0's, the phase generators' and the input
 unit's, whose clock gates share one chain of delay buffers that the tree builder sized to
 its own estimate. The tree step now removes buffers of such chains while the registers
-behind them are late, and sets the memory branch for the fast corner's lead (665409b).
+behind them are late, and sets the memory branch for the fast corner's lead (b9f6976).
 On route-16's placement its global route reads 1.178 and 0.471 ns of lead and 0.279 ns
 of late spread (cts-12 and grt-12 in [runs/route-16.rst](runs/route-16.rst)), but no
 layout with it has been through the detailed route, the ECO and sign-off. The next work
