@@ -191,9 +191,30 @@ latest register within 0.01 ns, so the routed layout should come near 1.09 and 0
 of lead with its latest register about 0.28 ns late, inside the target but by little.
 The latest registers are the metric unit's (+0.279 ns) and lane 0's (+0.248 ns).
 
+The detailed route of grt-12 (route-17a, eight threads) ended its first pass in 25 minutes
+with no violation and 134 antenna violations, as route-16's first pass did (136). Route-16's
+antenna round, with 235 diodes, routed clean in a few minutes. Route-17a's, with 221 diodes,
+stalled::
+
+    [INFO DRT-0199]   Number of violations = 5376.
+    [INFO DRT-0199]   Number of violations = 833.
+    ...
+    [INFO DRT-0199]   Number of violations = 284.
+    [INFO DRT-0199]   Number of violations = 278.
+    [INFO DRT-0199]   Number of violations = 269.
+
+The last iterations took up to 25 minutes each. Of the 269 violations, 180 are TopMetal1
+shorts and spacing faults, 53 on Metal5 and 36 on Metal4, all in x = 100 to 500 um and
+y = 300 to 500 um, over spectrum bank S0 at the west end, where the input bus crosses the
+bank (``s_axis_tdata[15]`` among the nets). The run was stopped after an hour in the
+antenna round, so the tree change has no routed figure yet. The cause of the knot was not
+found. Route-16's database with the same placement crossed the same region cleanly, so the
+next ``make signoff`` must be watched there, and the antenna round's diodes by S0 are the
+first place to look.
+
 Checks not run here
 -------------------
 
-Route-16 has no sign-off run, no final-stage own checks and no final-netlist
-simulations. The figures of release 1.0 (route-12) were not measured again with wires,
+Route-16 and route-17a have no sign-off run, no final-stage own checks and no
+final-netlist simulations. The figures of release 1.0 (route-12) were not measured again with wires,
 because its layout is not at hand here.

@@ -638,3 +638,13 @@ except where a row says otherwise.
      - n/a
      - n/a (lead 1.178 ns at slow and 0.471 ns at fast, latest register 0.279 ns after the mean, global-route parasitics)
      - route-16
+   * - route-17a
+     - b9f6976's flow on grt-12's global route, eight threads
+     - detailed route (stopped in the antenna round at 269 violations, over spectrum bank S0)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 269 router violations when stopped
+     - n/a
+     - route-16

@@ -82,9 +82,11 @@ unit's, whose clock gates share one chain of delay buffers that the tree builder
 its own estimate. The tree step now removes buffers of such chains while the registers
 behind them are late, and sets the memory branch for the fast corner's lead (b9f6976).
 On route-16's placement its global route reads 1.178 and 0.471 ns of lead and 0.279 ns
-of late spread (cts-12 and grt-12 in [runs/route-16.rst](runs/route-16.rst)), but no
-layout with it has been through the detailed route, the ECO and sign-off. The next work
-is `make signoff` of that commit and the release steps below. The committed views are
+of late spread (cts-12 and grt-12 in [runs/route-16.rst](runs/route-16.rst)). Its detailed
+route (route-17a) stalled in the antenna round, with 269 violations left on TopMetal1,
+Metal5 and Metal4 over spectrum bank S0, and was stopped, so no layout with it has been
+through the ECO and sign-off. The next work is `make signoff` of that commit, watched at
+that round, and the release steps below. The committed views are
 route-15's. Release 1.0's clock lead figures were taken without wires as well, and its
 layout was not measured again.
 No sign-off item is pending, so there is no `signoff/pending` list, and no testbench run
