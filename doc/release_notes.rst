@@ -14,6 +14,7 @@ check, timed with the layout's wires, fails at both corners: the memories lead b
 registers' mean at slow, against 0.3 ns. Route-15 is therefore not released. The tree
 step has been changed to fit (b9f6976, judged at the global route), and 1.1 is released
 once a rebuild with it passes every check.
+The miss stands as a row of the project's own in ``signoff/pending``.
 
 Changes from 1.0
 ----------------
@@ -120,8 +121,8 @@ synthesis, as the specification allows.
 Listed misses
 -------------
 
-``signoff/pending`` holds no row. The following misses are listed with their reasons in
-the verification notes and stay in this release:
+``signoff/pending`` held no row at this release. The following misses are listed with
+their reasons in the verification notes and stay in this release:
 
 * The memory clock lead figures of 1.0 (1.020 ns at slow, 0.454 ns at fast, every
   register within 0.3 ns of the mean) were taken by a check that timed the routed design

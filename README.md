@@ -73,7 +73,8 @@ and share, utilization within the 56% planned, the floorplan and scan-chain chec
 the hand-off views (`make views`, held by sign-off's rebuilt check, with a GDS and SPEF
 that carry no dates), and BIST and scan shift on the final netlist with back-annotated
 delays at slow and fast. Each own script is seen to fail on a bad input
-(`make own-checks-damaged`, `make final-sims-damaged`).
+(`make own-checks-damaged`, `make final-sims-damaged`), the clock lead check's routed
+branch only on route-15 and route-16 themselves.
 
 Open: release 1.1. Route-15 misses the memory clock lead target at both corners once
 its wires are timed (0.293 ns of lead at fast, a register 0.511 ns late at slow), so it is
@@ -89,8 +90,9 @@ through the ECO and sign-off. The next work is `make signoff` of that commit, wa
 that round, and the release steps below. The committed views are
 route-15's. Release 1.0's clock lead figures were taken without wires as well, and its
 layout was not measured again.
-No sign-off item is pending, so there is no `signoff/pending` list, and no testbench run
-is pending (`tb/pending` is absent). The other listed misses are the mutant survivors
+`signoff/pending` holds one row of the project's own, the clock lead miss with route-15's
+figures. No sign-off item is pending, and no testbench run is pending (`tb/pending` is
+absent). The other listed misses are the mutant survivors
 and the known weaknesses of the testbench and the own scripts, given with their reasons
 in [doc/verification.rst](doc/verification.rst) and in the release notes
 ([doc/release_notes.rst](doc/release_notes.rst)). The sign-off crossing check does not
