@@ -25,7 +25,8 @@ their wires, which hid both misses, until 75c672a. Route-16 (commit 0779648) was
 in its ECO for the same misses. The tree step is changed again (b9f6976), judged on
 route-16's placement at the global route, and 1.1 is released once a rebuild with it
 passes every check. `signoff run --release` was not run on route-15. The figures below
-come from route-15's sign-off run and own checks and from route-12.
+come from route-15's sign-off run and own checks (the clock lead check as it is at
+75c672a, run on route-15's final database) and from route-12.
 
 Release 1.1 builds the clock tree from `sg13g2_buf_4` leaves and `sg13g2_buf_8`
 branches sized to their load in place of 953 `sg13g2_buf_16`, shares tie cells between
