@@ -207,13 +207,13 @@ both high. A block is one packet of 2,048 beats, 8 lines of 256 bins in natural 
 order, line 0 first. Beat n is bin n[7:0] of line n[10:8]. ``s_axis_tuser`` marks beat 0
 and ``s_axis_tlast`` marks beat 2,047. Neither mark is needed on any other beat.
 
-``s_axis_tready`` is high only when the core is out of reset, no block is stored, no
-search runs, no BIST runs and no BIST start is being decided. It is low from the cycle
-after a block's beat 2,047 is taken until that block's search ends, so the stored block
-is never overwritten. It is held low from the first core cycle of a write to BIST_START
-with bit 0 set (see BIST start) until the start is refused or the BIST ends. It rises one
-cycle after a search or BIST run ends, and in the third cycle after a refused BIST start
-is decided.
+``s_axis_tready`` is high exactly when the core is out of reset, no block is stored, no
+search runs, no BIST runs and no BIST start is being decided, except that it rises one
+cycle after the core leaves reset or a search or BIST run ends, and in the third cycle
+after a refused BIST start is decided. It is low from the cycle after a block's beat
+2,047 is taken until that block's search ends, so the stored block is never overwritten.
+It is held low from the first core cycle of a write to BIST_START with bit 0 set (see
+BIST start) until the start is refused or the BIST ends.
 
 The input unit is either hunting for a start mark or loading a block. It hunts after
 reset, after a complete block and after a framing error (STATUS.INPUT_IDLE is 1 while it
