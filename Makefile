@@ -35,10 +35,10 @@ grt:
 	$(orfs) do-5_1_grt
 
 # detailed routing and fill cells on the saved global route
-# ROUTE_ITERATIONS=N ends the router after N iterations and skips its antenna repair, for a trial layout that
+# ROUTE_ITERATIONS=N ends the router after N iterations and skips the antenna repair, for a trial layout that
 # reaches sign-off while the full route is not yet clean.
 detail-route:
-	$(orfs) $(if $(ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1) \
+	$(orfs) $(if $(ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=0) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # repair against the routed design's own extraction, rerouting only what changed; the database as routed is

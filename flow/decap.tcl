@@ -43,8 +43,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# New cells take the first free name, since decap can be added again beside antenna diodes.
 set count 0
 set filled 0
+set index 0
+set fill_index 0
 foreach entry $rows {
   lassign $entry row y row_start row_end top
   set site_width [[$row getSite] getWidth]
@@ -61,7 +64,10 @@ foreach entry $rows {
     set gap_start $x
     while {$start - $x >= $narrow_width} {
       set master [expr {$start - $x >= $wide_width ? $wide : $narrow}]
-      set inst [odb::dbInst_create $block $master decap_$count]
+      while {[$block findInst decap_$index] ne "NULL"} {
+        incr index
+      }
+      set inst [odb::dbInst_create $block $master decap_$index]
       $inst setOrient [$row getOrient]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
@@ -73,7 +79,10 @@ foreach entry $rows {
     if {$x > $gap_start} {
       foreach master $fillers {
         while {$start - $x >= [$master getWidth]} {
-          set inst [odb::dbInst_create $block $master decap_fill_$filled]
+          while {[$block findInst decap_fill_$fill_index] ne "NULL"} {
+            incr fill_index
+          }
+          set inst [odb::dbInst_create $block $master decap_fill_$fill_index]
           $inst setOrient [$row getOrient]
           $inst setLocation $x $y
           $inst setPlacementStatus PLACED

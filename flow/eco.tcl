@@ -23,11 +23,15 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 # routed database is read again from its file here.
 if {[info exists ::env(ECO_ANTENNA)]} {
   read_db $::env(ECO_ANTENNA)
+  source $flow_dir/antenna_room.tcl
   set violations 0
   # Plain repair put one diode a round on lane 0's imag_high[18] and left it at a ratio of 344 against 200
-  # after three rounds, so each round repairs with a 30% margin and up to five diodes a net.
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  # after three rounds, so each round repairs with a 30% margin and up to five diodes a net, beside the pin
+  # (antenna_room.tcl).
+  for {set round 0} {$round < 3 && [check_antennas -report_file $work/antennas_round_$round.rpt]} {incr round} {
+    antenna_room $work/antennas_round_$round.rpt
     repair_antennas -ratio_margin 30 -iterations 5
+    source $flow_dir/decap.tcl
     detailed_route -output_drc $work/5_route_eco_antenna_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
   }
