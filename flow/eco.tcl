@@ -144,6 +144,7 @@ source $flow_dir/layer_rc.tcl
 if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
   source $flow_dir/skew.tcl
 }
+source $flow_dir/late_leaves.tcl
 
 # repair
 set cells_before [llength [$block getInsts]]
