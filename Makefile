@@ -28,18 +28,24 @@ cts:
 	$(orfs) do-cts
 
 route:
-	$(orfs) do-route
+	$(MAKE) --no-print-directory grt
+	$(MAKE) --no-print-directory detail-route
 
 # global route alone, to judge congestion and timing before detailed routing
 grt:
 	$(orfs) do-5_1_grt
 
-# detailed routing and fill cells on the saved global route
-# ROUTE_ITERATIONS=N ends the router after N iterations and skips the antenna repair, for a trial layout that
-# reaches sign-off while the full route is not yet clean.
+# detailed routing, antenna repair and fill cells on the saved global route
+# The router's first pass is kept as 5_2_route_first_pass.odb, and the antenna rounds (flow/antennas.tcl) write
+# 5_2_route.odb. ROUTE_ITERATIONS=N ends the router after N iterations and skips the antenna repair, for a trial
+# layout that reaches sign-off while the full route is not yet clean.
 detail-route:
-	$(orfs) $(if $(ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) ANTENNA_ROUNDS=0) \
-		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(orfs) $(if $(ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)) do-5_2_route
+	cp $(results)/5_2_route.odb $(results)/5_2_route_first_pass.odb
+	$(if $(ROUTE_ITERATIONS),,ANTENNA_DESIGN=$(results)/5_2_route_first_pass.odb ANTENNA_OUTPUT=$(results)/5_2_route.odb \
+		ANTENNA_REPORTS=$(WORK)/reports/ihp-sg13g2/pingtung_af/base/antennas \
+		openroad -threads $(THREADS) -no_init -no_splash -exit flow/antennas.tcl)
+	$(orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # repair against the routed design's own extraction, rerouting only what changed; the database as routed is
 # kept as 5_route_pre_eco.odb and is the ECO's input until a new route replaces it

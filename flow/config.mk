@@ -104,10 +104,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # 27 minutes), so antennas are repaired after detailed routing alone.
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(flow_dir)/decap.tcl
-# Antennas are repaired after detailed routing by the project's own rounds, which make room for the diodes
-# beside the pins that they guard (antenna_room.tcl), in place of the flow's round.
+# Antennas are repaired after detailed routing by the project's own rounds (make detail-route runs
+# antennas.tcl), which make room for the diodes beside the pins that they guard, in place of the flow's round.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export POST_DETAIL_ROUTE_TCL = $(flow_dir)/antennas.tcl
 
 # finishing: plain fill cells after routing; metal, Activ and top-metal fill is added to the GDS by
 # scripts/fill.py

@@ -26,8 +26,8 @@ if {[info exists ::env(ECO_ANTENNA)]} {
   source $flow_dir/antenna_room.tcl
   set violations 0
   # Plain repair put one diode a round on lane 0's imag_high[18] and left it at a ratio of 344 against 200
-  # after three rounds, so each round repairs with a 30% margin and up to five diodes a net, beside the pin
-  # (antenna_room.tcl).
+  # after three rounds, so each round repairs with a 30% margin, beside the pin (antenna_room.tcl). On a routed
+  # design the repair makes one pass whatever -iterations asks (GRT-0121).
   for {set round 0} {$round < 3 && [check_antennas -report_file $work/antennas_round_$round.rpt]} {incr round} {
     antenna_room $work/antennas_round_$round.rpt
     repair_antennas -ratio_margin 30 -iterations 5
