@@ -114,7 +114,7 @@ the date at which they were written, so their checksums change with every run.
 
 .. generated checksums
 
-From route-15 at commit ffb0d10.
+From route-17 at commit f89e424.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +123,17 @@ From route-15 at commit ffb0d10.
    * - View
      - SHA-256
    * - ``build/views/pingtung_af.gds``
-     - ``12126b0eebac730acf46690119637c3582924f11a6b921678d0a2160cb600030``
+     - ``a0910505d3779016f35b7c565a9fff850debec416f27c1d0d21c537d562812be``
    * - ``build/views/pingtung_af.v``
-     - ``0b38b33ab7ac6f21c36c41975d838ef4e50e306af957c37e3948a5d6f5d42f7f``
+     - ``6bae56b3c1aeaa3f1b1565b0d308dfd3d57512d97ce3d7d9e5c1672412863dc0``
    * - ``build/views/pingtung_af_pg.v``
-     - ``cb24086de01dfaadee60f620d9f59548bed520f55ec14a95a19d8e70925083fc``
+     - ``4794780337fddcbcf8589e5f97ecccae3e58970d06792f22b8fbfcd170a93191``
    * - ``build/views/pingtung_af_slow.spef``
-     - ``4eb08b2f0ddc177249ef6e11ac353682468c93787b9c3c5dd5c7222faeab83dc``
+     - ``f07441373c5563b7afc9c5d4ed906be0346aff820fc1a0250863d9b9d28bde30``
    * - ``build/views/pingtung_af_typ.spef``
-     - ``8b9c3baa58f7b351f60438e9f0ae307fd82e8d6e58ce0114f67e5b9b712e4628``
+     - ``51f1f998399a32a1831498d2cea6007205a2f7f2cd05cefc713c500b09bb21b4``
    * - ``build/views/pingtung_af_fast.spef``
-     - ``b1ef5262c71a347869b299f489168ab25a9dac0d05d0cfb36967bb65f1c051fd``
+     - ``2e0326b8769f5f1fbe8a4cdcde70665e0de6b6783138b65e3130353f06ee675c``
 
 .. end generated checksums
 
@@ -145,7 +145,7 @@ the centre of the pin along its edge, measured from the block's lower left corne
 
 .. generated pins
 
-Generated from the abstract of route-15 at commit ffb0d10.
+Generated from the abstract of route-17 at commit f89e424.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ generated from the abstract.
 
 .. generated supply
 
-Generated from the abstract of route-15 at commit ffb0d10.
+Generated from the abstract of route-17 at commit f89e424.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +418,7 @@ They are taken from the same flat timing as the models.
 
 .. generated clocks
 
-From route-15 at commit ffb0d10.
+From route-17 at commit f89e424.
 
 .. list-table::
    :header-rows: 1
@@ -430,20 +430,20 @@ From route-15 at commit ffb0d10.
      - ``clk`` memory pins, mean (ns)
      - Memory clock lead (ns)
    * - slow
-     - 1.920 / 2.070 / 2.577
-     - 0.375 / 0.409 / 0.487
-     - 1.253
-     - 0.817
+     - 1.886 / 2.017 / 2.277
+     - 0.370 / 0.402 / 0.471
+     - 0.969
+     - 1.047
    * - typ
-     - 1.218 / 1.315 / 1.657
-     - 0.240 / 0.262 / 0.315
-     - 0.852
-     - 0.463
+     - 1.185 / 1.279 / 1.487
+     - 0.238 / 0.257 / 0.303
+     - 0.663
+     - 0.616
    * - fast
-     - 0.823 / 0.893 / 1.144
-     - 0.167 / 0.180 / 0.218
-     - 0.613
-     - 0.280
+     - 0.786 / 0.868 / 1.042
+     - 0.165 / 0.178 / 0.209
+     - 0.480
+     - 0.387
 
 .. end generated clocks
 
@@ -466,7 +466,7 @@ well, and on route-trial-2 they equal those of its sign-off run.
 
 .. generated budgets
 
-From route-15 at commit ffb0d10.
+From route-17 at commit f89e424.
 
 .. list-table::
    :header-rows: 1
@@ -485,51 +485,51 @@ From route-15 at commit ffb0d10.
      - clk
      - 3.5
      - 5.195
-     - 0.244
-     - 4.950 (95%)
-     - 0.058
+     - 0.290
+     - 4.905 (94%)
+     - 0.081
    * - west
      - ``s_axis_tready``
      - clk
      - 3.5
      - 5.195
-     - 3.266
-     - 1.929 (37%)
-     - 0.449
+     - 3.494
+     - 1.701 (33%)
+     - 0.371
    * - east
      - ``m_axis_t*`` out
      - clk
      - 4.3
      - 4.395
-     - 2.454
-     - 1.941 (44%)
-     - 0.136
+     - 2.375
+     - 2.020 (46%)
+     - 0.151
    * - east
      - ``m_axis_tready``
      - clk
      - 4.3
      - 4.395
-     - 0.520
-     - 3.875 (88%)
-     - 0.279
+     - 0.319
+     - 4.076 (93%)
+     - 0.329
    * - north
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - reg_clk
      - 18
      - 22.000
-     - 17.895
-     - 4.105 (19%)
+     - 17.764
+     - 4.236 (19%)
      - 0.128
    * - north
      - ``reg_ack``, ``reg_rdata``
      - reg_clk
      - 18
      - 22.000
-     - 20.731
-     - 1.269 (6%)
-     - 0.161
+     - 20.767
+     - 1.233 (6%)
+     - 0.165
 
-Over every path the worst setup slack is 0.244 ns at slow and the worst hold slack 0.037 ns at fast.
+Over every path the worst setup slack is 0.141 ns at slow and the worst hold slack 0.056 ns at fast.
 
 .. end generated budgets
 
@@ -544,7 +544,7 @@ difference above 2% fails ``make views``.
 
 .. generated liberty
 
-From route-15 at commit ffb0d10.
+From route-17 at commit f89e424.
 
 .. list-table::
    :header-rows: 1
@@ -559,434 +559,434 @@ From route-15 at commit ffb0d10.
    * - slow
      - setup
      - ``s_axis_tdata[0]``
-     - -1.083 / -1.054
-     - -1.083 / -1.054
-     - +0 ps (0.0%)
+     - -1.338 / -1.345
+     - -1.338 / -1.345
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[0]``
-     - 1.161 / 1.161
-     - 1.161 / 1.161
-     - +0 ps (0.0%)
+     - 1.415 / 1.452
+     - 1.415 / 1.452
+     - -0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tdata[31]``
-     - -0.816 / -0.798
-     - -0.816 / -0.798
-     - +0 ps (0.0%)
+     - -0.555 / -0.543
+     - -0.555 / -0.543
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[31]``
-     - 0.894 / 0.905
-     - 0.894 / 0.905
+     - 0.632 / 0.650
+     - 0.632 / 0.650
      - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tvalid``
-     - 0.253 / 1.353
-     - 0.253 / 1.353
+     - 0.435 / 1.322
+     - 0.435 / 1.322
      - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tvalid``
-     - 1.022 / 1.130
-     - 1.022 / 1.130
+     - 0.738 / 0.857
+     - 0.738 / 0.857
      - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tlast``
-     - -0.222 / -0.251
-     - -0.222 / -0.251
-     - +0 ps (0.0%)
+     - -0.155 / -0.171
+     - -0.155 / -0.171
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tlast``
-     - 1.279 / 1.269
-     - 1.279 / 1.269
+     - 1.165 / 1.135
+     - 1.165 / 1.135
      - -0 ps (0.0%)
    * - slow
      - setup
      - ``m_axis_tready``
-     - 1.155 / 0.778
-     - 1.155 / 0.778
-     - -0 ps (0.0%)
+     - 1.394 / 0.929
+     - 1.394 / 0.929
+     - +0 ps (0.0%)
    * - slow
      - hold
      - ``m_axis_tready``
-     - 0.589 / 0.944
-     - 0.589 / 0.944
+     - 0.241 / 0.677
+     - 0.241 / 0.677
      - +0 ps (0.0%)
    * - slow
      - setup
      - ``reg_req``
-     - 3.074 / 2.297
-     - 3.074 / 2.297
-     - -0 ps (0.0%)
+     - 3.228 / 2.333
+     - 3.228 / 2.333
+     - +0 ps (0.0%)
    * - slow
      - hold
      - ``reg_req``
-     - -0.504 / -0.410
-     - -0.504 / -0.410
+     - -0.517 / -0.421
+     - -0.517 / -0.421
      - -0 ps (0.0%)
    * - slow
      - setup
      - ``reg_addr[0]``
-     - 0.190 / 0.228
-     - 0.190 / 0.228
+     - 0.217 / 0.254
+     - 0.217 / 0.254
      - +0 ps (0.0%)
    * - slow
      - hold
      - ``reg_addr[0]``
-     - -0.105 / -0.108
-     - -0.105 / -0.108
-     - +0 ps (0.0%)
+     - -0.131 / -0.132
+     - -0.131 / -0.132
+     - -0 ps (0.0%)
    * - slow
      - setup
      - ``reg_wdata[31]``
-     - 0.259 / 0.331
-     - 0.259 / 0.331
+     - 0.289 / 0.381
+     - 0.289 / 0.381
      - +0 ps (0.0%)
    * - slow
      - hold
      - ``reg_wdata[31]``
-     - -0.122 / -0.194
-     - -0.122 / -0.194
+     - -0.151 / -0.249
+     - -0.151 / -0.249
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``s_axis_tready``
-     - 3.682 / 3.522
-     - 3.682 / 3.522
-     - +0 ps (0.0%)
+     - 3.415 / 3.266
+     - 3.415 / 3.266
+     - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[0]``
-     - 2.765 / 2.739
-     - 2.765 / 2.739
+     - 2.764 / 2.735
+     - 2.764 / 2.736
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[31]``
-     - 2.719 / 2.689
-     - 2.719 / 2.689
+     - 2.714 / 2.684
+     - 2.714 / 2.684
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tvalid``
-     - 3.677 / 3.494
-     - 3.677 / 3.494
-     - +0 ps (0.0%)
+     - 3.704 / 3.515
+     - 3.704 / 3.515
+     - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_ack``
-     - 1.374 / 1.315
-     - 1.374 / 1.315
+     - 1.338 / 1.282
+     - 1.338 / 1.282
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_rdata[0]``
-     - 1.176 / 1.131
-     - 1.176 / 1.131
-     - +0 ps (0.0%)
+     - 1.156 / 1.112
+     - 1.156 / 1.113
+     - -0 ps (0.0%)
    * - slow
      - min latency
      - ``clk``
-     - 1.107 / 1.107
-     - 1.106 / 1.106
+     - 0.845 / 0.845
+     - 0.845 / 0.845
      - +0 ps (0.0%)
    * - slow
      - max latency
      - ``clk``
-     - 2.577 / 2.577
-     - 2.577 / 2.577
-     - -0 ps (0.0%)
+     - 2.277 / 2.277
+     - 2.277 / 2.277
+     - +0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[0]``
-     - -0.708 / -0.686
-     - -0.709 / -0.686
-     - +0 ps (0.0%)
+     - -0.875 / -0.871
+     - -0.875 / -0.871
+     - -0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[0]``
-     - 0.752 / 0.749
-     - 0.752 / 0.749
+     - 0.919 / 0.934
+     - 0.919 / 0.934
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[31]``
-     - -0.560 / -0.544
-     - -0.560 / -0.544
+     - -0.400 / -0.389
+     - -0.400 / -0.389
      - -0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[31]``
-     - 0.604 / 0.607
-     - 0.604 / 0.607
+     - 0.444 / 0.452
+     - 0.444 / 0.452
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tvalid``
-     - 0.088 / 0.689
-     - 0.088 / 0.689
-     - -0 ps (0.1%)
+     - 0.195 / 0.686
+     - 0.195 / 0.686
+     - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tvalid``
-     - 0.672 / 0.750
-     - 0.672 / 0.750
-     - -0 ps (0.0%)
+     - 0.496 / 0.585
+     - 0.496 / 0.585
+     - +0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tlast``
-     - -0.166 / -0.186
-     - -0.166 / -0.186
+     - -0.131 / -0.145
+     - -0.131 / -0.145
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tlast``
-     - 0.800 / 0.800
-     - 0.800 / 0.800
+     - 0.731 / 0.718
+     - 0.731 / 0.718
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``m_axis_tready``
-     - 0.592 / 0.383
-     - 0.592 / 0.383
+     - 0.730 / 0.482
+     - 0.730 / 0.482
      - -0 ps (0.0%)
    * - typ
      - hold
      - ``m_axis_tready``
-     - 0.442 / 0.618
-     - 0.442 / 0.618
-     - +0 ps (0.0%)
+     - 0.253 / 0.472
+     - 0.253 / 0.472
+     - -0 ps (0.0%)
    * - typ
      - setup
      - ``reg_req``
-     - 1.758 / 1.311
-     - 1.758 / 1.311
+     - 1.844 / 1.332
+     - 1.843 / 1.332
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``reg_req``
-     - -0.292 / -0.240
-     - -0.292 / -0.240
+     - -0.299 / -0.247
+     - -0.299 / -0.247
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``reg_addr[0]``
-     - 0.105 / 0.135
-     - 0.105 / 0.135
-     - +0 ps (0.0%)
+     - 0.121 / 0.149
+     - 0.120 / 0.149
+     - -0 ps (0.0%)
    * - typ
      - hold
      - ``reg_addr[0]``
-     - -0.056 / -0.066
-     - -0.056 / -0.066
-     - -0 ps (0.0%)
+     - -0.070 / -0.080
+     - -0.070 / -0.080
+     - +0 ps (0.0%)
    * - typ
      - setup
      - ``reg_wdata[31]``
-     - 0.140 / 0.191
-     - 0.140 / 0.191
+     - 0.157 / 0.219
+     - 0.157 / 0.219
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``reg_wdata[31]``
-     - -0.061 / -0.114
-     - -0.061 / -0.114
-     - +0 ps (0.0%)
+     - -0.075 / -0.144
+     - -0.075 / -0.144
+     - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``s_axis_tready``
-     - 2.280 / 2.159
-     - 2.280 / 2.159
+     - 2.114 / 1.999
+     - 2.114 / 1.999
      - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.729 / 1.710
-     - 1.729 / 1.710
-     - +0 ps (0.0%)
+     - 1.724 / 1.704
+     - 1.724 / 1.704
+     - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.705 / 1.684
-     - 1.705 / 1.684
-     - +0 ps (0.0%)
+     - 1.698 / 1.677
+     - 1.698 / 1.677
+     - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tvalid``
-     - 2.255 / 2.124
-     - 2.255 / 2.124
+     - 2.264 / 2.129
+     - 2.264 / 2.129
      - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_ack``
-     - 0.842 / 0.799
-     - 0.842 / 0.799
-     - -0 ps (0.0%)
+     - 0.822 / 0.781
+     - 0.822 / 0.781
+     - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_rdata[0]``
-     - 0.729 / 0.694
-     - 0.729 / 0.694
-     - +0 ps (0.0%)
+     - 0.718 / 0.685
+     - 0.718 / 0.685
+     - -0 ps (0.0%)
    * - typ
      - min latency
      - ``clk``
-     - 0.742 / 0.742
-     - 0.742 / 0.742
-     - +0 ps (0.1%)
+     - 0.578 / 0.578
+     - 0.578 / 0.578
+     - -0 ps (0.0%)
    * - typ
      - max latency
      - ``clk``
-     - 1.657 / 1.657
-     - 1.657 / 1.657
-     - +0 ps (0.0%)
-   * - fast
-     - setup
-     - ``s_axis_tdata[0]``
-     - -0.484 / -0.481
-     - -0.484 / -0.481
-     - +0 ps (0.0%)
-   * - fast
-     - hold
-     - ``s_axis_tdata[0]``
-     - 0.511 / 0.518
-     - 0.511 / 0.518
+     - 1.487 / 1.487
+     - 1.487 / 1.487
      - -0 ps (0.0%)
    * - fast
      - setup
+     - ``s_axis_tdata[0]``
+     - -0.604 / -0.607
+     - -0.604 / -0.607
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``s_axis_tdata[0]``
+     - 0.631 / 0.643
+     - 0.631 / 0.643
+     - +0 ps (0.0%)
+   * - fast
+     - setup
      - ``s_axis_tdata[31]``
-     - -0.404 / -0.400
-     - -0.404 / -0.400
+     - -0.296 / -0.294
+     - -0.296 / -0.294
      - +0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[31]``
-     - 0.431 / 0.436
-     - 0.431 / 0.436
+     - 0.323 / 0.331
+     - 0.323 / 0.331
      - -0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tvalid``
-     - -0.032 / 0.370
-     - -0.032 / 0.370
+     - 0.060 / 0.375
+     - 0.060 / 0.375
      - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tvalid``
-     - 0.490 / 0.529
-     - 0.490 / 0.529
-     - -0 ps (0.0%)
-   * - fast
-     - setup
-     - ``s_axis_tlast``
-     - -0.161 / -0.170
-     - -0.161 / -0.170
-     - -0 ps (0.0%)
-   * - fast
-     - hold
-     - ``s_axis_tlast``
-     - 0.554 / 0.552
-     - 0.554 / 0.552
+     - 0.373 / 0.417
+     - 0.373 / 0.417
      - +0 ps (0.0%)
    * - fast
      - setup
+     - ``s_axis_tlast``
+     - -0.129 / -0.127
+     - -0.129 / -0.127
+     - +0 ps (0.0%)
+   * - fast
+     - hold
+     - ``s_axis_tlast``
+     - 0.506 / 0.495
+     - 0.506 / 0.495
+     - -0 ps (0.0%)
+   * - fast
+     - setup
      - ``m_axis_tready``
-     - 0.295 / 0.161
-     - 0.295 / 0.161
+     - 0.375 / 0.218
+     - 0.375 / 0.218
      - -0 ps (0.0%)
    * - fast
      - hold
      - ``m_axis_tready``
-     - 0.328 / 0.451
-     - 0.328 / 0.452
+     - 0.219 / 0.372
+     - 0.219 / 0.372
      - -0 ps (0.0%)
    * - fast
      - setup
      - ``reg_req``
-     - 1.041 / 0.776
-     - 1.041 / 0.776
+     - 1.084 / 0.786
+     - 1.084 / 0.786
      - +0 ps (0.0%)
    * - fast
      - hold
      - ``reg_req``
-     - -0.181 / -0.141
-     - -0.181 / -0.141
+     - -0.183 / -0.144
+     - -0.183 / -0.143
      - +0 ps (0.0%)
    * - fast
      - setup
      - ``reg_addr[0]``
-     - 0.063 / 0.074
-     - 0.063 / 0.074
-     - +0 ps (0.1%)
+     - 0.070 / 0.082
+     - 0.070 / 0.082
+     - -0 ps (0.0%)
    * - fast
      - hold
      - ``reg_addr[0]``
-     - -0.031 / -0.035
-     - -0.031 / -0.035
-     - -0 ps (0.1%)
+     - -0.038 / -0.042
+     - -0.038 / -0.042
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``reg_wdata[31]``
-     - 0.084 / 0.101
-     - 0.084 / 0.101
+     - 0.093 / 0.117
+     - 0.093 / 0.117
      - -0 ps (0.0%)
    * - fast
      - hold
      - ``reg_wdata[31]``
-     - -0.034 / -0.056
-     - -0.034 / -0.056
-     - +0 ps (0.1%)
+     - -0.042 / -0.073
+     - -0.042 / -0.073
+     - -0 ps (0.0%)
    * - fast
      - clock to output
      - ``s_axis_tready``
-     - 1.486 / 1.427
-     - 1.486 / 1.427
+     - 1.372 / 1.316
+     - 1.372 / 1.317
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.150 / 1.140
-     - 1.150 / 1.140
+     - 1.144 / 1.134
+     - 1.144 / 1.134
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.140 / 1.129
-     - 1.140 / 1.129
+     - 1.134 / 1.123
+     - 1.134 / 1.123
      - -0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tvalid``
-     - 1.457 / 1.393
-     - 1.457 / 1.393
-     - -0 ps (0.0%)
+     - 1.459 / 1.393
+     - 1.459 / 1.393
+     - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_ack``
-     - 0.541 / 0.519
-     - 0.541 / 0.519
+     - 0.530 / 0.509
+     - 0.530 / 0.509
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_rdata[0]``
-     - 0.475 / 0.459
-     - 0.475 / 0.459
-     - +0 ps (0.0%)
+     - 0.470 / 0.454
+     - 0.470 / 0.454
+     - -0 ps (0.0%)
    * - fast
      - min latency
      - ``clk``
-     - 0.526 / 0.526
-     - 0.526 / 0.526
-     - +0 ps (0.1%)
+     - 0.415 / 0.415
+     - 0.415 / 0.415
+     - +0 ps (0.0%)
    * - fast
      - max latency
      - ``clk``
-     - 1.144 / 1.144
-     - 1.144 / 1.144
+     - 1.042 / 1.042
+     - 1.042 / 1.042
      - +0 ps (0.0%)
 
 Every figure agrees within 2% or 1 ps.
