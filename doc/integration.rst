@@ -1057,7 +1057,7 @@ holds flops of one clock domain:
 
 .. generated chains
 
-Traced in the netlist of route-15 at commit ffb0d10.
+Traced in the netlist of route-17 at commit f89e424.
 
 .. list-table::
    :header-rows: 1
@@ -1136,7 +1136,7 @@ modelled.
 
 .. generated simulations
 
-From route-15 at commit ffb0d10.
+From route-17 at commit f89e424.
 
 .. list-table::
    :header-rows: 1
@@ -1145,13 +1145,13 @@ From route-15 at commit ffb0d10.
    * - Simulation
      - Result
    * - memory BIST, slow
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46126 cells and 104494 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 1 negative hold limits of the memories not modelled, 76 wire delays to output ports left out, 244 wire delays to antenna diodes left out, 8 probed transitions as annotated (1016 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46019 cells and 104387 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 8 probed transitions as annotated (544 s)
    * - memory BIST, fast
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46126 cells and 104494 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 244 wire delays to antenna diodes left out, 8 probed transitions as annotated (1035 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46019 cells and 104387 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 8 probed transitions as annotated (565 s)
    * - scan shift, slow
-     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46116 cells and 104494 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 244 wire delays to antenna diodes left out, 4 probed transitions as annotated, 1019 s
+     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46009 cells and 104387 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 4 probed transitions as annotated, 585 s
    * - scan shift, fast
-     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46116 cells and 104494 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 244 wire delays to antenna diodes left out, 4 probed transitions as annotated, 1002 s
+     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46009 cells and 104387 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 4 probed transitions as annotated, 580 s
 
 .. end generated simulations
 
@@ -1167,14 +1167,16 @@ included, with the memories' own shapes counted.
 Open items
 ==========
 
-The views are those of route-15, the last complete candidate for release 1.1. ``signoff
-run`` on its layout ends SIGNOFF PASS, with setup at slow met by 0.244 ns, hold at fast by
-0.037 ns and the worst clock-pin slew at typical at 116.8 ps. Its memories lead the
-registers by 0.293 ns at the fast corner, against at least 0.36 ns, and its latest
-register comes 0.511 ns after the registers' mean at slow, against 0.3 ns, so it is not
-released, and a rebuild with a changed tree step follows. The insertion delays above show
-the same spread. Release 1.0's views are those of commit 409ef5a. The misses that the
-verification notes list are summarized in the release notes.
+The views are those of route-17, the layout of release 1.1 (flow f89e424, views
+committed at 331de35). ``signoff run --record`` and ``signoff run --release`` on it end
+SIGNOFF PASS. Setup at slow is met by 0.141 ns, hold at fast by 0.056 ns, and the worst
+clock-pin slew at typical is 103.3 ps. The own clock lead check, with the wires timed,
+gives 1.072 ns of lead at slow and 0.396 ns at fast, with the latest register 0.248 ns
+after the registers' mean at slow. The insertion delays above come from the views' own
+timing, which reads the lead as 1.047 ns at slow and 0.387 ns at fast and the latest
+register 0.260 ns after the mean. The difference between the two timings was not
+traced. Release 1.0's views are those of commit 409ef5a. The misses that the verification notes list are summarized in the
+release notes.
 
 Restrictions
 ============

@@ -2,19 +2,18 @@
 Pingtung-AF release notes
 ===========================
 
-Release 1.1 (not yet released)
-==============================
+Release 1.1
+===========
 
-Release 1.1 recovers area and power at the outline of 1.0 and mends three faults of 1.0.
-Its last complete candidate layout, run route-15, is ``make signoff`` of commit ffb0d10
-in a clean clone with an empty HOME, with the views of the same layout committed at
-d78add0. ``signoff run`` on that layout ends SIGNOFF PASS, but the own memory clock lead
-check, timed with the layout's wires, fails at both corners: the memories lead by
-0.293 ns at fast, against at least 0.36 ns, and registers come up to 0.511 ns after the
-registers' mean at slow, against 0.3 ns. Route-15 is therefore not released. The tree
-step has been changed to fit (b9f6976, judged at the global route), and 1.1 is released
-once a rebuild with it passes every check.
-The miss stands as a row of the project's own in ``signoff/pending``.
+Release 1.1 is the layout of run route-17. It recovers area and power at the outline of
+1.0 and mends three faults of 1.0. Its flow is commit f89e424. The layout was built in a
+clean clone with an empty HOME from saved databases of the same flow files: route-16's
+placement, the tree and global route of grt-12, and the router's first pass of
+route-17b. The hand-off views are committed at 331de35 and the recorded sign-off figures
+at 3da81f2. ``signoff run --record`` and ``signoff run --release`` on that layout end
+SIGNOFF PASS. Every own check passes, including the memory clock lead at both corners
+with the wires timed. The run record route-17 gives the figures, and the integration
+notes give the views with their checksums.
 
 Changes from 1.0
 ----------------
@@ -34,8 +33,9 @@ The outline, the macros and their placement, the clocks and every limit are thos
 * STATUS could show INPUT_IDLE set with FRAMING_ERROR clear in the cycle after a framing
   error. FRAMING_ERROR now shows the error in that cycle, and a clear decided then clears
   it.
-* Decap now fills the rows under the placement blockages as well (37,231 decap cells in
-  place of 27,696 on route-14), and its check counts only cells and macros as occupied.
+* Decap now fills the rows under the placement blockages as well (37,311 decap cells on
+  route-17, in place of 27,696 on route-14), and its check counts only cells and macros
+  as occupied.
   The blockages are removed ahead of the detailed route, and the ECO legalizes without
   them.
 * The register clock tree is built from ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8``
@@ -52,32 +52,37 @@ The outline, the macros and their placement, the clocks and every limit are thos
   branch is set to 1.14 ns at the tree stage, for a lead of about 0.4 ns at fast once
   routed.
 * The clock lead check times a routed design with its extracted wires.
+* Antenna repair after the detailed route runs on the routed database read from its
+  file. It first takes decap and fill out of a window around each violated pin, so that
+  the diodes stand beside their pins (a median 13.6 um, against 77 um before). Each ECO
+  round sizes up a clock buffer whose registers come more than 0.25 ns after the
+  registers' mean.
 * The spare grid is 9 by 5 points in place of 10 by 7.
 * The GDS and the SPEF are written without dates.
 * The testbench has a ninth run, ``reset_edges``, and the reset skew test runs in
   continuous integration.
 
-.. list-table:: Route-15 against release 1.0 (route-12)
+.. list-table:: Route-17 against release 1.0 (route-12)
    :header-rows: 1
 
    * - Figure
      - 1.0
-     - route-15
+     - 1.1 (route-17)
    * - standard cells over the core less the macros
      - 57.86%
-     - 54.52%
+     - 54.37%
    * - power over the search loop, typical
      - 67.25 mW
-     - 56.36 mW
+     - 56.06 mW
    * - of which the clock network
      - 20.80 mW
-     - 10.54 mW
+     - 10.39 mW
    * - setup before the ECO, slow
      - -2.080 ns
-     - +0.246 ns
+     - +0.204 ns (the ECO's extraction)
    * - setup and hold at sign-off
      - +0.025 ns, +0.053 ns
-     - +0.244 ns, +0.037 ns
+     - +0.141 ns, +0.056 ns
    * - global route overflow
      - six tiles over by one track
      - none
@@ -86,16 +91,32 @@ The outline, the macros and their placement, the clocks and every limit are thos
      - 1.87%
    * - decap cells
      - 23,769, none under the placement blockages
-     - 37,231
+     - 37,311
    * - memory clock lead, slow and fast, own check
      - 1.020 and 0.454 ns, timed without wires
-     - 0.856 and 0.293 ns (fast not met)
+     - 1.072 and 0.396 ns
    * - latest register after the mean, slow, own check
      - within 0.3 ns, timed without wires
-     - 0.511 ns (not met)
+     - 0.248 ns
 
-The checksums of the GDS and the SPEF in the integration notes are those of route-15's
+The checksums of the GDS and the SPEF in the integration notes are those of route-17's
 files, which carry no dates.
+
+Listed misses of 1.1
+--------------------
+
+``signoff/pending`` holds no row at this release. The mutant survivors, the known
+weaknesses and the limits of the sign-off run listed under release 1.0 below stand for
+1.1 as well, with the verification notes as their source. Two more points apply:
+
+* Route-17 was built from saved databases of its flow's files, not by one ``make
+  signoff`` from a clean checkout. Its tree stage ran on four threads, where ``make
+  signoff`` runs it on eight; repeated at eight threads, it wrote the same database byte
+  for byte (cts-13). A full rebuild of f89e424 was not run, so the whole layout is not
+  shown to come out the same byte for byte.
+* The memory clock lead of route-17 leaves 0.052 ns of the 0.3 ns allowed for the
+  latest register at slow, and 0.036 ns of lead above the least allowed at fast. The
+  check uses the nominal extraction.
 
 Release 1.0
 ===========

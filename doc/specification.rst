@@ -648,7 +648,9 @@ own ahead of its clock pin. A move is kept only where the register's other side 
 0.3 ns of setup and 0.1 ns of hold and its clock slew stays within 0.1 ns, and never on
 a register that a port path starts or ends at, because the port budgets are referred to
 the mean register arrival. The clock lead script holds every register within 0.3 ns of
-that mean after the moves.
+that mean after the moves. Each ECO round also sizes up one step a clock buffer whose core
+registers come more than 0.25 ns after the mean on the routed design's extraction,
+which leaves 0.05 ns for what later rounds change.
 
 Scan
 ----
@@ -787,7 +789,10 @@ The channels carry hard placement blockages 28 um wide on a 40 um pitch, which l
 columns of 12 um for cells and hold the channels near 30% density, for pin escape and the
 capture registers. Gaps under 60 um between macros of a row are blocked as well. The
 blockages keep logic out from placement to global routing. The ECO's few cells and the
-antenna diodes are legalized without them. The
+antenna diodes are legalized without them. Decap and fill take every row gap before the
+detailed route, so the antenna repair after it first takes them out of a window 10 um
+to each side of each violated pin and one row above and below, and the diodes go in
+there. The
 strips hold the north-edge logic and spares at a lower density. The placer's target
 density is 0.82, so that the band's logic stays in the band and the middle gaps and
 does not spread south of the work banks, where its nets would cross the south work row

@@ -1,5 +1,5 @@
 Route-16: the tree step's register moves, and the clock lead check with wires
-============================================================================
+=============================================================================
 
 Route-16 is ``make signoff`` of commit 0779648 in a clean clone with an empty HOME on eight
 threads, started at 18:17. Its flow differs from route-15's in ``flow/clock_leaves.tcl``
@@ -205,12 +205,10 @@ stalled::
 
 The last iterations took up to 25 minutes each. Of the 269 violations, 180 are TopMetal1
 shorts and spacing faults, 53 on Metal5 and 36 on Metal4, all in x = 100 to 500 um and
-y = 300 to 500 um, over spectrum bank S0 at the west end, where the input bus crosses the
-bank (``s_axis_tdata[15]`` among the nets). The run was stopped after an hour in the
-antenna round, so the tree change has no routed figure yet. The cause of the knot was not
-found. Route-16's database with the same placement crossed the same region cleanly, so the
-next ``make signoff`` must be watched there, and the antenna round's diodes by S0 are the
-first place to look.
+y = 300 to 500 um, over work bank W2, where the input bus and lane 0's nets cross the
+bank (``s_axis_tdata[15]`` among them). The run was stopped after an hour in the antenna
+round. The cause, diodes legalized far from their pins, and the tree change's routed
+figures are in runs/route-17.rst.
 
 Checks not run here
 -------------------

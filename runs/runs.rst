@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per decisive run. ``runs/signoff.csv`` holds the main figures of the sign-off run
-on route-15 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
+on route-17 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
 except where a row says otherwise.
 
 .. list-table::
@@ -640,7 +640,7 @@ except where a row says otherwise.
      - route-16
    * - route-17a
      - b9f6976's flow on grt-12's global route, eight threads
-     - detailed route (stopped in the antenna round at 269 violations, over spectrum bank S0)
+     - detailed route (stopped in the antenna round at 269 violations, over work bank W2)
      - n/a
      - n/a
      - n/a
@@ -648,3 +648,53 @@ except where a row says otherwise.
      - 269 router violations when stopped
      - n/a
      - route-16
+   * - route-17b
+     - ef314eb's router step with its antenna round off on grt-12, seven threads; the antenna rounds of ef314eb read from its first pass
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router violations, 0 antenna violations (221 and 1 diodes)
+     - n/a (first pass: lead 1.087 ns at slow and 0.405 ns at fast, latest register 0.289 ns after the mean)
+     - route-17
+   * - route-17b, one ECO round
+     - 30926d6's ECO round on route-17b, seven threads
+     - ECO round
+     - +0.141 (ECO's extraction)
+     - 0
+     - +0.056 (ECO's extraction, fast)
+     - n/a
+     - 0 router violations
+     - n/a (late leaf sized up; lead 1.072 ns at slow, latest register 0.248 ns after the mean)
+     - route-17
+   * - route-17c
+     - ef314eb, clean clone, ``make detail-route`` on grt-12, eight threads
+     - detailed route (stopped in the antenna round at 2 to 6 violations after 57 iterations)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2 to 6 router violations when stopped
+     - n/a
+     - route-17
+   * - route-17
+     - f89e424 (views 331de35), clean clone, from route-16's placement, grt-12 and route-17b's first pass
+     - sign-off
+     - +0.141 (sign-off, func)
+     - 0 (sign-off, func)
+     - +0.056 (sign-off, fast)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 0.656 (54.37% of core less macros)
+     - route-17
+   * - cts-13
+     - f89e424's tree stage on route-16's placement, eight threads
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a (database equal byte for byte to cts-12's, four threads)
+     - route-17

@@ -7,95 +7,85 @@ and sums the image intensity squared. A golden-section search over the rate retu
 best rate and its metric. The block is one flat level, `pingtung_af`, in IHP SG13G2 at
 115 MHz, with two lanes and ten SRAM macros.
 
-![Layout of run route-15, commit ffb0d10](runs/route-15.png)
+![Layout of run route-17, commit f89e424](runs/route-17.png)
 
-**Status: release 1.0 signed off; release 1.1 not yet released.** Release 1.0 is the
-layout of run route-12 (commit 7a1dd8f, views at 409ef5a), signed off with SIGNOFF PASS
-and every own check passing as the checks then ran. Release 1.1 recovers area and power
-at the same outline and mends three faults of 1.0: a reset of one domain at a register
-transfer's edge could hang the register port, STATUS could show a framing error's dropped
-block one cycle before FRAMING_ERROR, and no decap went into the rows under the placement
-blockages. Its last complete candidate, run route-15 (`make signoff` of commit ffb0d10 in
-a clean clone with an empty HOME, with the views of the same layout committed at d78add0
-and pulled in before its sign-off step), ends SIGNOFF PASS, but it misses the own memory
-clock lead target. Timed with its wires, its memories lead by 0.293 ns at the fast corner,
-against at least 0.36 ns, and registers come up to 0.511 ns after the registers' mean at
-the slow corner, against 0.3 ns. The clock lead check had timed routed designs without
-their wires, which hid both misses, until 75c672a. Route-16 (commit 0779648) was stopped
-in its ECO for the same misses. The tree step is changed again (b9f6976), judged on
-route-16's placement at the global route, and 1.1 is released once a rebuild with it
-passes every check. `signoff run --release` was not run on route-15. The figures below
-come from route-15's sign-off run and own checks (the clock lead check as it is at
-75c672a, run on route-15's final database) and from route-12.
+**Status: release 1.1 signed off.** Release 1.1 is the layout of run route-17, whose
+flow is commit f89e424. It was built in a clean clone with an empty HOME from saved
+databases of the same flow files: route-16's placement, the tree and global route of
+grt-12, and the router's first pass of route-17b. Its views are committed at 331de35 and
+its sign-off figures at 3da81f2. `signoff run --record` and `signoff run --release` on it
+end SIGNOFF PASS, and every own check passes, including the memory clock lead at both
+corners. Release 1.1 recovers area and power at the outline of 1.0. It also mends three
+faults of 1.0:
+
+* a reset of one domain at a register transfer's edge could hang the register port;
+* STATUS could show a framing error's dropped block one cycle before FRAMING_ERROR;
+* no decap went into the rows under the placement blockages.
+
+Release 1.0 is the layout of run route-12 (commit 7a1dd8f, views at 409ef5a). The figures
+below come from route-17's sign-off run and own checks (runs/route-17.rst), and from
+route-12.
 
 Release 1.1 builds the clock tree from `sg13g2_buf_4` leaves and `sg13g2_buf_8`
-branches sized to their load in place of 953 `sg13g2_buf_16`, shares tie cells between
-nearby pins, and keeps the global route's repair in the database it writes, so the
-routed layout needs almost nothing from the ECO. The outline, macros, clocks,
-uncertainty, OCV and limits are those of 1.0.
+branches sized to their load, in place of 953 `sg13g2_buf_16`. It shares tie cells
+between nearby pins, and keeps the global route's repair in the database it writes, so
+the routed layout needs almost nothing from the ECO. Its antenna rounds make room for the
+diodes beside the pins that they guard, and its ECO sizes up a clock leaf whose registers
+come late. The outline, macros, clocks, uncertainty, OCV and limits are those of 1.0.
 
 ## Targets
 
-| Target | Specification | route-15 (1.1 candidate) | Met | route-12 (release 1.0) |
+| Target | Specification | route-17 (release 1.1) | Met | route-12 (release 1.0) |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | setup +0.244 ns in func and bist; +0.246 ns before the ECO | yes | +0.025 ns; -2.080 ns on 200 endpoints before the ECO |
-| Hold, slow and fast | no violation | +0.037 ns at worst (fast), every mode and corner | yes | +0.053 ns |
-| Macro clock lead | about 1.0 ns slow, 0.45 ns fast, every register within 0.3 ns of the registers' mean | 0.856 ns slow, 0.293 ns fast; registers 0.156 ns early and 0.511 ns late at slow | no | 1.020 ns, 0.454 ns, timed without wires and not measured again |
-| Clock slew at typical | 150 ps at registers | 116.8 ps at worst, 0 of 3,387 pins over | yes | 87.6 ps |
+| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | setup +0.141 ns in func and bist; +0.204 ns before the ECO, on its extraction | yes | +0.025 ns; -2.080 ns on 200 endpoints before the ECO |
+| Hold, slow and fast | no violation | +0.056 ns at worst (fast), every mode and corner | yes | +0.053 ns |
+| Macro clock lead | about 1.0 ns slow, 0.45 ns fast, every register within 0.3 ns of the registers' mean | 1.072 ns slow, 0.396 ns fast; registers 0.154 ns early and 0.248 ns late at slow | yes | 1.020 ns, 0.454 ns, timed without wires and not measured again |
+| Clock slew at typical | 150 ps at registers | 103.3 ps at worst, 0 of 3,387 pins over | yes | 87.6 ps |
 | Slew and capacitance | the libraries' limits, 64 fF on memory outputs | met at every corner | yes | met |
 | Routing | no overflow, no violation | no global-route overflow, router violations 0 | yes | six tiles over by one track in the global route (not met), router violations 0 |
 | Search turnaround | at most 12 cycles | 8 cycles | yes | 8 cycles |
 | Candidate period | at most 4,128 cycles at two lanes | 4,111 cycles | yes | 4,111 cycles |
-| Utilization | 56% (cells over core less macros) | 54.52% | yes | 57.86% (over) |
+| Utilization | 56% (cells over core less macros) | 54.37% | yes | 57.86% (over) |
 | Outline | rectangle near 1.5:1, die area at most 2,072,000 um2 | core 1,737.60 x 1,156.68 um, die 1,756.80 x 1,179.36 um (2,071,900 um2), unchanged | yes | the same |
-| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 47,112 | yes, as corrected | 48,751 |
-| Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.37% on VDD and on VSS (4.43 mV) at 56.4 mW | yes | 0.40% and 0.43% at 67.3 mW |
-| Power over the search loop, typical | reported | 56.36 mW, clock network 10.54 mW (19%) | reported | 67.25 mW, clock network 20.80 mW (31%) |
+| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 46,983 | yes, as corrected | 48,751 |
+| Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.36% on VSS and 0.34% on VDD (4.30 mV) at 56.1 mW | yes | 0.40% and 0.43% at 67.3 mW |
+| Power over the search loop, typical | reported | 56.06 mW, clock network 10.39 mW (19%) | reported | 67.25 mW, clock network 20.80 mW (31%) |
 | Antennas | none | none | yes | none |
 | Fill, DRC, LVS | clean on the filled GDS | clean with the kit's extra rules, density rules met | yes | clean |
-| Decap | every row gap wide enough, the rows under placement blockages included | no gap left, 37,231 decap cells | yes | 23,769 decap cells, none under the blockages (not met) |
+| Decap | every row gap wide enough, the rows under placement blockages included | no gap left, 37,311 decap cells | yes | 23,769 decap cells, none under the blockages (not met) |
 | Spares | within 150 um, at most 2% of cell area | 142.7 um, 1.87% (101 groups) | yes | 140.4 um, 1.90% |
 | Final-netlist simulations | BIST and scan shift pass | BIST and scan shift pass at slow and fast | yes | pass at slow and fast |
 
 ## Closed and open
 
-Closed (release 1.0, and for 1.1 on route-15 unless the open items say otherwise): the
-specification and interface ([doc/](doc/)), the bit-exact model and its cases, the
-full-size RTL with the register crossing, STATUS and framing-clear mends, the testbench
-(nine runs passing, coverage and mutant bars met, all in CI), the memory fault test, the
-reset skew test and the bound assertions (in CI), constraints for the `func`, `bist` and
-`shift` modes with every clock-domain crossing listed by scheme, the derived outline, the
-clock tree sized to its load and the shared tie cells, a global route without overflow,
-a clean detailed route with antenna repair, decap in every row gap including those under
-the placement blockages, the post-route ECO stage, setup and hold in every mode and
-corner, the project's own fill, a clean DRC (with the kit's extra rules) and LVS of the
-filled GDS, slew and capacitance, the clock-pin slew at typical, the drop, spare coverage
-and share, utilization within the 56% planned, the floorplan and scan-chain check in CI,
-the hand-off views (`make views`, held by sign-off's rebuilt check, with a GDS and SPEF
-that carry no dates), and BIST and scan shift on the final netlist with back-annotated
-delays at slow and fast. Each own script is seen to fail on a bad input
-(`make own-checks-damaged`, `make final-sims-damaged`), the clock lead check's routed
-branch only on route-15 and route-16 themselves.
+Closed (release 1.0, and release 1.1 on route-17): the specification and interface
+([doc/](doc/)), the bit-exact model and its cases, the full-size RTL with the register
+crossing, STATUS and framing-clear mends, the testbench (nine runs passing, coverage and
+mutant bars met, all in CI), the memory fault test, the reset skew test and the bound
+assertions (in CI), constraints for the `func`, `bist` and `shift` modes with every
+clock-domain crossing listed by scheme, the derived outline, the clock tree sized to its
+load and the shared tie cells, a global route without overflow, a clean detailed route
+with antenna diodes beside their pins, decap in every row gap including those under the
+placement blockages, the post-route ECO stage, setup and hold in every mode and corner,
+the memory clock lead at both corners with the wires timed, the project's own fill, a
+clean DRC (with the kit's extra rules) and LVS of the filled GDS, slew and capacitance,
+the clock-pin slew at typical, the drop, spare coverage and share, utilization within
+the 56% planned, the floorplan and scan-chain check in CI, the hand-off views
+(`make views`, held by sign-off's rebuilt check, with a GDS and SPEF that carry no
+dates), and BIST and scan shift on the final netlist with back-annotated delays at slow
+and fast. Each own script is seen to fail on a bad input (`make own-checks-damaged`,
+`make final-sims-damaged`), the clock lead check's routed branch only on route-15 and
+route-16 themselves.
 
-Open: release 1.1. Route-15 misses the memory clock lead target at both corners once
-its wires are timed (0.293 ns of lead at fast, a register 0.511 ns late at slow), so it is
-not released. The late registers are lane 0's, the phase generators' and the input
-unit's, whose clock gates share one chain of delay buffers that the tree builder sized to
-its own estimate. The tree step now removes buffers of such chains while the registers
-behind them are late, and sets the memory branch for the fast corner's lead (b9f6976).
-On route-16's placement its global route reads 1.178 and 0.471 ns of lead and 0.279 ns
-of late spread (cts-12 and grt-12 in [runs/route-16.rst](runs/route-16.rst)). Its detailed
-route (route-17a) stalled in the antenna round, with 269 violations left on TopMetal1,
-Metal5 and Metal4 over spectrum bank S0, and was stopped, so no layout with it has been
-through the ECO and sign-off. The next work is `make signoff` of that commit, watched at
-that round, and the release steps below. The committed views are
-route-15's. Release 1.0's clock lead figures were taken without wires as well, and its
-layout was not measured again.
-`signoff/pending` holds one row of the project's own, the clock lead miss with route-15's
-figures. No sign-off item is pending, and no testbench run is pending (`tb/pending` is
-absent). The other listed misses are the mutant survivors
-and the known weaknesses of the testbench and the own scripts, given with their reasons
-in [doc/verification.rst](doc/verification.rst) and in the release notes
+Open: no release item. `signoff/pending` is absent, so no sign-off item is pending, and
+no testbench run is pending (`tb/pending` is absent). Route-17 was built from saved
+databases of the same flow files, not by one `make signoff` from a clean checkout, and a
+full rebuild was not run; its tree stage repeated at eight threads wrote the same
+database byte for byte (cts-13). Release 1.0's clock lead figures were taken without
+wires, and its layout was not measured again.
+The other listed misses are the mutant survivors and the known weaknesses of the
+testbench and the own scripts, given with their reasons in
+[doc/verification.rst](doc/verification.rst) and in the release notes
 ([doc/release_notes.rst](doc/release_notes.rst)). The sign-off crossing check does not
 follow a reset state through a register, so it passed on the RTL before the register
 crossing mend as well; the testbench's `reset_edges` run and the reset skew test
@@ -120,7 +110,8 @@ which must fail) and `signoff run --early` on the placed database. It took 14 mi
 on eight threads beside it.
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
-`make route` (or `make detail-route` on a saved global route), `make eco`, `make final`, `make gds`
+`make route` (the global route and `make detail-route`, whose antenna rounds run on the
+router's first pass read from its file), `make eco`, `make final`, `make gds`
 (with the fill of `scripts/fill.py`), each starting from the database that the stage
 before saved, in `build/flow` or the folder given as `WORK=`. `make views` writes the
 hand-off views of the final layout to `build/views` (the LEF, Liberty and SDC are
@@ -133,10 +124,11 @@ clock moves (`ECO_SKEW_FROM=`). In route-14, synthesis to the global route took 
 minutes, the detailed route 40, the five ECO rounds 34, the final stage, GDS and views
 17, the sign-off run 23 and each final-netlist simulation about 10. Route-15 took 20, 57,
 61 and 17 minutes to the views, with a second build of the same layout running beside
-it for most of that time.
+it for most of that time. Route-17's router first pass took 26 minutes, its antenna
+rounds 13, the ECO 41 and the final stage, GDS and views 14.
 
-A release runs in three steps, which route-15 followed up to its failing clock lead
-check (route-16 stopped in the ECO):
+A release runs in three steps. Route-17 ran the stages of step 1 by hand from saved
+databases and then steps 2 and 3 (runs/route-17.rst):
 
 1. `make signoff` in a clean clone of the release commit, with an empty HOME. Its
    sign-off run (in `build/signoff/full`, with `--record`) compares the views that it
@@ -154,8 +146,12 @@ check (route-16 stopped in the ECO):
         signoff run signoff/pingtung_af.toml -D flow=build/flow --record --out build/signoff/final
         signoff run signoff/pingtung_af.toml -D flow=build/flow --release --out build/signoff/release
 
-   Both must end SIGNOFF PASS, and every own check of `make signoff` must pass. A release of over 10,000 cells leaves the kit's extra DRC
-   rules out, so the first of the two is the run that covers them.
+   Both must end SIGNOFF PASS, and every own check of `make signoff` must pass. The
+   release run compares its figures with the committed `runs/signoff.csv`, so it runs
+   only after the recorded file is committed and pulled in: beside the recording run,
+   route-17's release run failed its record item on route-15's figures. A release of
+   over 10,000 cells leaves the kit's extra DRC rules out, so the first of the two is
+   the run that covers them.
 
 Where an earlier build of the same commit's flow has already written the views, as
 route-15a did for route-15, steps 2 and 3 can come first: the views are committed and
@@ -184,7 +180,7 @@ The gate-level scripts need Icarus Verilog 13 or later.
 | `constraints/` | SDC for each mode |
 | `flow/` | flow settings and Tcl hooks |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, integration notes, verification, review table and release notes |
 | `runs/` | run table and run records |
 | `views/` | hand-off LEF, Liberty and SDC of the final layout, written by `make views` |
