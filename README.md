@@ -105,9 +105,9 @@ It checks the committed cases against the model, runs the memory fault test and 
 testbench with the bound assertions, runs the reset skew test, runs `signoff` on the
 lock, design, testbench, coverage and mutants, and beside it takes the flow through
 placement, the floorplan and scan-chain check (also on a damaged copy and a cut chain,
-which must fail) and `signoff run --early` on the placed database. It took 14 minutes
-3 seconds on a clean clone of 2960e55 with an empty HOME on 15 cores, with a layout run
-on eight threads beside it.
+which must fail) and `signoff run --early` on the placed database. It took 10 minutes 53
+seconds on a clean clone of 076e678 with an empty HOME on 15 cores, with nothing else
+running.
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route` (the global route and `make detail-route`, whose antenna rounds run on the
