@@ -372,13 +372,13 @@ only sources.
      - Limit
      - Run
    * - ``VDD``
-     - 0.37% (4.40 mV)
+     - 0.34% (4.04 mV)
      - 1.6%
-     - route-15, sign-off run at 56.4 mW over the search loop
+     - route-17, sign-off run at 56.1 mW over the search loop
    * - ``VSS``
-     - 0.37% (4.43 mV)
+     - 0.36% (4.30 mV)
      - 1.6%
-     - route-15, sign-off run at 56.4 mW over the search loop
+     - route-17, sign-off run at 56.1 mW over the search loop
 
 Clocks and resets
 =================
@@ -1161,7 +1161,7 @@ Fill and density
 The flow places decap and fill cells in every row gap, and ``scripts/fill.py`` adds
 metal, Activ and top-metal fill to the GDS on the fill datatype, in 80 um tiles, as the
 Pingtung-AF specification gives in section Fill and density. The sign-off DRC run of
-route-15 found no fault on the filled GDS, the density rules and the kit's extra rules
+route-17 found no fault on the filled GDS, the density rules and the kit's extra rules
 included, with the memories' own shapes counted.
 
 Open items

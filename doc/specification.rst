@@ -832,7 +832,7 @@ west and east ends lie 200 um or more from the strips and the band. The run reco
 the number of groups and their share of the cell area, which the specification holds to
 2%. Most groups are those added beside the macros, so a finer grid buys little coverage:
 a grid of 10 by 7 needed 109 groups, 2.04% of route-14's cell area, and 9 by 5 needs
-101, 1.87% of route-15's.
+101, 1.87% of route-17's.
 
 Decap cells go into every row gap of at least 1.92 um (the smallest decap cell) before
 detailed routing, the rows under the placement blockages included, and plain fill takes
