@@ -112,8 +112,9 @@ weaknesses and the limits of the sign-off run listed under release 1.0 below sta
 * Route-17 was built from saved databases of its flow's files, not by one ``make
   signoff`` from a clean checkout. Its tree stage ran on four threads, where ``make
   signoff`` runs it on eight; repeated at eight threads, it wrote the same database byte
-  for byte (cts-13). A full rebuild of f89e424 was not run, so the whole layout is not
-  shown to come out the same byte for byte.
+  for byte (cts-13). A clean clone's placement equals route-16's cell for cell and net
+  for net. A full rebuild of f89e424 was not run, so the whole layout is not shown to
+  come out the same byte for byte.
 * The memory clock lead of route-17 leaves 0.052 ns of the 0.3 ns allowed for the
   latest register at slow, and 0.036 ns of lead above the least allowed at fast. The
   check uses the nominal extraction.

@@ -18,9 +18,17 @@ saved databases at the stages that changed.
   and ``make views``, and the sign-off and own checks of ``make signoff``, each by hand.
 
 A ``make signoff`` of f89e424 from a clean checkout runs the same steps on the same flow
-files. The tree stage would run on eight threads, not four: the tree stage of f89e424 on
-the same placement at eight threads (cts-13) wrote a database equal byte for byte to
-cts-12's. A full ``make signoff`` of f89e424 was not run.
+files. Three comparisons bear on whether it gives the same layout:
+
+* The placement of the continuous-integration run on a clean clone of 076e678 (eight
+  threads) equals route-16's in every cell's master, place, orientation and status, and
+  in every net's pins.
+* The tree stage would run on eight threads, not four. The tree stage of f89e424 on the
+  same placement at eight threads (cts-13) wrote a database equal byte for byte to
+  cts-12's.
+* The router gave the same iterations at seven and eight threads.
+
+A full ``make signoff`` of f89e424 was not run.
 
 The antenna round's stall
 -------------------------

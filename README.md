@@ -80,8 +80,9 @@ route-16 themselves.
 Open: no release item. `signoff/pending` is absent, so no sign-off item is pending, and
 no testbench run is pending (`tb/pending` is absent). Route-17 was built from saved
 databases of the same flow files, not by one `make signoff` from a clean checkout, and a
-full rebuild was not run; its tree stage repeated at eight threads wrote the same
-database byte for byte (cts-13). Release 1.0's clock lead figures were taken without
+full rebuild was not run. A clean clone's placement equals route-16's cell for cell and
+net for net, and its tree stage repeated at eight threads wrote the same database byte for
+byte (cts-13). Release 1.0's clock lead figures were taken without
 wires, and its layout was not measured again.
 The other listed misses are the mutant survivors and the known weaknesses of the
 testbench and the own scripts, given with their reasons in
