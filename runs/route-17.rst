@@ -120,7 +120,9 @@ antenna violation::
     eco: 39 nets rerouted, 22 cells added, 1 resized, 0 removed
 
 Round two added two cells and left no pin over a slew limit. Rounds two to five rerouted
-5, 1, 1 and 1 nets, and the clock moves of rounds four and five moved no register.
+5, 1, 1 and 1 nets, and the clock moves of rounds four and five moved no register. No
+round left an antenna violation, so the ECO's antenna session, which now makes room for
+its diodes in the same way, inserted none and its new path did not run.
 
 The final layout
 ----------------
