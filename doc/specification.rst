@@ -1003,8 +1003,8 @@ testbench and the mutants.
 Sign-off and checks
 ===================
 
-The design is signed off when one full run of the sign-off command gives SIGNOFF PASS
-and the project's own checks pass. Until then every miss stands in the pending list with
+The design is signed off when one ``make signoff`` from a clean checkout gives SIGNOFF
+PASS and the project's own checks pass. Until then every miss stands in the pending list with
 its figure.
 
 .. list-table::
