@@ -114,7 +114,7 @@ the date at which they were written, so their checksums change with every run.
 
 .. generated checksums
 
-From route-17 at commit f89e424.
+From route-18 at commit ef3adbf.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ the centre of the pin along its edge, measured from the block's lower left corne
 
 .. generated pins
 
-Generated from the abstract of route-17 at commit f89e424.
+Generated from the abstract of route-18 at commit ef3adbf.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ generated from the abstract.
 
 .. generated supply
 
-Generated from the abstract of route-17 at commit f89e424.
+Generated from the abstract of route-18 at commit ef3adbf.
 
 .. list-table::
    :header-rows: 1
@@ -374,11 +374,11 @@ only sources.
    * - ``VDD``
      - 0.34% (4.04 mV)
      - 1.6%
-     - route-17, sign-off run at 56.1 mW over the search loop
+     - route-18, sign-off run at 56.1 mW over the search loop
    * - ``VSS``
      - 0.36% (4.30 mV)
      - 1.6%
-     - route-17, sign-off run at 56.1 mW over the search loop
+     - route-18, sign-off run at 56.1 mW over the search loop
 
 Clocks and resets
 =================
@@ -418,7 +418,7 @@ They are taken from the same flat timing as the models.
 
 .. generated clocks
 
-From route-17 at commit f89e424.
+From route-18 at commit ef3adbf.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +466,7 @@ well, and on route-trial-2 they equal those of its sign-off run.
 
 .. generated budgets
 
-From route-17 at commit f89e424.
+From route-18 at commit ef3adbf.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +544,7 @@ difference above 2% fails ``make views``.
 
 .. generated liberty
 
-From route-17 at commit f89e424.
+From route-18 at commit ef3adbf.
 
 .. list-table::
    :header-rows: 1
@@ -1057,7 +1057,7 @@ holds flops of one clock domain:
 
 .. generated chains
 
-Traced in the netlist of route-17 at commit f89e424.
+Traced in the netlist of route-18 at commit ef3adbf.
 
 .. list-table::
    :header-rows: 1
@@ -1136,7 +1136,7 @@ modelled.
 
 .. generated simulations
 
-From route-17 at commit f89e424.
+From route-18 at commit ef3adbf.
 
 .. list-table::
    :header-rows: 1
@@ -1145,13 +1145,13 @@ From route-17 at commit f89e424.
    * - Simulation
      - Result
    * - memory BIST, slow
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46019 cells and 104387 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 8 probed transitions as annotated (544 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46019 cells and 104387 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 8 probed transitions as annotated (794 s)
    * - memory BIST, fast
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46019 cells and 104387 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 8 probed transitions as annotated (565 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46019 cells and 104387 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 8 probed transitions as annotated (856 s)
    * - scan shift, slow
-     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46009 cells and 104387 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 4 probed transitions as annotated, 585 s
+     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46009 cells and 104387 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 4 probed transitions as annotated, 796 s
    * - scan shift, fast
-     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46009 cells and 104387 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 4 probed transitions as annotated, 580 s
+     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46009 cells and 104387 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 4 probed transitions as annotated, 793 s
 
 .. end generated simulations
 
@@ -1161,15 +1161,15 @@ Fill and density
 The flow places decap and fill cells in every row gap, and ``scripts/fill.py`` adds
 metal, Activ and top-metal fill to the GDS on the fill datatype, in 80 um tiles, as the
 Pingtung-AF specification gives in section Fill and density. The sign-off DRC run of
-route-17 found no fault on the filled GDS, the density rules and the kit's extra rules
+route-18 found no fault on the filled GDS, the density rules and the kit's extra rules
 included, with the memories' own shapes counted.
 
 Open items
 ==========
 
-The views are those of route-17, the layout of release 1.1 (flow f89e424, views
-committed at 331de35). ``signoff run --record`` and ``signoff run --release`` on it end
-SIGNOFF PASS. Setup at slow is met by 0.141 ns, hold at fast by 0.056 ns, and the worst
+The views are those of route-18, the layout of release 1.1, which ``make signoff`` of
+commit ef3adbf built from a clean checkout (views committed at 331de35). Its sign-off
+run and ``signoff run --release`` on it end SIGNOFF PASS. Setup at slow is met by 0.141 ns, hold at fast by 0.056 ns, and the worst
 clock-pin slew at typical is 103.3 ps. The own clock lead check, with the wires timed,
 gives 1.072 ns of lead at slow and 0.396 ns at fast, with the latest register 0.248 ns
 after the registers' mean at slow. The insertion delays above come from the views' own

@@ -5,15 +5,14 @@ Pingtung-AF release notes
 Release 1.1
 ===========
 
-Release 1.1 is the layout of run route-17. It recovers area and power at the outline of
-1.0 and mends three faults of 1.0. Its flow is commit f89e424. The layout was built in a
-clean clone with an empty HOME from saved databases of the same flow files: route-16's
-placement, the tree and global route of grt-12, and the router's first pass of
-route-17b. The hand-off views are committed at 331de35 and the recorded sign-off figures
-at 3da81f2. ``signoff run --record`` and ``signoff run --release`` on that layout end
-SIGNOFF PASS. Every own check passes, including the memory clock lead at both corners
-with the wires timed. The run record route-17 gives the figures, and the integration
-notes give the views with their checksums.
+Release 1.1 is the layout that ``make signoff`` of commit ef3adbf built from a clean
+checkout with an empty HOME, run route-18. It recovers area and power at the outline of
+1.0 and mends three faults of 1.0. The sign-off run of ``make signoff`` ends SIGNOFF
+PASS, and the views that it rebuilt equal the hand-off views committed at 331de35. Every
+own check and final-netlist simulation passes, including the memory clock lead at both
+corners with the wires timed, and ``signoff run --release`` on the same layout also ends
+SIGNOFF PASS. The run records route-17 and route-18 give the figures, and the
+integration notes give the views with their checksums.
 
 Changes from 1.0
 ----------------
@@ -62,12 +61,12 @@ The outline, the macros and their placement, the clocks and every limit are thos
 * The testbench has a ninth run, ``reset_edges``, and the reset skew test runs in
   continuous integration.
 
-.. list-table:: Route-17 against release 1.0 (route-12)
+.. list-table:: Release 1.1 (route-18) against release 1.0 (route-12)
    :header-rows: 1
 
    * - Figure
      - 1.0
-     - 1.1 (route-17)
+     - 1.1 (route-18)
    * - standard cells over the core less the macros
      - 57.86%
      - 54.37%
@@ -99,25 +98,18 @@ The outline, the macros and their placement, the clocks and every limit are thos
      - within 0.3 ns, timed without wires
      - 0.248 ns
 
-The checksums of the GDS and the SPEF in the integration notes are those of route-17's
-files, which carry no dates.
+The checksums of the GDS and the SPEF in the integration notes are those of route-18's
+files, which carry no dates and equal route-17's byte for byte.
 
 Listed misses of 1.1
 --------------------
 
 ``signoff/pending`` holds no row at this release. The mutant survivors, the known
 weaknesses and the limits of the sign-off run listed under release 1.0 below stand for
-1.1 as well, with the verification notes as their source. Two more points apply:
-
-* Route-17 was built from saved databases of its flow's files, not by one ``make
-  signoff`` from a clean checkout. Its tree stage ran on four threads, where ``make
-  signoff`` runs it on eight; repeated at eight threads, it wrote the same database byte
-  for byte (cts-13). A clean clone's placement equals route-16's cell for cell and net
-  for net. A full rebuild of f89e424 was not run, so the whole layout is not shown to
-  come out the same byte for byte.
-* The memory clock lead of route-17 leaves 0.052 ns of the 0.3 ns allowed for the
-  latest register at slow, and 0.036 ns of lead above the least allowed at fast. The
-  check uses the nominal extraction.
+1.1 as well, with the verification notes as their source. One more point applies. The
+memory clock lead of release 1.1 leaves 0.052 ns of the 0.3 ns allowed for the latest
+register at slow, and 0.036 ns of lead above the least allowed at fast. The check uses
+the nominal extraction.
 
 Release 1.0
 ===========

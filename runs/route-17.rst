@@ -28,7 +28,9 @@ files. Three comparisons bear on whether it gives the same layout:
   cts-12's.
 * The router gave the same iterations at seven and eight threads.
 
-A full ``make signoff`` of f89e424 was not run.
+Route-18, ``make signoff`` of ef3adbf from a clean checkout with the same flow files,
+wrote this layout again byte for byte, and its sign-off run passes (run record
+route-18).
 
 The antenna round's stall
 -------------------------

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per decisive run. ``runs/signoff.csv`` holds the main figures of the sign-off run
-on route-17 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
+on route-18 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
 except where a row says otherwise.
 
 .. list-table::
@@ -698,3 +698,13 @@ except where a row says otherwise.
      - n/a
      - n/a (database equal byte for byte to cts-12's, four threads)
      - route-17
+   * - route-18
+     - ef3adbf (flow files of f89e424), clean clone, ``make signoff``
+     - sign-off (layout, views and recorded figures equal to route-17's byte for byte)
+     - +0.141 (sign-off, func)
+     - 0 (sign-off, func)
+     - +0.056 (sign-off, fast)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 0.656 (54.37% of core less macros)
+     - route-18

@@ -7,15 +7,14 @@ and sums the image intensity squared. A golden-section search over the rate retu
 best rate and its metric. The block is one flat level, `pingtung_af`, in IHP SG13G2 at
 115 MHz, with two lanes and ten SRAM macros.
 
-![Layout of run route-17, commit f89e424](runs/route-17.png)
+![Layout of release 1.1, runs route-17 and route-18](runs/route-17.png)
 
-**Status: release 1.1 signed off.** Release 1.1 is the layout of run route-17, whose
-flow is commit f89e424. It was built in a clean clone with an empty HOME from saved
-databases of the same flow files: route-16's placement, the tree and global route of
-grt-12, and the router's first pass of route-17b. Its views are committed at 331de35 and
-its sign-off figures at 3da81f2. `signoff run --record` and `signoff run --release` on it
-end SIGNOFF PASS, and every own check passes, including the memory clock lead at both
-corners. Release 1.1 recovers area and power at the outline of 1.0. It also mends three
+**Status: release 1.1 signed off.** Release 1.1 is the layout that `make signoff` of
+commit ef3adbf built from a clean checkout with an empty HOME (run route-18). Its
+sign-off run ends SIGNOFF PASS, the views that it rebuilt equal the committed ones
+(331de35), and every own check and final-netlist simulation passes, including the memory
+clock lead at both corners. `signoff run --release` on the same layout also ends SIGNOFF
+PASS. Release 1.1 recovers area and power at the outline of 1.0. It also mends three
 faults of 1.0:
 
 * a reset of one domain at a register transfer's edge could hang the register port;
@@ -23,7 +22,7 @@ faults of 1.0:
 * no decap went into the rows under the placement blockages.
 
 Release 1.0 is the layout of run route-12 (commit 7a1dd8f, views at 409ef5a). The figures
-below come from route-17's sign-off run and own checks (runs/route-17.rst), and from
+below come from route-18's sign-off run and own checks (runs/route-18.rst), and from
 route-12.
 
 Release 1.1 builds the clock tree from `sg13g2_buf_4` leaves and `sg13g2_buf_8`
@@ -35,7 +34,7 @@ come late. The outline, macros, clocks, uncertainty, OCV and limits are those of
 
 ## Targets
 
-| Target | Specification | route-17 (release 1.1) | Met | route-12 (release 1.0) |
+| Target | Specification | route-18 (release 1.1) | Met | route-12 (release 1.0) |
 |---|---|---|---|---|
 | Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | setup +0.141 ns in func and bist; +0.204 ns before the ECO, on its extraction | yes | +0.025 ns; -2.080 ns on 200 endpoints before the ECO |
 | Hold, slow and fast | no violation | +0.056 ns at worst (fast), every mode and corner | yes | +0.053 ns |
@@ -58,7 +57,7 @@ come late. The outline, macros, clocks, uncertainty, OCV and limits are those of
 
 ## Closed and open
 
-Closed (release 1.0, and release 1.1 on route-17): the specification and interface
+Closed (release 1.0, and release 1.1 on route-18): the specification and interface
 ([doc/](doc/)), the bit-exact model and its cases, the full-size RTL with the register
 crossing, STATUS and framing-clear mends, the testbench (nine runs passing, coverage and
 mutant bars met, all in CI), the memory fault test, the reset skew test and the bound
@@ -78,12 +77,8 @@ and fast. Each own script is seen to fail on a bad input (`make own-checks-damag
 route-16 themselves.
 
 Open: no release item. `signoff/pending` is absent, so no sign-off item is pending, and
-no testbench run is pending (`tb/pending` is absent). Route-17 was built from saved
-databases of the same flow files, not by one `make signoff` from a clean checkout, and a
-full rebuild was not run. A clean clone's placement equals route-16's cell for cell and
-net for net, and its tree stage repeated at eight threads wrote the same database byte for
-byte (cts-13). Release 1.0's clock lead figures were taken without
-wires, and its layout was not measured again.
+no testbench run is pending (`tb/pending` is absent). Release 1.0's clock lead figures
+were taken without wires, and its layout was not measured again.
 The other listed misses are the mutant survivors and the known weaknesses of the
 testbench and the own scripts, given with their reasons in
 [doc/verification.rst](doc/verification.rst) and in the release notes
@@ -121,15 +116,14 @@ netlist with its delays. `make signoff` rebuilds from a clean checkout to the GD
 the views and runs `signoff` (recording `runs/signoff.csv`), the own scripts
 (`make own-checks`) and the final-netlist simulations. Every stage runs on eight threads
 (`THREADS=`), and `make eco` runs five repair rounds (`ECO_ROUNDS=`), the last two with
-clock moves (`ECO_SKEW_FROM=`). In route-14, synthesis to the global route took 21
-minutes, the detailed route 40, the five ECO rounds 34, the final stage, GDS and views
-17, the sign-off run 23 and each final-netlist simulation about 10. Route-15 took 20, 57,
-61 and 17 minutes to the views, with a second build of the same layout running beside
-it for most of that time. Route-17's router first pass took 26 minutes, its antenna
-rounds 13, the ECO 41 and the final stage, GDS and views 14.
+clock moves (`ECO_SKEW_FROM=`). In route-18, synthesis to the global route took 19
+minutes, the router's first pass 29, the antenna rounds and fill cells 16, the five ECO
+rounds 50, the final stage, GDS and views 19, the sign-off run 27, and the own checks and
+final-netlist simulations 92, 4 hours 12 minutes in all.
 
-A release runs in three steps. Route-17 ran the stages of step 1 by hand from saved
-databases and then steps 2 and 3 (runs/route-17.rst):
+A release runs in three steps. Release 1.1 needed step 1 and the release run of step 3
+only, because route-18 rebuilt the committed views and recorded the committed figures
+(runs/route-18.rst):
 
 1. `make signoff` in a clean clone of the release commit, with an empty HOME. Its
    sign-off run (in `build/signoff/full`, with `--record`) compares the views that it
@@ -161,7 +155,8 @@ then the recorded one.
 
 The GDS and the SPEF carry no dates, so their checksums in the integration notes identify
 the hand-off files. Route-15 and route-15a, two builds in separate clones, wrote the same
-GDS, netlists, SPEF, LEF, Liberty and SDC byte for byte. Route-15a's stages up to the
+GDS, netlists, SPEF, LEF, Liberty and SDC byte for byte, and so did route-17 and
+route-18. Route-15a's stages up to the
 detailed route ran the decap step of 9f69b44, which differs from ffb0d10's only in not
 keeping the removed blockages in a property.
 
