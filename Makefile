@@ -252,9 +252,9 @@ clean:
 # bench and tests
 .PHONY: test test-function test-flow model-check
 
-# what continuous integration runs: function checks, the memory fault test and the reset skew test beside the flow
-# through placement
-test: model-check memory-fault reset-skew
+# what continuous integration runs: function checks, the memory fault test, the reset skew test and the four-lane
+# runs beside the flow through placement
+test: model-check memory-fault reset-skew four-lanes
 	$(MAKE) --no-print-directory -j2 test-function test-flow
 
 model-check:
@@ -287,6 +287,14 @@ memory-fault:
 reset-skew:
 	rm -rf build/tests/reset_skew
 	python3 tests/faults/reset_skew.py --rtl $(FAULT_RTL) --out build/tests/reset_skew
+
+# the testbench runs whose checks hold at any lane count, and the workload judged by the four-lane period, on a
+# copy of the RTL built with four lanes
+.PHONY: four-lanes
+
+four-lanes:
+	rm -rf build/tests/lanes
+	python3 tests/lanes/four_lanes.py --rtl $(FAULT_RTL) --out build/tests/lanes
 
 # per-layer wire capacitance and resistance for the flow's estimates, fitted to a sign-off extraction of a
 # routed layout: make layer-rc RC_DB=... RC_SPEF=... RC_RUN="..."

@@ -160,6 +160,62 @@ the RTL of this release no block reads either signal for more than one register,
 builds 8 copies, and all pass in about 60 s with the builds. Continuous integration runs
 it after the memory fault test.
 
+Four-lane runs
+--------------
+
+The block is built with two lanes, so every run above elaborates only the two-lane
+branches of the butterfly, metric unit, phase generator, crossbars and sequencer. The
+sign-off coverage and mutant runs leave the four-lane branches out as code that a
+parameter switches off. A fault there passes all of them.
+
+``make four-lanes`` (``tests/lanes/four_lanes.py``) copies the RTL, sets the default of
+``LANES`` in ``pingtung_af`` to 4 and builds the testbench with Verilator and the
+assertions bound in, as the memory fault test does. Verilator overrides the parameters of
+the top module only and does not take a ``defparam`` below the bench's first level, and
+the bench is locked, so the copy's default is changed instead. The bench's ``dut`` is the
+only instance of ``pingtung_af``. The script stops with a failure unless it finds the
+default of 2 exactly once. The runs compare every result with the committed cases, bit
+for bit, as they do at two lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - How it is judged at four lanes
+   * - ``bracket``, ``tone``, ``framing``, ``resets``, ``bist``, ``reset_edges``
+     - As at two lanes, by BENCH PASS with no error and no failed assertion. Their
+       checks do not depend on the lane count.
+   * - ``workload``
+     - The bench checks the period against the two-lane rule (4,095 + 8 + T), which must
+       fail. The run passes when that is its only error and the period that it measures
+       at the ports, which also equals CANDIDATE_CYCLES, is 2,047 + 7 + T with T at most
+       12 and the period at most 2,080 (Pingtung-AF specification, section Candidate
+       period).
+   * - ``search``, ``registers``
+     - Not run. ``search`` checks CANDIDATE_CYCLES against the two-lane rule, and
+       ``registers`` expects tables T2 and T3 to be absent, while at four lanes they read
+       back as loaded. These were the only errors of the two runs at four lanes.
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 34 66
+
+   * - RTL
+     - Outcome
+   * - this tree
+     - All seven runs pass. The candidate period is 2,062 cycles with a turnaround of 8.
+   * - ``butterfly_four_lane_difference`` (see Mutants)
+     - Five of seven runs fail. The ``bracket`` run reads LAST_METRIC 12,524,064,212
+       after the first evaluation of ``chirp_r1k`` where the cases give 31,250,000,000.
+       ``tone`` and ``reset_edges`` pass.
+
+The script takes about 30 s on two cores, of which the Verilator build takes about 25 s
+and the seven runs about 4 s. The period judgement fails on a two-lane workload log,
+where the bench's own check passes, and on a four-lane log with the period raised to
+2,063. A copy of the RTL whose default is already 4 stops the script. Continuous
+integration runs it after the reset skew test.
+
 Mutants
 -------
 
@@ -208,36 +264,50 @@ replaced. The survivors and the reason each one is left are:
        assertion catches it.
 
 Five of these survivors are reproduced as patches on a copy of the RTL
-(``tests/mutants/``, each marked in its first line as a deliberate test bug).
-``python3 tests/mutants/run_mutants.py`` runs the memory fault test and the testbench
-with the assertions on an unpatched copy, where all nine runs pass, and then on each
-patched copy (117 s in all). The sign-off
-mutant run cannot count these catches, because it runs its own testbench alone.
+(``tests/mutants/``, each marked in its first line as a deliberate test bug). A sixth,
+``butterfly_four_lane_difference``, adds point 2 to point 0 in the imaginary difference
+of the four-lane butterfly. The sign-off draw never reaches it, because a parameter
+switches that code off. ``python3 tests/mutants/run_mutants.py`` runs the memory fault
+test, the testbench with the assertions and the four-lane runs on an unpatched copy,
+where all ten runs at two lanes and all seven at four pass, and then on each patched
+copy (7 min 36 s in all on three cores). The sign-off mutant run cannot count these
+catches, because it runs its own testbench alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 22 26 26 26
 
    * - Patch
      - Memory fault test
      - Testbench with the assertions
+     - Four-lane runs
    * - ``bist_spectrum_port_a_enable``
      - killed, the 8 spectrum bank faults are not flagged
+     - survived
      - survived
    * - ``bist_work_port_a_enable``
      - killed, the 8 port-A faults are not flagged (the array faults still are, through
        port B)
      - survived
+     - survived
    * - ``bist_result_never_loaded``
      - killed, none of the 36 faults is flagged
      - survived
+     - survived
    * - ``clock_gate_test_en_lane0``
      - killed by ``af_gate_check``
-     - killed by ``af_gate_check`` in all eight runs
+     - killed by ``af_gate_check`` in all nine runs
+     - killed by ``af_gate_check`` in all seven runs
    * - ``spectrum_enable_every_pass``
      - survived, no search runs
-     - killed by ``af_spectrum_check`` in all eight runs (bank 0 read 512 cycles after
-       the first read of a candidate)
+     - killed by ``af_spectrum_check`` in eight of nine runs (bank 0 read 512 cycles
+       after the first read of a candidate)
+     - killed by ``af_spectrum_check`` in six of seven runs (bank 0 read 256 cycles
+       after the first read of a candidate)
+   * - ``butterfly_four_lane_difference``
+     - survived
+     - survived, the branch is not built
+     - killed, wrong results in five of seven runs
 
 Known weaknesses
 ----------------
@@ -257,8 +327,18 @@ Known weaknesses
   compared bit for bit, show it.
 * The memory fault test plants single stuck bits only. Coupling, transition and
   address-decoder faults, and a fault on one port's write path, are not planted.
-* The two assertions run only in ``make memory-fault``, so the sign-off mutant run still
-  lists the clock gate and spectrum enable survivors.
+* The two assertions run only in ``make memory-fault`` and ``make four-lanes``, so the
+  sign-off mutant run still lists the clock gate and spectrum enable survivors.
+* At four lanes the ``search`` and ``registers`` runs are left out, so the table
+  readback of T2 and T3, the single-evaluation period registers and the search run's
+  random back-pressure are not checked there. The searches read all four tables, so a
+  wrong table load still shows in their results.
+* The four-lane runs cover the RTL only. No synthesis, gate-level simulation, memory
+  fault test or reset skew test runs at four lanes, and no mutant but the planted one
+  is drawn from the four-lane branches.
+* The ``tone`` and ``reset_edges`` runs cannot show the planted fault in the four-lane
+  butterfly. The single tone at rate 0 keeps every imaginary part at zero, and
+  ``reset_edges`` runs no search.
 * ``af_spectrum_check`` takes any read a whole candidate (4,096 cycles at two lanes) after
   the last first read as the start of a new candidate. A stray read after such a pause
   is caught only by the rule that reads belong to a search.

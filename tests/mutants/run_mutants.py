@@ -8,6 +8,8 @@ from pathlib import Path
 here = Path(__file__).resolve().parent
 root = here.parents[1]
 sys.path.insert(0, str(root / "tests/faults"))
+sys.path.insert(0, str(root / "tests/lanes"))
+import four_lanes
 import memory_fault
 
 out_root = root / "build/tests/mutants"
@@ -43,7 +45,9 @@ def main():
         name = patch.stem if patch else "design"
         folder = out_root / name
         try:
-            results = memory_fault.run(copy_rtl(patch, folder), folder)
+            rtl = copy_rtl(patch, folder)
+            results = memory_fault.run(rtl, folder)
+            lanes = four_lanes.run(rtl, folder / "lanes")
         except memory_fault.Failure as failure:
             print(f"{name}: ERROR {failure}")
             status = 1
@@ -51,12 +55,14 @@ def main():
         fault = [result for result in results if result[0] == "memory fault test"]
         bench = [result for result in results if result[0] != "memory fault test"]
         if patch is None:
-            passed = all(passed for _, passed, _ in results)
-            print(f"{name}: {len(results)} runs {'pass' if passed else 'do not all pass'}")
+            passed = all(passed for _, passed, _ in results + lanes)
+            print(f"{name}: {len(results)} runs at two lanes and {len(lanes)} at four "
+                  f"{'pass' if passed else 'do not all pass'}")
             status |= not passed
             continue
         print(f"{name}: memory fault test {verdict(fault)}")
         print(f"{name}: testbench with assertions {verdict(bench)}")
+        print(f"{name}: four-lane runs {verdict(lanes)}")
     return status
 
 
