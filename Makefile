@@ -12,7 +12,7 @@ results = $(WORK)/results/ihp-sg13g2/pingtung_af/base
 checks = $(WORK)/checks
 
 .PHONY: synth floorplan place cts route grt detail-route eco final gds views final-sims final-sims-damaged own-checks \
-	own-checks-damaged signoff check-floorplan check-floorplan-damaged early clean
+	own-checks-damaged strict-antennas signoff check-floorplan check-floorplan-damaged early clean
 
 # flow, each stage from the saved database of the one before
 synth:
@@ -177,8 +177,16 @@ check-floorplan-cut-chain:
 early:
 	signoff run signoff/pingtung_af.toml --early $(results)/3_place.odb --out $(WORK)/early
 
-# own checks on the final layout and netlist: utilization, decap, spares, memory clock lead at both corners,
-# scan shift, four-state reset and memory BIST in simulation, and the bench's candidate period
+# antenna ratios of the filled GDS with the memories' own metal and gates, a diode counted only from the layer
+# that joins it, since signoff's antenna check reads the router's view of the memories, which has neither
+strict_antennas = build/strict_antennas
+
+strict-antennas:
+	python3 scripts/antenna_strict.py check --gds $(results)/6_final.gds --top pingtung_af --out $(strict_antennas) \
+		--threads 4
+
+# own checks on the final layout and netlist: utilization, decap, spares, memory edge diodes, memory clock lead
+# at both corners, scan shift, four-state reset and memory BIST in simulation, and the bench's candidate period
 gate = build/gate
 signoff_report = build/signoff/full/report.json
 
@@ -187,6 +195,7 @@ own-checks:
 	CHECK_DESIGN=$(results)/6_final.odb openroad -no_init -exit scripts/check_utilization.tcl || status=1; \
 	CHECK_DESIGN=$(results)/6_final.odb openroad -no_init -exit scripts/check_decap.tcl || status=1; \
 	CHECK_DESIGN=$(results)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl || status=1; \
+	CHECK_DESIGN=$(results)/6_final.odb openroad -no_init -exit scripts/check_macro_diodes.tcl || status=1; \
 	CHECK_DESIGN=$(results)/6_final.odb CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_lead.tcl || status=1; \
 	CHECK_DESIGN=$(results)/6_final.odb CHECK_CORNER=fast openroad -no_init -exit scripts/check_clock_lead.tcl || status=1; \
 	python3 scripts/scan_shift.py --netlist $(results)/6_final.v --out $(gate)/scan || status=1; \
@@ -197,9 +206,10 @@ own-checks:
 
 # each own check on an input that it must reject: 2,000 sg13g2_buf_16 added (90,720 um2, 7.5% of the core less
 # the macros), the layout before decap, the layout without the decap that stands wholly under a placement
-# blockage (built again in it from the boxes that decap kept), one spare group removed, the placed design before the clock tree, a cut
-# scan chain, a control flop without its reset, a stuck memory bit, and a candidate period one cycle over the
-# bound
+# blockage (built again in it from the boxes that decap kept), one spare group removed, the layout without the
+# diodes on work bank W1's nets, an inverter whose input takes 400 um of Metal2 with no diode, the placed design
+# before the clock tree, a cut scan chain, a control flop without its reset, a stuck memory bit, and a candidate
+# period one cycle over the bound
 own-checks-damaged:
 	mkdir -p $(checks)
 	printf '%s\n' 'read_db $(results)/6_final.odb' \
@@ -211,12 +221,21 @@ own-checks-damaged:
 		'foreach inst [[ord::get_db_block] getInsts] { if {[string match sg13g2_decap_* [[$$inst getMaster] getName]]} { set box [$$inst getBBox]; foreach blockage [[ord::get_db_block] getBlockages] { set area [$$blockage getBBox]; if {[$$box xMin] >= [$$area xMin] && [$$box xMax] <= [$$area xMax] && [$$box yMin] >= [$$area yMin] && [$$box yMax] <= [$$area yMax]} { odb::dbInst_destroy $$inst; break } } } }' \
 		'write_db $(checks)/6_final_without_channel_decap.odb' | openroad -no_init
 	printf '%s\n' 'read_db $(results)/6_final.odb' \
+		'set macro [[ord::get_db_block] findInst {g_work\[1\].u_bank.u_macro}]' \
+		'foreach iterm [$$macro getITerms] { set net [$$iterm getNet]; if {$$net eq "NULL" || [$$net isSpecial]} { continue }; foreach other [$$net getITerms] { if {[[[$$other getInst] getMaster] getName] eq "sg13g2_antennanp"} { odb::dbInst_destroy [$$other getInst] } } }' \
+		'write_db $(checks)/6_final_without_w1_diodes.odb' | openroad -no_init
+	printf '%s\n' 'read_db $(results)/6_final.odb' \
 		'foreach inst [[ord::get_db_block] getInsts] { if {[string match spare_2_* [$$inst getName]]} { $$inst setDoNotTouch 0; foreach iterm [$$inst getITerms] { if {[$$iterm getNet] ne "NULL"} { [$$iterm getNet] setDoNotTouch 0 } }; odb::dbInst_destroy $$inst } }' \
 		'write_db $(checks)/6_final_without_spare_2.odb' | openroad -no_init
 	! CHECK_DESIGN=$(checks)/6_final_with_extra_cells.odb openroad -no_init -exit scripts/check_utilization.tcl
 	! CHECK_DESIGN=$(results)/5_1_grt.odb openroad -no_init -exit scripts/check_decap.tcl
 	! CHECK_DESIGN=$(checks)/6_final_without_channel_decap.odb openroad -no_init -exit scripts/check_decap.tcl
 	! CHECK_DESIGN=$(checks)/6_final_without_spare_2.odb openroad -no_init -exit scripts/check_spares.tcl
+	! CHECK_DESIGN=$(checks)/6_final_without_w1_diodes.odb openroad -no_init -exit scripts/check_macro_diodes.tcl
+	python3 scripts/antenna_strict.py sample --gds $(checks)/antenna_sample.gds
+	! python3 scripts/antenna_strict.py check --gds $(checks)/antenna_sample.gds --top antenna_sample \
+		--out $(checks)/antenna_sample --threads 2 > $(checks)/antenna_sample.log
+	grep '^FAIL  strict antennas: [1-9][0-9]* gates flagged' $(checks)/antenna_sample.log
 	! CHECK_DESIGN=$(results)/3_place.odb CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_lead.tcl
 	! python3 scripts/scan_shift.py --netlist $(results)/6_final.v --out $(gate)/scan_damaged --damage
 	! python3 scripts/gate_sim.py reset --netlist $(results)/6_final.v --out $(gate)/reset_damaged --damage
@@ -226,7 +245,8 @@ own-checks-damaged:
 	! python3 scripts/check_bench_period.py $(checks)/report_slow_candidate.json
 	@echo "every own check rejected its damaged input"
 
-# from a clean checkout to the filled GDS and the hand-off views, then the sign-off command and the own checks
+# from a clean checkout to the filled GDS and the hand-off views, then the sign-off command and the own checks,
+# with the strict antenna check beside them
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory synth
@@ -241,9 +261,12 @@ signoff:
 	$(MAKE) --no-print-directory views
 	mkdir -p build/signoff
 	status=0; \
+	$(MAKE) --no-print-directory strict-antennas > build/strict_antennas.log 2>&1 & strict=$$!; \
 	signoff run signoff/pingtung_af.toml -D flow=$(WORK) --out build/signoff/full --record || status=1; \
 	$(MAKE) --no-print-directory own-checks own-checks-damaged || status=1; \
 	$(MAKE) --no-print-directory final-sims final-sims-damaged || status=1; \
+	wait $$strict || status=1; \
+	cat build/strict_antennas.log; \
 	exit $$status
 
 clean:

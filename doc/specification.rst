@@ -840,6 +840,32 @@ the rest. The blockages are removed at that step, because the placement check ta
 cell under one as a cell outside the rows, and plain fill completes each gap that took
 decap, because the filler does not fill rows that lay under a blockage.
 
+Antenna diodes
+--------------
+
+The memories' abstracts give the router neither the metal inside a memory nor the gates
+behind its pins, so ``check_antennas`` passes a net into a memory that breaks the antenna
+rule in the GDS, and a new route moves such a fault to another net. Every memory input,
+and every cell input on a net that a memory output drives, therefore has an
+``sg13g2_antennanp`` on its net beside it (``flow/macro_diodes.tcl``). A diode counts
+only from the layer that joins it to the gate, so it must join the net close to the pin,
+below the long upper-metal routes.
+
+After global placement the memory inputs' diodes stand firm on the free sites nearest
+their pins, and each box is cut out of the channel blockage that it stands in, which
+keeps the rest of the channel capped. The gates' diodes go in at the gates and are
+legalized with them. The memory clock pins get theirs at the global route, because a
+diode on a memory clock net stops the tree builder. The global route stage, before and
+after its repair, and each ECO round add a diode on the nearest free site for every pin
+that a repair has moved to a new net. A pin counts as guarded with a diode on its net
+within 25 um, which the densest rows of the band can need.
+
+The diodes are checked twice on the final layout. ``scripts/check_macro_diodes.tcl``
+requires the diode within 25 um of each such pin, and ``scripts/antenna_strict.py`` runs
+the kit's antenna deck on the filled GDS with the memories' cells read to their
+transistors and a diode or driver counted only on the layers that join it. Any gate
+that it flags fails.
+
 Fill and density
 ----------------
 
@@ -1071,6 +1097,13 @@ its figure.
      - full run
    * - macro clock lead and register skew at both corners
      - ``scripts/check_clock_lead.tcl``
+     - full run
+   * - a diode beside every memory input and every gate on a memory output
+     - ``scripts/check_macro_diodes.tcl``
+     - full run
+   * - antenna ratios with the memories' own metal and gates, a diode counted from the
+       layer that joins it
+     - ``scripts/antenna_strict.py`` on the filled GDS
      - full run
    * - bit-exact agreement of the RTL with the reference model
      - test cases written by ``model/gen_cases.py``, checked by the testbench

@@ -236,6 +236,10 @@ foreach net [lsort -unique $mend_nets] {
 puts "eco: $mended nets over a slew or capacitance limit buffered at the driver"
 figures estimated func
 
+# memory edge diodes
+source $flow_dir/macro_diodes.tcl
+macro_diodes
+
 # legalize the new and resized cells alone
 set locked {}
 foreach inst [$block getInsts] {

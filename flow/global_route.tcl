@@ -34,3 +34,8 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $bottom [$box xMax] $top
   }
 }
+
+# diodes that the repairs since placement took away from their pins
+source [file join [file dirname [info script]] macro_diodes.tcl]
+macro_diodes
+source [file join [file dirname [info script]] connect_supplies.tcl]

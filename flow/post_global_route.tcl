@@ -38,5 +38,12 @@ reroute_changed "repair after hold"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 reroute_changed "final repair"
 
+# diodes that the repairs took away from their pins
+source [file join [file dirname [info script]] macro_diodes.tcl]
+global_route -start_incremental
+macro_diodes
+source [file join [file dirname [info script]] connect_supplies.tcl]
+global_route -end_incremental
+
 # the stage wrote its guides before this hook ran
 write_guides $::env(RESULTS_DIR)/route.guide
