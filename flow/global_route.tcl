@@ -37,5 +37,5 @@ foreach inst [$block getInsts] {
 
 # diodes that the repairs since placement took away from their pins
 source [file join [file dirname [info script]] macro_diodes.tcl]
-macro_diodes
+macro_diodes reuse
 source [file join [file dirname [info script]] connect_supplies.tcl]

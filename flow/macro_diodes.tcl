@@ -3,8 +3,11 @@
 # antenna rule in the GDS while the router's check passes, and a route that changes moves the fault to another
 # net. Every memory input and every gate that a memory output drives gets an sg13g2_antennanp on its net
 # beside the pin. After global placement the memory inputs' diodes stand firm on the sites nearest their
-# pins and the gates' go in at the gates, both ahead of legalization. Each later repair adds one on the free
-# site nearest to any pin that it has separated from its diode.
+# pins and the gates' go in at the gates, both ahead of legalization. A repair that moves a pin to a new net
+# leaves its diode beside it, which the global route stage connects to the new net. New diodes for the pins
+# still without one go in during the ECO, where the fill is out and a free site lies close to every pin. At the
+# global route the nearest free site can be 85 um away, and with new diodes placed there ahead of the repair
+# (run grt-25) the repair ended at -3.0 ns, against -0.13 ns with spare diodes alone (grt-26).
 
 # the pins to guard, as ITerms: memory inputs and the gates on memory outputs
 proc macro_diode_pins {block} {
@@ -44,8 +47,8 @@ proc box_gap {a b} {
 }
 
 # holes in the placement blockages
-# The channel blockages reach the outer rows' pin edges. A diode fixed under one would fail the placement
-# check, so each such diode's box is cut out of the blockage, which keeps the rest of the channel capped.
+# The channel blockages reach the outer rows' pin edges. A diode under one would fail the placement check, so
+# each such diode's box is cut out of the blockage, which keeps the rest of the channel capped.
 proc carve_blockages {block boxes} {
   set carved 0
   foreach blockage [$block getBlockages] {
@@ -87,8 +90,8 @@ proc carve_blockages {block boxes} {
 
 # free sites, row by row
 # ::diode_rows(y) lists the row segments at height y, ::diode_free(y) their free spans, both in dbu and
-# sorted. Ahead of legalization only fixed cells count, and the blockages count unless they are to be cut.
-proc diode_free_rows {block fixed_only blockages} {
+# sorted. Ahead of legalization only fixed cells count. Blockages are left out, since a diode cuts its own hole.
+proc diode_free_rows {block fixed_only} {
   array unset ::diode_rows
   array unset ::diode_free
   array unset ::diode_taken
@@ -107,15 +110,6 @@ proc diode_free_rows {block fixed_only blockages} {
     set box [$inst getBBox]
     if {[info exists ::diode_taken([$box yMin])]} {
       lappend ::diode_taken([$box yMin]) [list [$box xMin] [$box xMax]]
-    }
-  }
-  foreach blockage [expr {$blockages ? [$block getBlockages] : {}}] {
-    set box [$blockage getBBox]
-    foreach y [array names ::diode_rows] {
-      set top [lindex $::diode_rows($y) 0 4]
-      if {$y < [$box yMax] && $top > [$box yMin]} {
-        lappend ::diode_taken($y) [list [$box xMin] [$box xMax]]
-      }
     }
   }
   foreach y [array names ::diode_rows] {
@@ -193,7 +187,8 @@ proc diode_site {x y width} {
 # Beside a gate in the band the nearest gap can be a few rows away, so a diode within 25 um is taken as beside.
 set ::macro_diode_reach 25.0
 
-# mode edge: memory inputs, fixed; gates: cells on memory outputs, at the gate, for the legalizer; repair: both
+# mode edge: memory inputs, fixed; gates: cells on memory outputs, at the gate, for the legalizer; reuse: both,
+# with spare diodes alone; repair: both, with new diodes where no spare one is near
 proc macro_diodes {{mode repair}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -203,15 +198,42 @@ proc macro_diodes {{mode repair}} {
   set reach [expr {round($::macro_diode_reach * $dbu)}]
 
   set edge [expr {$mode eq "edge"}]
-  if {$mode ne "gates"} {
-    diode_free_rows $block $edge [expr {!$edge}]
+  if {$mode in {edge repair}} {
+    diode_free_rows $block $edge
   }
   set boxes {}
+
+  # spare diodes: those nearest to no guarded pin of their net
+  set serving [dict create]
+  foreach pin [macro_diode_pins $block] {
+    set nearest ""
+    foreach iterm [[$pin getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+        continue
+      }
+      set gap [box_gap [$inst getBBox] [$pin getBBox]]
+      if {$gap <= $reach && ($nearest eq "" || $gap < [lindex $nearest 1])} {
+        set nearest [list $inst $gap]
+      }
+    }
+    if {$nearest ne ""} {
+      dict set serving [[lindex $nearest 0] getName] 1
+    }
+  }
+  set spare_diodes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && ![dict exists $serving [$inst getName]]} {
+      lappend spare_diodes $inst
+    }
+  }
+  set reused 0
+  set left 0
   set index 0
   set pins {}
   foreach pin [macro_diode_pins $block] {
     set memory [[[$pin getInst] getMaster] isBlock]
-    if {$mode eq "repair" || ($mode eq "edge" && $memory) || ($mode eq "gates" && !$memory)} {
+    if {$mode in {reuse repair} || ($mode eq "edge" && $memory) || ($mode eq "gates" && !$memory)} {
       lappend pins $pin
     }
   }
@@ -235,6 +257,28 @@ proc macro_diodes {{mode repair}} {
       }
     }
     if {$guarded} {
+      continue
+    }
+    set nearest ""
+    foreach inst $spare_diodes {
+      set gap [box_gap [$inst getBBox] $box]
+      if {$gap <= $reach && ($nearest eq "" || $gap < [lindex $nearest 1])} {
+        set nearest [list $inst $gap]
+      }
+    }
+    if {$nearest ne ""} {
+      set inst [lindex $nearest 0]
+      set spare_diodes [lsearch -all -inline -not -exact $spare_diodes $inst]
+      set iterm [$inst findITerm A]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+      incr reused
+      continue
+    }
+    if {$mode eq "reuse"} {
+      incr left
       continue
     }
 
@@ -266,8 +310,8 @@ proc macro_diodes {{mode repair}} {
     set farthest [expr {max($farthest, [box_gap $placed $box])}]
     incr added
   }
-  set carved [expr {$edge ? [carve_blockages $block $boxes] : 0}]
-  puts [format "macro diodes, %s: %d pins guarded, %d diodes added, farthest %.1f um from its pin, %d blockages cut" \
-    $mode [llength $pins] $added [expr {double($farthest) / $dbu}] $carved]
+  set carved [expr {$mode eq "gates" ? 0 : [carve_blockages $block $boxes]}]
+  puts [format "macro diodes, %s: %d pins guarded, %d diodes taken over, %d added, %d left to a later step, farthest %.1f um from its pin, %d blockages cut" \
+    $mode [llength $pins] $reused $added $left [expr {double($farthest) / $dbu}] $carved]
   return $added
 }

@@ -41,7 +41,7 @@ reroute_changed "final repair"
 # diodes that the repairs took away from their pins
 source [file join [file dirname [info script]] macro_diodes.tcl]
 global_route -start_incremental
-macro_diodes
+macro_diodes reuse
 source [file join [file dirname [info script]] connect_supplies.tcl]
 global_route -end_incremental
 
