@@ -111,6 +111,17 @@ memory clock lead of release 1.1 leaves 0.052 ns of the 0.3 ns allowed for the l
 register at slow, and 0.036 ns of lead above the least allowed at fast. The check uses
 the nominal extraction.
 
+Release 1.1 puts no antenna diode at the memories' pins. Its antenna figures come from
+the router's check and the sign-off command, which read the memories' abstracts and see
+neither the metal inside a memory nor the gates behind its pins. On the strict reading
+(the kit's antenna deck with the memories' cells read to their transistors and a diode
+or driver counted only from the layer that joins it), five nets into memories are over
+the rule of 200: S1's ``A_BIST_ADDR[5]``, ``[4]`` and ``[0]`` at 258, 257 and 222 on
+Metal5, and W1's ``B_BIST_ADDR[0]`` at 228 on Metal3 and ``B_ADDR[7]`` at 220 on Metal4.
+The strict check (``scripts/antenna_strict.py``) came after this release and was not run
+on its GDS here. The layout after it guards every memory pin (specification, section
+Antenna diodes).
+
 Release 1.0
 ===========
 

@@ -854,11 +854,15 @@ below the long upper-metal routes.
 After global placement the memory inputs' diodes stand firm on the free sites nearest
 their pins, and each box is cut out of the channel blockage that it stands in, which
 keeps the rest of the channel capped. The gates' diodes go in at the gates and are
-legalized with them. The memory clock pins get theirs at the global route, because a
-diode on a memory clock net stops the tree builder. The global route stage, before and
-after its repair, and each ECO round add a diode on the nearest free site for every pin
-that a repair has moved to a new net. A pin counts as guarded with a diode on its net
-within 25 um, which the densest rows of the band can need.
+legalized with them. A repair that moves a pin to a new net leaves its diode beside it
+on the old one, and the global route stage, before and after its repair, connects such a
+spare diode to the pin's new net. The pins still without a diode, the memory clock pins
+among them, get a new one on the nearest free site in each ECO round, where the fill is
+out. The clock pins wait because a diode on a memory clock net stops the tree builder,
+and new diodes wait because, placed at the global route, they came with a repair that
+ended 2.9 ns worse (runs grt-25 and grt-26). A pin counts as guarded with a diode on its
+net within 25 um. In the rows in front of the work banks that is not yet met everywhere
+(route-19's first ECO round left 71 pins without one).
 
 The diodes are checked twice on the final layout. ``scripts/check_macro_diodes.tcl``
 requires the diode within 25 um of each such pin, and ``scripts/antenna_strict.py`` runs

@@ -36,6 +36,11 @@ if {[info exists ::env(ECO_ANTENNA)]} {
     set violations [drt::detailed_route_num_drvs]
   }
   set antennas [check_antennas -report_file $work/antennas.rpt]
+
+  # The fill goes by the rows as the placer last read them, in the repair's legalization, and decap.tcl adds its
+  # cells through the database after that: in route-19 the fill then covered its 20 new cells. check_placement
+  # reads the rows again.
+  check_placement
   filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
   check_placement
   source $flow_dir/connect_supplies.tcl

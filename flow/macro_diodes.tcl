@@ -5,9 +5,9 @@
 # beside the pin. After global placement the memory inputs' diodes stand firm on the sites nearest their
 # pins and the gates' go in at the gates, both ahead of legalization. A repair that moves a pin to a new net
 # leaves its diode beside it, which the global route stage connects to the new net. New diodes for the pins
-# still without one go in during the ECO, where the fill is out and a free site lies close to every pin. At the
-# global route the nearest free site can be 85 um away, and with new diodes placed there ahead of the repair
-# (run grt-25) the repair ended at -3.0 ns, against -0.13 ns with spare diodes alone (grt-26).
+# still without one go in during the ECO, where the fill is out. With new diodes placed at the global route
+# ahead of its repair (run grt-25), the repair ended at -3.0 ns, against -0.13 ns with spare diodes alone
+# (grt-26).
 
 # the pins to guard, as ITerms: memory inputs and the gates on memory outputs
 proc macro_diode_pins {block} {

@@ -708,3 +708,63 @@ except where a row says otherwise.
      - 0 router violations, DRC and LVS clean
      - 0.656 (54.37% of core less macros)
      - route-18
+   * - grt-22
+     - 64ebcb8's tree, diodes at the pins ahead of the global route, legalized by the detailed placer
+     - global route
+     - -1.065 (global route estimate)
+     - -3.162
+     - -0.033 (flow estimate)
+     - n/a
+     - n/a
+     - n/a (983 of 2,768 guarded pins without a diode within 25 um)
+     - grt-diodes
+   * - grt-23
+     - 64ebcb8's tree, diodes on the nearest free sites ahead of the global route
+     - global route (hook stopped on a script fault after the repair)
+     - -0.093 (global route estimate)
+     - -0.699
+     - -0.002 (flow estimate)
+     - n/a
+     - n/a
+     - n/a
+     - grt-diodes
+   * - grt-24
+     - 704c1f7's placement with memory edge diodes, seven threads to the tree
+     - global route
+     - -0.168 (global route estimate)
+     - -0.344
+     - +0.080 (flow estimate)
+     - 0
+     - n/a
+     - n/a (191 of 2,753 guarded pins without a diode within 25 um)
+     - grt-diodes
+   * - grt-25
+     - grt-24's tree, new diodes on the nearest free sites ahead of the global route
+     - global route
+     - -2.995 (global route estimate)
+     - -22.608
+     - +0.076 (flow estimate)
+     - n/a
+     - n/a
+     - n/a
+     - grt-diodes
+   * - grt-26
+     - grt-24's tree, e1a07fd's global route (spare diodes alone)
+     - global route
+     - -0.132 (global route estimate)
+     - -2.389
+     - +0.042 (flow estimate)
+     - 0
+     - n/a
+     - n/a
+     - grt-diodes
+   * - route-19
+     - grt-26 with e1a07fd's detailed route and ECO, eight threads
+     - first ECO round (its antenna session stopped on 20 overlapping cells)
+     - +0.004 (ECO's extraction, before its repair)
+     - 0
+     - +0.048 (ECO's extraction, fast)
+     - 0
+     - 3 shorts after the antenna rounds, 0 after the ECO's route
+     - n/a (71 of 2,765 guarded pins without a diode within 25 um)
+     - route-19

@@ -9,12 +9,31 @@ best rate and its metric. The block is one flat level, `pingtung_af`, in IHP SG1
 
 ![Layout of release 1.1, runs route-17 and route-18](runs/route-17.png)
 
-**Status: release 1.1 signed off.** Release 1.1 is the layout that `make signoff` of
-commit ef3adbf built from a clean checkout with an empty HOME (run route-18). Its
-sign-off run ends SIGNOFF PASS, the views that it rebuilt equal the committed ones
-(331de35), and every own check and final-netlist simulation passes, including the memory
-clock lead at both corners. `signoff run --release` on the same layout also ends SIGNOFF
-PASS. Release 1.1 recovers area and power at the outline of 1.0. It also mends three
+**Status: release 1.1 signed off, with five antenna faults found after it; their mend is
+in the flow but has not reached a finished layout.** Release 1.1 is the layout that
+`make signoff` of commit ef3adbf built from a clean checkout with an empty HOME (run
+route-18). Its sign-off run ends SIGNOFF PASS, the views that it rebuilt equal the
+committed ones (331de35), every own check and final-netlist simulation passes, including
+the memory clock lead at both corners, and `signoff run --release` on the same layout
+also ends SIGNOFF PASS.
+
+Release 1.1 puts no antenna diode at the memories' pins, and the sign-off command and the
+router's antenna check read the memories' abstracts, which have neither the metal inside
+a memory nor the gates behind its pins. On the strict antenna reading (the kit's deck
+with the memories read to their transistors and a diode or driver counted only from the
+layer that joins it), five nets into memories are over the rule, up to 258 against 200
+(release notes, Listed misses of 1.1). The flow now puts an `sg13g2_antennanp` beside
+every memory input and every gate on a memory output (specification, section Antenna
+diodes), and `make signoff` runs the strict check (`scripts/antenna_strict.py`) and a
+check that every such pin has its diode (`scripts/check_macro_diodes.tcl`). Run route-19
+took this flow through the detailed route into the first ECO round, where the ECO's
+antenna session stopped on 20 overlapping cells (runs/route-19.rst). On a GDS streamed
+from that round's routed database, the strict check flags no gate in a memory or on a
+memory output, only gates on the seven nets that the router's own check also flags there
+and that the ECO's antenna session repairs. `make signoff` of this commit does not
+finish, and release 1.1 stays the signed-off layout.
+
+Release 1.1 recovers area and power at the outline of 1.0. It also mends three
 faults of 1.0:
 
 * a reset of one domain at a register transfer's edge could hang the register port;
@@ -49,7 +68,7 @@ come late. The outline, macros, clocks, uncertainty, OCV and limits are those of
 | Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 46,983 | yes, as corrected | 48,751 |
 | Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.36% on VSS and 0.34% on VDD (4.30 mV) at 56.1 mW | yes | 0.40% and 0.43% at 67.3 mW |
 | Power over the search loop, typical | reported | 56.06 mW, clock network 10.39 mW (19%) | reported | 67.25 mW, clock network 20.80 mW (31%) |
-| Antennas | none | none | yes | none |
+| Antennas | none | none by the sign-off command and the router's check; on the strict reading five nets into memories over the rule, up to 258 against 200 (not run on this GDS here) | no | none by the sign-off command |
 | Fill, DRC, LVS | clean on the filled GDS | clean with the kit's extra rules, density rules met | yes | clean |
 | Decap | every row gap wide enough, the rows under placement blockages included | no gap left, 37,311 decap cells | yes | 23,769 decap cells, none under the blockages (not met) |
 | Spares | within 150 um, at most 2% of cell area | 142.7 um, 1.87% (101 groups) | yes | 140.4 um, 1.90% |
@@ -61,7 +80,7 @@ Closed (release 1.0, and release 1.1 on route-18): the specification and interfa
 ([doc/](doc/)), the bit-exact model and its cases, the full-size RTL with the register
 crossing, STATUS and framing-clear mends, the testbench (nine runs passing, coverage and
 mutant bars met, all in CI), the memory fault test, the reset skew test and the bound
-assertions (in CI), constraints for the `func`, `bist` and `shift` modes with every
+assertions (in CI), the testbench runs at four lanes (in CI), constraints for the `func`, `bist` and `shift` modes with every
 clock-domain crossing listed by scheme, the derived outline, the clock tree sized to its
 load and the shared tie cells, a global route without overflow, a clean detailed route
 with antenna diodes beside their pins, decap in every row gap including those under the
@@ -76,9 +95,23 @@ and fast. Each own script is seen to fail on a bad input (`make own-checks-damag
 `make final-sims-damaged`), the clock lead check's routed branch only on route-15 and
 route-16 themselves.
 
-Open: no release item. `signoff/pending` is absent, so no sign-off item is pending, and
-no testbench run is pending (`tb/pending` is absent). Release 1.0's clock lead figures
-were taken without wires, and its layout was not measured again.
+Open:
+
+* Release 1.1's five antenna faults on the strict reading. The memory edge diodes that
+  mend them have not reached a finished layout. Route-19 stopped in its first ECO round,
+  where the ECO's antenna session had its first violations to repair and its placement
+  check after the fill found 20 overlapping cells. The fill in that session went by the
+  placer's view of the rows from before the last decap step. The session now checks the
+  placement, which reads the rows again, ahead of the fill, and its steps then passed on
+  the same database, but the ECO has not been run again.
+* On route-19's first ECO round, 71 of the 2,765 pins that need a diode have none within
+  25 um (up to 87.3 um away), in the rows in front of the work banks.
+* `make signoff` of this commit has not been run to the end, and no layout with the
+  diodes has been through the sign-off command. `signoff/pending` lists the two misses
+  under the project's own keys. No testbench run is pending (`tb/pending` is absent).
+* Release 1.0's clock lead figures were taken without wires, and its layout was not
+  measured again.
+
 The other listed misses are the mutant survivors and the known weaknesses of the
 testbench and the own scripts, given with their reasons in
 [doc/verification.rst](doc/verification.rst) and in the release notes
@@ -99,11 +132,11 @@ The test command, which continuous integration runs through `.ci/run`:
 
 It checks the committed cases against the model, runs the memory fault test and the
 testbench with the bound assertions, runs the reset skew test, runs `signoff` on the
-lock, design, testbench, coverage and mutants, and beside it takes the flow through
-placement, the floorplan and scan-chain check (also on a damaged copy and a cut chain,
-which must fail) and `signoff run --early` on the placed database. It took 10 minutes 53
-seconds on a clean clone of 076e678 with an empty HOME on 15 cores, with nothing else
-running.
+lock, design, testbench, coverage and mutants, runs the testbench at four lanes, and
+beside it takes the flow through placement, the floorplan and scan-chain check (also on
+a damaged copy and a cut chain, which must fail) and `signoff run --early` on the placed
+database. It took 17 minutes 13 seconds on a clean clone of e1a07fd with an empty HOME on
+15 cores, beside a detailed route on eight threads.
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route` (the global route and `make detail-route`, whose antenna rounds run on the
@@ -114,7 +147,8 @@ hand-off views of the final layout to `build/views` (the LEF, Liberty and SDC ar
 committed under `views/`), and `make final-sims` runs BIST and scan shift on the final
 netlist with its delays. `make signoff` rebuilds from a clean checkout to the GDS and
 the views and runs `signoff` (recording `runs/signoff.csv`), the own scripts
-(`make own-checks`) and the final-netlist simulations. Every stage runs on eight threads
+(`make own-checks`) and the final-netlist simulations, with the strict antenna check
+(`make strict-antennas`) beside them. Every stage runs on eight threads
 (`THREADS=`), and `make eco` runs five repair rounds (`ECO_ROUNDS=`), the last two with
 clock moves (`ECO_SKEW_FROM=`). In route-18, synthesis to the global route took 19
 minutes, the router's first pass 29, the antenna rounds and fill cells 16, the five ECO
