@@ -1,5 +1,5 @@
-Route-19: memory edge diodes, stopped in the first ECO round
-============================================================
+Route-19: memory edge diodes, through the first ECO round
+=========================================================
 
 Route-19 takes the memory edge diodes (specification, section Antenna diodes) through
 the detailed route and into the ECO. It was built stage by stage in the working tree
@@ -62,7 +62,17 @@ antenna rounds (``flow/antennas.tcl``) the fill is a later stage in a session of
 own, which reads the rows afresh. With ``check_placement``, which reads the rows again,
 ahead of the fill, the same steps placed 15,386 fill cells and the check passed (also on
 six and eight threads with a check after every step). The ECO's antenna session now
-runs that check ahead of its fill. The ECO itself has not been run again with it.
+runs that check ahead of its fill.
+
+The first ECO round was then run again with a0f89cc's ECO (``make eco ECO_ROUNDS=1``,
+seven threads). It added the same 240 diodes and 277 cells, and its antenna session
+repaired the same 8, 1 and 3 pins, placed 15,386 fill cells and passed::
+
+    eco antennas: 0 violations, 0 antenna violations
+    eco: after func: setup slow -0.081 ns (tns -0.109), setup fast 2.707 ns (tns 0.000), hold slow 0.186 ns, hold fast 0.057 ns, 2 setup and 0 hold endpoints, 7 slew and 1 capacitance pins
+    eco: router ends with 0 violations, 0 antenna violations
+
+The four rounds after it, which repair what this one leaves, did not run.
 
 Diodes and antennas
 -------------------
@@ -98,5 +108,5 @@ Not done
 --------
 
 ECO rounds two to five, the final stage, the views, the sign-off run, the own checks and
-the final-netlist simulations did not run on route-19, so none of its timing, power, DRC or
-LVS figures is known.
+the final-netlist simulations did not run on route-19, so none of its sign-off timing,
+power, DRC or LVS figures is known.

@@ -760,10 +760,10 @@ except where a row says otherwise.
      - grt-diodes
    * - route-19
      - grt-26 with e1a07fd's detailed route and ECO, eight threads
-     - first ECO round (its antenna session stopped on 20 overlapping cells)
-     - +0.004 (ECO's extraction, before its repair)
-     - 0
-     - +0.048 (ECO's extraction, fast)
+     - first ECO round (its antenna session stopped on 20 overlapping cells; run again with a0f89cc's ECO on seven threads, it passed)
+     - -0.081 (ECO's extraction after the round run again; +0.004 before it)
+     - -0.109
+     - +0.057 (ECO's extraction, fast)
      - 0
      - 3 shorts after the antenna rounds, 0 after the ECO's route
      - n/a (71 of 2,765 guarded pins without a diode within 25 um)

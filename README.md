@@ -27,11 +27,13 @@ every memory input and every gate on a memory output (specification, section Ant
 diodes), and `make signoff` runs the strict check (`scripts/antenna_strict.py`) and a
 check that every such pin has its diode (`scripts/check_macro_diodes.tcl`). Run route-19
 took this flow through the detailed route into the first ECO round, where the ECO's
-antenna session stopped on 20 overlapping cells (runs/route-19.rst). On a GDS streamed
+antenna session stopped on 20 overlapping cells, and, with that mended, through the
+first ECO round (runs/route-19.rst). On a GDS streamed
 from that round's routed database, the strict check flags no gate in a memory or on a
 memory output, only gates on the seven nets that the router's own check also flags there
-and that the ECO's antenna session repairs. `make signoff` of this commit does not
-finish, and release 1.1 stays the signed-off layout.
+and that the ECO's antenna session repairs. `make signoff` of this commit has not been
+run, its diode check fails on that round (71 pins without a diode within 25 um), and
+release 1.1 stays the signed-off layout.
 
 Release 1.1 recovers area and power at the outline of 1.0. It also mends three
 faults of 1.0:
@@ -102,8 +104,10 @@ Open:
   where the ECO's antenna session had its first violations to repair and its placement
   check after the fill found 20 overlapping cells. The fill in that session went by the
   placer's view of the rows from before the last decap step. The session now checks the
-  placement, which reads the rows again, ahead of the fill, and its steps then passed on
-  the same database, but the ECO has not been run again.
+  placement, which reads the rows again, ahead of the fill. The first ECO round, run
+  again with that, passed its antenna session and ended with no router or antenna
+  violation and setup at -0.081 ns, for the next four rounds to repair. Those rounds and
+  everything after them have not run.
 * On route-19's first ECO round, 71 of the 2,765 pins that need a diode have none within
   25 um (up to 87.3 um away), in the rows in front of the work banks.
 * `make signoff` of this commit has not been run to the end, and no layout with the
@@ -135,8 +139,8 @@ testbench with the bound assertions, runs the reset skew test, runs `signoff` on
 lock, design, testbench, coverage and mutants, runs the testbench at four lanes, and
 beside it takes the flow through placement, the floorplan and scan-chain check (also on
 a damaged copy and a cut chain, which must fail) and `signoff run --early` on the placed
-database. It took 17 minutes 13 seconds on a clean clone of e1a07fd with an empty HOME on
-15 cores, beside a detailed route on eight threads.
+database. It took 12 minutes 53 seconds on a clean clone of a0f89cc with an empty HOME on
+15 cores, beside an ECO round on seven threads.
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route` (the global route and `make detail-route`, whose antenna rounds run on the
