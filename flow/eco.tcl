@@ -261,6 +261,11 @@ foreach inst $locked {
 }
 check_placement
 
+# memory edge pins still without a diode within reach
+source $flow_dir/diode_room.tcl
+diode_room master_before
+check_placement
+
 set added 0
 set resized 0
 set names_after {}
