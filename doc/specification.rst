@@ -861,8 +861,12 @@ among them, get a new one on the nearest free site in each ECO round, where the 
 out. The clock pins wait because a diode on a memory clock net stops the tree builder,
 and new diodes wait because, placed at the global route, they came with a repair that
 ended 2.9 ns worse (runs grt-25 and grt-26). A pin counts as guarded with a diode on its
-net within 25 um. In the rows in front of the work banks that is not yet met everywhere
-(route-19's first ECO round left 71 pins without one).
+net within 25 um. With the fill out, the rows in front of the work banks are full of
+logic, and the nearest free site can lie farther away than that. After the ECO's
+legalization, each pin still unguarded therefore gets a diode at the cell boundary nearest
+it in its own row or a row beside it, and the cells between that boundary and the row's
+nearest gap move by at most the diode's width (``flow/diode_room.tcl``). The round's new
+diodes that guard no pin are then taken out.
 
 The diodes are checked twice on the final layout. ``scripts/check_macro_diodes.tcl``
 requires the diode within 25 um of each such pin, and ``scripts/antenna_strict.py`` runs
