@@ -114,7 +114,7 @@ the date at which they were written, so their checksums change with every run.
 
 .. generated checksums
 
-From route-18 at commit ef3adbf.
+From route-20 at commit 541437c.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +123,17 @@ From route-18 at commit ef3adbf.
    * - View
      - SHA-256
    * - ``build/views/pingtung_af.gds``
-     - ``a0910505d3779016f35b7c565a9fff850debec416f27c1d0d21c537d562812be``
+     - ``fa88f9c17d964e864e4c8dfd2c8a3b0b053ae2646866046e82f907ded2ae2126``
    * - ``build/views/pingtung_af.v``
-     - ``6bae56b3c1aeaa3f1b1565b0d308dfd3d57512d97ce3d7d9e5c1672412863dc0``
+     - ``662bf3510d720866e6d90ef8dc0bec3d729f4fb5d42016db466bb17df6a8827d``
    * - ``build/views/pingtung_af_pg.v``
-     - ``4794780337fddcbcf8589e5f97ecccae3e58970d06792f22b8fbfcd170a93191``
+     - ``067cee8da0d5110a47fb56c14656f4f2dcec8dbcbe520bd684f97440365c3023``
    * - ``build/views/pingtung_af_slow.spef``
-     - ``f07441373c5563b7afc9c5d4ed906be0346aff820fc1a0250863d9b9d28bde30``
+     - ``dbae9bad24cf712199934eaba2d8da924d541a2fbac91618d7062fb15ec07332``
    * - ``build/views/pingtung_af_typ.spef``
-     - ``51f1f998399a32a1831498d2cea6007205a2f7f2cd05cefc713c500b09bb21b4``
+     - ``b5c217589ed8bb0a0c2a06f1e6f48a364f7e0fbbd0e6a2d7754e92767abbcf4f``
    * - ``build/views/pingtung_af_fast.spef``
-     - ``2e0326b8769f5f1fbe8a4cdcde70665e0de6b6783138b65e3130353f06ee675c``
+     - ``0ee30308c9e75fd927ba4d7a8c3f40a5a30628a6e4c5b07521ab957c47a465b0``
 
 .. end generated checksums
 
@@ -145,7 +145,7 @@ the centre of the pin along its edge, measured from the block's lower left corne
 
 .. generated pins
 
-Generated from the abstract of route-18 at commit ef3adbf.
+Generated from the abstract of route-20 at commit 541437c.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ generated from the abstract.
 
 .. generated supply
 
-Generated from the abstract of route-18 at commit ef3adbf.
+Generated from the abstract of route-20 at commit 541437c.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +418,7 @@ They are taken from the same flat timing as the models.
 
 .. generated clocks
 
-From route-18 at commit ef3adbf.
+From route-20 at commit 541437c.
 
 .. list-table::
    :header-rows: 1
@@ -430,20 +430,20 @@ From route-18 at commit ef3adbf.
      - ``clk`` memory pins, mean (ns)
      - Memory clock lead (ns)
    * - slow
-     - 1.886 / 2.017 / 2.277
-     - 0.370 / 0.402 / 0.471
-     - 0.969
-     - 1.047
+     - 1.870 / 2.046 / 2.486
+     - 0.369 / 0.403 / 0.475
+     - 0.937
+     - 1.109
    * - typ
-     - 1.185 / 1.279 / 1.487
-     - 0.238 / 0.257 / 0.303
-     - 0.663
-     - 0.616
+     - 1.185 / 1.300 / 1.588
+     - 0.235 / 0.256 / 0.302
+     - 0.640
+     - 0.660
    * - fast
-     - 0.786 / 0.868 / 1.042
-     - 0.165 / 0.178 / 0.209
-     - 0.480
-     - 0.387
+     - 0.800 / 0.882 / 1.073
+     - 0.163 / 0.175 / 0.204
+     - 0.460
+     - 0.422
 
 .. end generated clocks
 
@@ -466,7 +466,7 @@ well, and on route-trial-2 they equal those of its sign-off run.
 
 .. generated budgets
 
-From route-18 at commit ef3adbf.
+From route-20 at commit 541437c.
 
 .. list-table::
    :header-rows: 1
@@ -485,51 +485,51 @@ From route-18 at commit ef3adbf.
      - clk
      - 3.5
      - 5.195
-     - 0.290
-     - 4.905 (94%)
-     - 0.081
+     - 0.378
+     - 4.817 (93%)
+     - 0.058
    * - west
      - ``s_axis_tready``
      - clk
      - 3.5
      - 5.195
-     - 3.494
-     - 1.701 (33%)
-     - 0.371
+     - 3.279
+     - 1.916 (37%)
+     - 0.438
    * - east
      - ``m_axis_t*`` out
      - clk
      - 4.3
      - 4.395
-     - 2.375
-     - 2.020 (46%)
-     - 0.151
+     - 2.322
+     - 2.073 (47%)
+     - 0.147
    * - east
      - ``m_axis_tready``
      - clk
      - 4.3
      - 4.395
-     - 0.319
-     - 4.076 (93%)
-     - 0.329
+     - 0.205
+     - 4.190 (95%)
+     - 0.372
    * - north
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - reg_clk
      - 18
      - 22.000
-     - 17.764
-     - 4.236 (19%)
+     - 17.945
+     - 4.055 (18%)
      - 0.128
    * - north
      - ``reg_ack``, ``reg_rdata``
      - reg_clk
      - 18
      - 22.000
-     - 20.767
-     - 1.233 (6%)
+     - 20.783
+     - 1.217 (6%)
      - 0.165
 
-Over every path the worst setup slack is 0.141 ns at slow and the worst hold slack 0.056 ns at fast.
+Over every path the worst setup slack is 0.064 ns at slow and the worst hold slack 0.058 ns at fast.
 
 .. end generated budgets
 
@@ -544,7 +544,7 @@ difference above 2% fails ``make views``.
 
 .. generated liberty
 
-From route-18 at commit ef3adbf.
+From route-20 at commit 541437c.
 
 .. list-table::
    :header-rows: 1
@@ -559,434 +559,434 @@ From route-18 at commit ef3adbf.
    * - slow
      - setup
      - ``s_axis_tdata[0]``
-     - -1.338 / -1.345
-     - -1.338 / -1.345
+     - -1.424 / -1.421
+     - -1.424 / -1.421
      - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[0]``
-     - 1.415 / 1.452
-     - 1.415 / 1.452
-     - -0 ps (0.0%)
+     - 1.502 / 1.528
+     - 1.502 / 1.528
+     - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tdata[31]``
-     - -0.555 / -0.543
-     - -0.555 / -0.543
+     - -1.422 / -1.410
+     - -1.422 / -1.410
      - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tdata[31]``
-     - 0.632 / 0.650
-     - 0.632 / 0.650
+     - 1.500 / 1.517
+     - 1.500 / 1.517
      - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tvalid``
-     - 0.435 / 1.322
-     - 0.435 / 1.322
+     - 0.569 / 1.732
+     - 0.569 / 1.732
      - -0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tvalid``
-     - 0.738 / 0.857
-     - 0.738 / 0.857
+     - 0.845 / 0.942
+     - 0.845 / 0.942
      - +0 ps (0.0%)
    * - slow
      - setup
      - ``s_axis_tlast``
-     - -0.155 / -0.171
-     - -0.155 / -0.171
-     - -0 ps (0.0%)
+     - -0.247 / -0.266
+     - -0.247 / -0.267
+     - +0 ps (0.0%)
    * - slow
      - hold
      - ``s_axis_tlast``
-     - 1.165 / 1.135
-     - 1.165 / 1.135
+     - 1.171 / 1.163
+     - 1.171 / 1.163
      - -0 ps (0.0%)
    * - slow
      - setup
      - ``m_axis_tready``
-     - 1.394 / 0.929
-     - 1.394 / 0.929
-     - +0 ps (0.0%)
+     - 1.476 / 1.026
+     - 1.476 / 1.026
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``m_axis_tready``
-     - 0.241 / 0.677
-     - 0.241 / 0.677
+     - 0.150 / 0.590
+     - 0.150 / 0.590
      - +0 ps (0.0%)
    * - slow
      - setup
      - ``reg_req``
-     - 3.228 / 2.333
-     - 3.228 / 2.333
+     - 3.095 / 2.200
+     - 3.095 / 2.200
      - +0 ps (0.0%)
    * - slow
      - hold
      - ``reg_req``
-     - -0.517 / -0.421
-     - -0.517 / -0.421
+     - -0.441 / -0.350
+     - -0.441 / -0.350
      - -0 ps (0.0%)
    * - slow
      - setup
      - ``reg_addr[0]``
-     - 0.217 / 0.254
-     - 0.217 / 0.254
-     - +0 ps (0.0%)
+     - 0.192 / 0.230
+     - 0.192 / 0.230
+     - -0 ps (0.0%)
    * - slow
      - hold
      - ``reg_addr[0]``
-     - -0.131 / -0.132
-     - -0.131 / -0.132
-     - -0 ps (0.0%)
+     - -0.108 / -0.111
+     - -0.108 / -0.111
+     - +0 ps (0.0%)
    * - slow
      - setup
      - ``reg_wdata[31]``
-     - 0.289 / 0.381
-     - 0.289 / 0.381
+     - 0.279 / 0.374
+     - 0.279 / 0.374
      - +0 ps (0.0%)
    * - slow
      - hold
      - ``reg_wdata[31]``
-     - -0.151 / -0.249
-     - -0.151 / -0.249
-     - +0 ps (0.0%)
+     - -0.138 / -0.240
+     - -0.138 / -0.240
+     - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``s_axis_tready``
-     - 3.415 / 3.266
-     - 3.415 / 3.266
-     - -0 ps (0.0%)
+     - 3.648 / 3.473
+     - 3.648 / 3.473
+     - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[0]``
-     - 2.764 / 2.735
-     - 2.764 / 2.736
+     - 2.819 / 2.784
+     - 2.819 / 2.784
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tdata[31]``
-     - 2.714 / 2.684
-     - 2.714 / 2.684
+     - 2.650 / 2.626
+     - 2.650 / 2.626
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``m_axis_tvalid``
-     - 3.704 / 3.515
-     - 3.704 / 3.515
+     - 3.782 / 3.598
+     - 3.782 / 3.598
      - -0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_ack``
-     - 1.338 / 1.282
-     - 1.338 / 1.282
+     - 1.319 / 1.269
+     - 1.319 / 1.269
      - +0 ps (0.0%)
    * - slow
      - clock to output
      - ``reg_rdata[0]``
-     - 1.156 / 1.112
-     - 1.156 / 1.113
+     - 1.233 / 1.181
+     - 1.233 / 1.181
      - -0 ps (0.0%)
    * - slow
      - min latency
      - ``clk``
-     - 0.845 / 0.845
-     - 0.845 / 0.845
+     - 0.865 / 0.865
+     - 0.865 / 0.865
      - +0 ps (0.0%)
    * - slow
      - max latency
      - ``clk``
-     - 2.277 / 2.277
-     - 2.277 / 2.277
-     - +0 ps (0.0%)
+     - 2.486 / 2.486
+     - 2.486 / 2.486
+     - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[0]``
-     - -0.875 / -0.871
-     - -0.875 / -0.871
+     - -0.931 / -0.920
+     - -0.931 / -0.920
      - -0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[0]``
-     - 0.919 / 0.934
-     - 0.919 / 0.934
-     - +0 ps (0.0%)
+     - 0.975 / 0.984
+     - 0.975 / 0.984
+     - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tdata[31]``
-     - -0.400 / -0.389
-     - -0.400 / -0.389
+     - -0.918 / -0.901
+     - -0.918 / -0.901
      - -0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tdata[31]``
-     - 0.444 / 0.452
-     - 0.444 / 0.452
+     - 0.962 / 0.964
+     - 0.962 / 0.964
      - +0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tvalid``
-     - 0.195 / 0.686
-     - 0.195 / 0.686
-     - +0 ps (0.0%)
+     - 0.278 / 0.916
+     - 0.278 / 0.916
+     - -0 ps (0.0%)
    * - typ
      - hold
      - ``s_axis_tvalid``
-     - 0.496 / 0.585
-     - 0.496 / 0.585
-     - +0 ps (0.0%)
+     - 0.554 / 0.628
+     - 0.554 / 0.628
+     - -0 ps (0.0%)
    * - typ
      - setup
      - ``s_axis_tlast``
-     - -0.131 / -0.145
-     - -0.131 / -0.145
-     - +0 ps (0.0%)
-   * - typ
-     - hold
-     - ``s_axis_tlast``
-     - 0.731 / 0.718
-     - 0.731 / 0.718
-     - +0 ps (0.0%)
-   * - typ
-     - setup
-     - ``m_axis_tready``
-     - 0.730 / 0.482
-     - 0.730 / 0.482
+     - -0.171 / -0.186
+     - -0.172 / -0.186
      - -0 ps (0.0%)
    * - typ
      - hold
+     - ``s_axis_tlast``
+     - 0.730 / 0.735
+     - 0.731 / 0.735
+     - -0 ps (0.0%)
+   * - typ
+     - setup
      - ``m_axis_tready``
-     - 0.253 / 0.472
-     - 0.253 / 0.472
+     - 0.763 / 0.524
+     - 0.763 / 0.523
+     - +0 ps (0.0%)
+   * - typ
+     - hold
+     - ``m_axis_tready``
+     - 0.202 / 0.423
+     - 0.202 / 0.423
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``reg_req``
-     - 1.844 / 1.332
-     - 1.843 / 1.332
+     - 1.778 / 1.280
+     - 1.778 / 1.280
      - +0 ps (0.0%)
    * - typ
      - hold
      - ``reg_req``
-     - -0.299 / -0.247
-     - -0.299 / -0.247
+     - -0.256 / -0.206
+     - -0.256 / -0.206
      - -0 ps (0.0%)
    * - typ
      - setup
      - ``reg_addr[0]``
-     - 0.121 / 0.149
-     - 0.120 / 0.149
+     - 0.107 / 0.137
+     - 0.107 / 0.137
      - -0 ps (0.0%)
    * - typ
      - hold
      - ``reg_addr[0]``
-     - -0.070 / -0.080
-     - -0.070 / -0.080
-     - +0 ps (0.0%)
+     - -0.059 / -0.070
+     - -0.059 / -0.070
+     - -0 ps (0.1%)
    * - typ
      - setup
      - ``reg_wdata[31]``
-     - 0.157 / 0.219
-     - 0.157 / 0.219
-     - +0 ps (0.0%)
+     - 0.151 / 0.214
+     - 0.151 / 0.214
+     - -0 ps (0.0%)
    * - typ
      - hold
      - ``reg_wdata[31]``
-     - -0.075 / -0.144
-     - -0.075 / -0.144
-     - -0 ps (0.0%)
+     - -0.068 / -0.138
+     - -0.068 / -0.138
+     - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``s_axis_tready``
-     - 2.114 / 1.999
-     - 2.114 / 1.999
+     - 2.261 / 2.127
+     - 2.261 / 2.127
      - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.724 / 1.704
-     - 1.724 / 1.704
+     - 1.761 / 1.735
+     - 1.761 / 1.735
      - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.698 / 1.677
-     - 1.698 / 1.677
-     - -0 ps (0.0%)
+     - 1.669 / 1.653
+     - 1.669 / 1.653
+     - +0 ps (0.0%)
    * - typ
      - clock to output
      - ``m_axis_tvalid``
-     - 2.264 / 2.129
-     - 2.264 / 2.129
-     - +0 ps (0.0%)
+     - 2.309 / 2.179
+     - 2.309 / 2.179
+     - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_ack``
-     - 0.822 / 0.781
-     - 0.822 / 0.781
-     - +0 ps (0.0%)
+     - 0.810 / 0.773
+     - 0.810 / 0.773
+     - -0 ps (0.0%)
    * - typ
      - clock to output
      - ``reg_rdata[0]``
-     - 0.718 / 0.685
-     - 0.718 / 0.685
+     - 0.762 / 0.724
+     - 0.762 / 0.724
      - -0 ps (0.0%)
    * - typ
      - min latency
      - ``clk``
-     - 0.578 / 0.578
-     - 0.578 / 0.578
+     - 0.599 / 0.599
+     - 0.599 / 0.599
      - -0 ps (0.0%)
    * - typ
      - max latency
      - ``clk``
-     - 1.487 / 1.487
-     - 1.487 / 1.487
-     - -0 ps (0.0%)
+     - 1.588 / 1.588
+     - 1.588 / 1.588
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tdata[0]``
-     - -0.604 / -0.607
-     - -0.604 / -0.607
-     - +0 ps (0.0%)
+     - -0.641 / -0.641
+     - -0.641 / -0.641
+     - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[0]``
-     - 0.631 / 0.643
-     - 0.631 / 0.643
+     - 0.668 / 0.677
+     - 0.668 / 0.677
      - +0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tdata[31]``
-     - -0.296 / -0.294
-     - -0.296 / -0.294
-     - +0 ps (0.0%)
+     - -0.627 / -0.624
+     - -0.627 / -0.624
+     - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tdata[31]``
-     - 0.323 / 0.331
-     - 0.323 / 0.331
+     - 0.654 / 0.661
+     - 0.654 / 0.661
      - -0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tvalid``
-     - 0.060 / 0.375
-     - 0.060 / 0.375
-     - -0 ps (0.0%)
+     - 0.094 / 0.514
+     - 0.094 / 0.514
+     - +0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tvalid``
-     - 0.373 / 0.417
-     - 0.373 / 0.417
-     - +0 ps (0.0%)
+     - 0.403 / 0.439
+     - 0.403 / 0.439
+     - -0 ps (0.0%)
    * - fast
      - setup
      - ``s_axis_tlast``
-     - -0.129 / -0.127
-     - -0.129 / -0.127
-     - +0 ps (0.0%)
+     - -0.151 / -0.154
+     - -0.151 / -0.154
+     - -0 ps (0.0%)
    * - fast
      - hold
      - ``s_axis_tlast``
-     - 0.506 / 0.495
-     - 0.506 / 0.495
-     - -0 ps (0.0%)
+     - 0.501 / 0.504
+     - 0.501 / 0.504
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``m_axis_tready``
-     - 0.375 / 0.218
-     - 0.375 / 0.218
-     - -0 ps (0.0%)
+     - 0.390 / 0.236
+     - 0.390 / 0.236
+     - +0 ps (0.0%)
    * - fast
      - hold
      - ``m_axis_tready``
-     - 0.219 / 0.372
-     - 0.219 / 0.372
-     - -0 ps (0.0%)
+     - 0.188 / 0.343
+     - 0.188 / 0.343
+     - +0 ps (0.0%)
    * - fast
      - setup
      - ``reg_req``
-     - 1.084 / 0.786
-     - 1.084 / 0.786
+     - 1.057 / 0.777
+     - 1.057 / 0.777
      - +0 ps (0.0%)
    * - fast
      - hold
      - ``reg_req``
-     - -0.183 / -0.144
-     - -0.183 / -0.143
+     - -0.162 / -0.123
+     - -0.162 / -0.123
      - +0 ps (0.0%)
    * - fast
      - setup
      - ``reg_addr[0]``
-     - 0.070 / 0.082
-     - 0.070 / 0.082
+     - 0.066 / 0.078
+     - 0.066 / 0.078
      - -0 ps (0.0%)
    * - fast
      - hold
      - ``reg_addr[0]``
-     - -0.038 / -0.042
-     - -0.038 / -0.042
-     - +0 ps (0.0%)
+     - -0.035 / -0.039
+     - -0.035 / -0.039
+     - -0 ps (0.1%)
    * - fast
      - setup
      - ``reg_wdata[31]``
-     - 0.093 / 0.117
-     - 0.093 / 0.117
+     - 0.089 / 0.114
+     - 0.089 / 0.114
      - -0 ps (0.0%)
    * - fast
      - hold
      - ``reg_wdata[31]``
-     - -0.042 / -0.073
-     - -0.042 / -0.073
-     - -0 ps (0.0%)
+     - -0.037 / -0.069
+     - -0.037 / -0.069
+     - +0 ps (0.1%)
    * - fast
      - clock to output
      - ``s_axis_tready``
-     - 1.372 / 1.316
-     - 1.372 / 1.317
-     - +0 ps (0.0%)
+     - 1.466 / 1.402
+     - 1.466 / 1.402
+     - -0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[0]``
-     - 1.144 / 1.134
-     - 1.144 / 1.134
+     - 1.166 / 1.153
+     - 1.166 / 1.153
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tdata[31]``
-     - 1.134 / 1.123
-     - 1.134 / 1.123
+     - 1.121 / 1.112
+     - 1.121 / 1.112
      - -0 ps (0.0%)
    * - fast
      - clock to output
      - ``m_axis_tvalid``
-     - 1.459 / 1.393
-     - 1.459 / 1.393
+     - 1.482 / 1.419
+     - 1.482 / 1.419
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_ack``
-     - 0.530 / 0.509
-     - 0.530 / 0.509
+     - 0.521 / 0.502
+     - 0.521 / 0.502
      - +0 ps (0.0%)
    * - fast
      - clock to output
      - ``reg_rdata[0]``
-     - 0.470 / 0.454
-     - 0.470 / 0.454
+     - 0.495 / 0.475
+     - 0.494 / 0.475
      - -0 ps (0.0%)
    * - fast
      - min latency
      - ``clk``
-     - 0.415 / 0.415
-     - 0.415 / 0.415
+     - 0.433 / 0.433
+     - 0.433 / 0.433
      - +0 ps (0.0%)
    * - fast
      - max latency
      - ``clk``
-     - 1.042 / 1.042
-     - 1.042 / 1.042
+     - 1.073 / 1.073
+     - 1.073 / 1.073
      - +0 ps (0.0%)
 
 Every figure agrees within 2% or 1 ps.

@@ -24,7 +24,7 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-set core_reference [list -clock clk -reference_pin [get_pins {u_datapath.u_golden.best_rate[4]$_DFFE_PN0P_/CLK}]]
+set core_reference [list -clock clk -reference_pin [get_pins {u_datapath.u_read_xbar.work_word[73]$_DFF_PN0_/CLK}]]
 set port_reference [list -clock reg_clk -reference_pin [get_pins {u_reg_port.hold_wdata[15]$_DFFE_PP_/CLK}]]
 
 # west edge, spectrum input
