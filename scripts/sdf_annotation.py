@@ -193,8 +193,9 @@ class Simulation:
                 ports += 1
                 continue
             instance, pin = unescape(target).rsplit("/", 1)
-            # the antenna diodes that the router's repair adds are physical cells, which the netlist leaves out
-            if instance not in self.names and re.fullmatch(r"ANTENNA_\d+", instance):
+            # antenna diodes, the router's repair's and those at the memories' edges, are physical cells, which
+            # the netlist leaves out
+            if instance not in self.names and re.fullmatch(r"(ANTENNA|macro_diode)_\d+", instance):
                 diodes += 1
                 continue
             if instance not in self.names:
