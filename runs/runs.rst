@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per decisive run. ``runs/signoff.csv`` holds the main figures of the sign-off run
-on route-18 as written by ``signoff run --record``, and later runs are held to them. Times are slow-corner figures from the flow's own reports,
+on route-20 as written by ``signoff run --record``, and later runs are held to them.
+Route-18's, those of release 1.1, are in the file as committed at 3da81f2. Times are slow-corner figures from the flow's own reports,
 except where a row says otherwise.
 
 .. list-table::
