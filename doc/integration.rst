@@ -372,13 +372,13 @@ only sources.
      - Limit
      - Run
    * - ``VDD``
-     - 0.34% (4.04 mV)
+     - 0.355% (4.26 mV)
      - 1.6%
-     - route-18, sign-off run at 56.1 mW over the search loop
+     - route-20, sign-off run at 56.5 mW over the search loop
    * - ``VSS``
-     - 0.36% (4.30 mV)
+     - 0.373% (4.48 mV)
      - 1.6%
-     - route-18, sign-off run at 56.1 mW over the search loop
+     - route-20, sign-off run at 56.5 mW over the search loop
 
 Clocks and resets
 =================
@@ -1161,22 +1161,24 @@ Fill and density
 The flow places decap and fill cells in every row gap, and ``scripts/fill.py`` adds
 metal, Activ and top-metal fill to the GDS on the fill datatype, in 80 um tiles, as the
 Pingtung-AF specification gives in section Fill and density. The sign-off DRC run of
-route-18 found no fault on the filled GDS, the density rules and the kit's extra rules
+route-20 found no fault on the filled GDS, the density rules and the kit's extra rules
 included, with the memories' own shapes counted.
 
 Open items
 ==========
 
-The views are those of route-18, the layout of release 1.1, which ``make signoff`` of
-commit ef3adbf built from a clean checkout (views committed at 331de35). Its sign-off
-run and ``signoff run --release`` on it end SIGNOFF PASS. Setup at slow is met by 0.141 ns, hold at fast by 0.056 ns, and the worst
-clock-pin slew at typical is 103.3 ps. The own clock lead check, with the wires timed,
-gives 1.072 ns of lead at slow and 0.396 ns at fast, with the latest register 0.248 ns
-after the registers' mean at slow. The insertion delays above come from the views' own
-timing, which reads the lead as 1.047 ns at slow and 0.387 ns at fast and the latest
-register 0.260 ns after the mean. The difference between the two timings was not
-traced. Release 1.0's views are those of commit 409ef5a. The misses that the verification notes list are summarized in the
-release notes.
+The views are those of route-20, the layout that ``make signoff`` of commit 541437c built
+from a clean checkout (views committed at f38c58f). Its sign-off run with these views
+ends SIGNOFF PASS, with setup at slow met by 0.064 ns, hold at fast by 0.060 ns and the
+worst clock-pin slew at typical 95.2 ps. Every memory input and every gate on a memory
+output has an antenna diode within 25 um, and the strict antenna check flags no gate.
+Route-20 is not a release: the own clock lead check gives 1.131 ns of lead at slow and
+0.436 ns at fast, but the register bank's registers come up to 0.400 ns after the
+registers' mean at slow, where 0.3 ns is allowed. Release 1.1 (route-18, views at
+331de35) is the signed-off layout. Its views have no diode at the memories' pins, and on
+the strict antenna reading five of its nets into memories are over the rule. Release
+1.0's views are those of commit 409ef5a. The misses that the verification notes list
+are summarized in the release notes.
 
 Restrictions
 ============

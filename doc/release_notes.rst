@@ -119,8 +119,10 @@ or driver counted only from the layer that joins it), five nets into memories ar
 the rule of 200: S1's ``A_BIST_ADDR[5]``, ``[4]`` and ``[0]`` at 258, 257 and 222 on
 Metal5, and W1's ``B_BIST_ADDR[0]`` at 228 on Metal3 and ``B_ADDR[7]`` at 220 on Metal4.
 The strict check (``scripts/antenna_strict.py``) came after this release and was not run
-on its GDS here. The layout after it guards every memory pin (specification, section
-Antenna diodes).
+on its GDS here. The flow after it puts a diode beside every memory pin (specification,
+section Antenna diodes), and its layout, run route-20, passes the strict check with no
+gate flagged. Route-20 is not a release, because its registers come up to 0.400 ns after
+their mean at slow, against the 0.3 ns that the memory clock lead target allows.
 
 Release 1.0
 ===========

@@ -110,3 +110,5 @@ Not done
 ECO rounds two to five, the final stage, the views, the sign-off run, the own checks and
 the final-netlist simulations did not run on route-19, so none of its sign-off timing,
 power, DRC or LVS figures is known.
+Route-20 took this flow, with the ECO's room for the 71 pins, from synthesis to sign-off
+(runs/route-20.rst).

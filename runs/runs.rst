@@ -769,3 +769,13 @@ except where a row says otherwise.
      - 3 shorts after the antenna rounds, 0 after the ECO's route
      - n/a (71 of 2,765 guarded pins without a diode within 25 um)
      - route-19
+   * - route-20 (make signoff in a clean clone)
+     - 541437c
+     - sign-off (SIGNOFF PASS with its views committed at f38c58f); own clock lead check fails at slow (0.400 ns late, 0.3 allowed)
+     - +0.064 (sign-off)
+     - 0
+     - +0.060 (sign-off, fast)
+     - 0
+     - 0
+     - 0.675
+     - route-20

@@ -9,13 +9,14 @@ best rate and its metric. The block is one flat level, `pingtung_af`, in IHP SG1
 
 ![Layout of release 1.1, runs route-17 and route-18](runs/route-17.png)
 
-**Status: release 1.1 signed off, with five antenna faults found after it; their mend is
-in the flow but has not reached a finished layout.** Release 1.1 is the layout that
-`make signoff` of commit ef3adbf built from a clean checkout with an empty HOME (run
-route-18). Its sign-off run ends SIGNOFF PASS, the views that it rebuilt equal the
-committed ones (331de35), every own check and final-netlist simulation passes, including
-the memory clock lead at both corners, and `signoff run --release` on the same layout
-also ends SIGNOFF PASS.
+**Status: release 1.1 signed off, with five antenna faults found after it. The flow now
+mends them, and its layout (run route-20) passes the sign-off command and the strict
+antenna check, but misses the memory clock lead target at slow, so it is not a
+release.** Release 1.1 is the layout that `make signoff` of commit ef3adbf built from a
+clean checkout with an empty HOME (run route-18). Its sign-off run ends SIGNOFF PASS, the
+views that it rebuilt equal those committed at 331de35, every own check and
+final-netlist simulation passes, including the memory clock lead at both corners, and
+`signoff run --release` on the same layout also ends SIGNOFF PASS.
 
 Release 1.1 puts no antenna diode at the memories' pins, and the sign-off command and the
 router's antenna check read the memories' abstracts, which have neither the metal inside
@@ -23,17 +24,22 @@ a memory nor the gates behind its pins. On the strict antenna reading (the kit's
 with the memories read to their transistors and a diode or driver counted only from the
 layer that joins it), five nets into memories are over the rule, up to 258 against 200
 (release notes, Listed misses of 1.1). The flow now puts an `sg13g2_antennanp` beside
-every memory input and every gate on a memory output (specification, section Antenna
-diodes), and `make signoff` runs the strict check (`scripts/antenna_strict.py`) and a
-check that every such pin has its diode (`scripts/check_macro_diodes.tcl`). Run route-19
-took this flow through the detailed route into the first ECO round, where the ECO's
-antenna session stopped on 20 overlapping cells, and, with that mended, through the
-first ECO round (runs/route-19.rst). On a GDS streamed
-from that round's routed database, the strict check flags no gate in a memory or on a
-memory output, only gates on the seven nets that the router's own check also flags there
-and that the ECO's antenna session repairs. `make signoff` of this commit has not been
-run, its diode check fails on that round (71 pins without a diode within 25 um), and
-release 1.1 stays the signed-off layout.
+every memory input and every gate on a memory output, and in each ECO round makes room
+beside any such pin still without one (specification, section Antenna diodes).
+`make signoff` runs the strict check (`scripts/antenna_strict.py`) and a check that each
+such pin has a diode within 25 um (`scripts/check_macro_diodes.tcl`).
+
+Route-20 is `make signoff` of this flow (commit 541437c) in a clean clone with an empty
+HOME (runs/route-20.rst). Its layout holds 2,182 diodes at the memories' edges. The
+strict check flags no gate on its filled GDS, and every one of the 2,764 guarded pins
+has a diode within 25 um. The sign-off run inside `make signoff` compared its rebuilt
+views with release 1.1's and failed that item alone. With route-20's views committed
+(f38c58f), the sign-off run on the same layout ends SIGNOFF PASS (29 passed, setup
++0.064 ns, hold +0.060 ns). The own clock lead check fails at slow: the register bank's
+registers come up to 0.400 ns after the registers' mean, against 0.3 ns allowed (0.248
+ns on release 1.1). Every other own check and all four final-netlist simulations pass.
+The views under `views/` are route-20's (f38c58f), so a clean `make signoff` of this
+commit rebuilds them, and release 1.1's are those of 331de35.
 
 Release 1.1 recovers area and power at the outline of 1.0. It also mends three
 faults of 1.0:
@@ -42,9 +48,9 @@ faults of 1.0:
 * STATUS could show a framing error's dropped block one cycle before FRAMING_ERROR;
 * no decap went into the rows under the placement blockages.
 
-Release 1.0 is the layout of run route-12 (commit 7a1dd8f, views at 409ef5a). The figures
-below come from route-18's sign-off run and own checks (runs/route-18.rst), and from
-route-12.
+Release 1.0 is the layout of run route-12 (commit 7a1dd8f, views at 409ef5a), whose
+figures are in the release notes. The figures below come from the sign-off runs and own
+checks of route-18 (runs/route-18.rst) and route-20 (runs/route-20.rst).
 
 Release 1.1 builds the clock tree from `sg13g2_buf_4` leaves and `sg13g2_buf_8`
 branches sized to their load, in place of 953 `sg13g2_buf_16`. It shares tie cells
@@ -55,26 +61,26 @@ come late. The outline, macros, clocks, uncertainty, OCV and limits are those of
 
 ## Targets
 
-| Target | Specification | route-18 (release 1.1) | Met | route-12 (release 1.0) |
-|---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | setup +0.141 ns in func and bist; +0.204 ns before the ECO, on its extraction | yes | +0.025 ns; -2.080 ns on 200 endpoints before the ECO |
-| Hold, slow and fast | no violation | +0.056 ns at worst (fast), every mode and corner | yes | +0.053 ns |
-| Macro clock lead | about 1.0 ns slow, 0.45 ns fast, every register within 0.3 ns of the registers' mean | 1.072 ns slow, 0.396 ns fast; registers 0.154 ns early and 0.248 ns late at slow | yes | 1.020 ns, 0.454 ns, timed without wires and not measured again |
-| Clock slew at typical | 150 ps at registers | 103.3 ps at worst, 0 of 3,387 pins over | yes | 87.6 ps |
-| Slew and capacitance | the libraries' limits, 64 fF on memory outputs | met at every corner | yes | met |
-| Routing | no overflow, no violation | no global-route overflow, router violations 0 | yes | six tiles over by one track in the global route (not met), router violations 0 |
-| Search turnaround | at most 12 cycles | 8 cycles | yes | 8 cycles |
-| Candidate period | at most 4,128 cycles at two lanes | 4,111 cycles | yes | 4,111 cycles |
-| Utilization | 56% (cells over core less macros) | 54.37% | yes | 57.86% (over) |
-| Outline | rectangle near 1.5:1, die area at most 2,072,000 um2 | core 1,737.60 x 1,156.68 um, die 1,756.80 x 1,179.36 um (2,071,900 um2), unchanged | yes | the same |
-| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 46,983 | yes, as corrected | 48,751 |
-| Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.36% on VSS and 0.34% on VDD (4.30 mV) at 56.1 mW | yes | 0.40% and 0.43% at 67.3 mW |
-| Power over the search loop, typical | reported | 56.06 mW, clock network 10.39 mW (19%) | reported | 67.25 mW, clock network 20.80 mW (31%) |
-| Antennas | none | none by the sign-off command and the router's check; on the strict reading five nets into memories over the rule, up to 258 against 200 (not run on this GDS here) | no | none by the sign-off command |
-| Fill, DRC, LVS | clean on the filled GDS | clean with the kit's extra rules, density rules met | yes | clean |
-| Decap | every row gap wide enough, the rows under placement blockages included | no gap left, 37,311 decap cells | yes | 23,769 decap cells, none under the blockages (not met) |
-| Spares | within 150 um, at most 2% of cell area | 142.7 um, 1.87% (101 groups) | yes | 140.4 um, 1.90% |
-| Final-netlist simulations | BIST and scan shift pass | BIST and scan shift pass at slow and fast | yes | pass at slow and fast |
+| Target | Specification | route-18 (release 1.1) | Met | route-20 (this flow) | Met |
+| --- | --- | --- | --- | --- | --- |
+| Core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C with OCV | setup +0.141 ns in func and bist; +0.204 ns before the ECO, on its extraction | yes | setup +0.064 ns; +0.004 ns before the ECO, on its extraction | yes |
+| Hold, slow and fast | no violation | +0.056 ns at worst (fast), every mode and corner | yes | +0.060 ns at worst | yes |
+| Macro clock lead | about 1.0 ns slow, 0.45 ns fast, every register within 0.3 ns of the registers' mean | 1.072 ns slow, 0.396 ns fast; registers 0.154 ns early and 0.248 ns late at slow | yes | 1.131 ns slow, 0.436 ns fast; registers 0.183 ns early and 0.400 ns late at slow | no |
+| Clock slew at typical | 150 ps at registers | 103.3 ps at worst, 0 of 3,387 pins over | yes | 95.2 ps, 0 of 3,387 pins over | yes |
+| Slew and capacitance | the libraries' limits, 64 fF on memory outputs | met at every corner | yes | met at every corner | yes |
+| Routing | no overflow, no violation | no global-route overflow, router violations 0 | yes | no global-route overflow, router violations 0 | yes |
+| Search turnaround | at most 12 cycles | 8 cycles | yes | 8 cycles | yes |
+| Candidate period | at most 4,128 cycles at two lanes | 4,111 cycles | yes | 4,111 cycles | yes |
+| Utilization | 56% (cells over core less macros) | 54.37% | yes | 55.95% | yes |
+| Outline | rectangle near 1.5:1, die area at most 2,072,000 um2 | core 1,737.60 x 1,156.68 um, die 1,756.80 x 1,179.36 um (2,071,900 um2) | yes | the same | yes |
+| Cells as placed | about 32,000 planned; corrected to about 46,000 at two lanes | 46,983 | yes, as corrected | 49,735, of them 2,383 antenna diodes | yes, as corrected |
+| Static IR drop | 2% per rail at 1.25 x peak-loop power (1.6% at the workload) | 0.36% on VSS and 0.34% on VDD (4.30 mV) at 56.1 mW | yes | 0.37% on VSS and 0.35% on VDD (4.48 mV) at 56.5 mW | yes |
+| Power over the search loop, typical | reported | 56.06 mW, clock network 10.39 mW (19%) | reported | 56.55 mW, clock network 10.50 mW (19%) | reported |
+| Antennas | none | none by the sign-off command and the router's check; on the strict reading five nets into memories over the rule, up to 258 against 200 (not run on this GDS here) | no | none by the sign-off command, the router's check and the strict reading; a diode within 25 um of each of 2,764 memory pins and gates on memory outputs | yes |
+| Fill, DRC, LVS | clean on the filled GDS | clean with the kit's extra rules, density rules met | yes | clean with the kit's extra rules, density rules met | yes |
+| Decap | every row gap wide enough, the rows under placement blockages included | no gap left, 37,311 decap cells | yes | no gap left, 35,798 decap cells | yes |
+| Spares | within 150 um, at most 2% of cell area | 142.7 um, 1.87% (101 groups) | yes | 142.7 um, 1.82% (101 groups) | yes |
+| Final-netlist simulations | BIST and scan shift pass | BIST and scan shift pass at slow and fast | yes | BIST and scan shift pass at slow and fast | yes |
 
 ## Closed and open
 
@@ -93,26 +99,25 @@ the clock-pin slew at typical, the drop, spare coverage and share, utilization w
 the 56% planned, the floorplan and scan-chain check in CI, the hand-off views
 (`make views`, held by sign-off's rebuilt check, with a GDS and SPEF that carry no
 dates), and BIST and scan shift on the final netlist with back-annotated delays at slow
-and fast. Each own script is seen to fail on a bad input (`make own-checks-damaged`,
+and fast. Closed on route-20, the layout of this flow: a diode beside every memory
+input and every gate on a memory output, and no gate over the antenna rule on the strict
+reading. Each own script is seen to fail on a bad input (`make own-checks-damaged`,
 `make final-sims-damaged`), the clock lead check's routed branch only on route-15 and
 route-16 themselves.
 
 Open:
 
-* Release 1.1's five antenna faults on the strict reading. The memory edge diodes that
-  mend them have not reached a finished layout. Route-19 stopped in its first ECO round,
-  where the ECO's antenna session had its first violations to repair and its placement
-  check after the fill found 20 overlapping cells. The fill in that session went by the
-  placer's view of the rows from before the last decap step. The session now checks the
-  placement, which reads the rows again, ahead of the fill. The first ECO round, run
-  again with that, passed its antenna session and ended with no router or antenna
-  violation and setup at -0.081 ns, for the next four rounds to repair. Those rounds and
-  everything after them have not run.
-* On route-19's first ECO round, 71 of the 2,765 pins that need a diode have none within
-  25 um (up to 87.3 um away), in the rows in front of the work banks.
-* `make signoff` of this commit has not been run to the end, and no layout with the
-  diodes has been through the sign-off command. `signoff/pending` lists the two misses
-  under the project's own keys. No testbench run is pending (`tb/pending` is absent).
+* Release 1.1's five antenna faults on the strict reading stand on its layout. Route-20,
+  which mends them, is not a release.
+* The memory clock lead target on route-20: at slow the register bank's registers come up
+  to 0.400 ns after the registers' mean, against 0.3 ns (0.248 ns on release 1.1). Their
+  clock leaves are already at `sg13g2_buf_16`, so the ECO's late-leaf step leaves them.
+  The cause of the change from release 1.1 was not traced. `signoff/pending` lists it
+  under the project's own key `clock_lead`. No testbench run is pending (`tb/pending` is
+  absent).
+* In route-20's `make signoff` the failing clock lead check stopped the make before
+  `make own-checks-damaged`, which was run on its own in the same clone and passed.
+  FINAL_SIMS_NOTE
 * Release 1.0's clock lead figures were taken without wires, and its layout was not
   measured again.
 
