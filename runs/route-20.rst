@@ -100,6 +100,11 @@ with no router or DRC violation. Against release 1.1 that is 0.077 ns less setup
 2,752 more cells (2,383 of them antenna diodes) and 19,071 um2 more cell
 area. The recorded figures are committed as ``runs/signoff.csv`` (1aeea87).
 
+``signoff run --release`` on the same layout, with that file pulled into the clone, ends::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pingtung_af: 30 passed; not applicable: lock, frozen, levels, faults
+
 Antennas and diodes
 -------------------
 
@@ -132,8 +137,14 @@ The clock lead check fails at slow. The latest registers are those of the regist
 bank's gated clock: in the last ECO round, leaves ``clkbuf_leaf_42``, ``43``, ``47`` and
 ``48`` of ``u_reg_bank.gclk`` clocked their registers 0.43 to 0.45 ns after the mean on
 the ECO's extraction, already at ``sg13g2_buf_16``, so the ECO's late-leaf step had no
-larger size to give them. Release 1.1 left 0.248 ns there. The cause of the change was
-not traced. The sign-off command's own clock checks pass.
+larger size to give them. Release 1.1 left 0.248 ns there. A hold path to one of these
+registers (``u_reg_bank.result_metric[6]``), reported at slow on the final database with
+its SPEF, shows where the time goes. The register bank's clock gate
+(``u_reg_bank.u_gate.u_gate``, an ``sg13g2_slgcp_1`` at (737.3, 945.0)) drives the first
+buffer of its tree, ``clkbuf_0_u_reg_bank.gclk``, which the tree builder placed at the
+core's north edge (731.5, 1156.7), 212 um away. On that 0.102 pF the gate takes 0.525 ns
+with a slew of 0.645 ns, and the leaf after it another 0.312 ns. Release 1.1's database
+was not at hand to compare. The sign-off command's own clock checks pass.
 
 The four simulations with delays stopped first on the SDF wire to
 ``macro_diode_280/A``, since the netlist has no physical cells and the annotation left
@@ -173,6 +184,6 @@ Not checked
 
 Route-20 is not a release, because the clock lead check fails at slow. That failure
 stopped the make before ``make own-checks-damaged``, which was then run on its own in the
-same clone, and every own check rejected its damaged input. The cause of the late
-register-bank leaves was not traced, and no ECO was tried on them. The run was not
+same clone, and every own check rejected its damaged input. No ECO was tried on the
+register bank's clock gate and the first buffer after it. The run was not
 repeated at another thread count.

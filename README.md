@@ -35,7 +35,8 @@ strict check flags no gate on its filled GDS, and every one of the 2,764 guarded
 has a diode within 25 um. The sign-off run inside `make signoff` compared its rebuilt
 views with release 1.1's and failed that item alone. With route-20's views committed
 (f38c58f), the sign-off run on the same layout ends SIGNOFF PASS (29 passed, setup
-+0.064 ns, hold +0.060 ns). The own clock lead check fails at slow: the register bank's
++0.064 ns, hold +0.060 ns), and so does `signoff run --release` with its recorded
+figures committed (1aeea87). The own clock lead check fails at slow: the register bank's
 registers come up to 0.400 ns after the registers' mean, against 0.3 ns allowed (0.248
 ns on release 1.1). Every other own check and all four final-netlist simulations pass.
 The views under `views/` are route-20's (f38c58f), so a clean `make signoff` of this
@@ -112,12 +113,15 @@ Open:
 * The memory clock lead target on route-20: at slow the register bank's registers come up
   to 0.400 ns after the registers' mean, against 0.3 ns (0.248 ns on release 1.1). Their
   clock leaves are already at `sg13g2_buf_16`, so the ECO's late-leaf step leaves them.
-  The cause of the change from release 1.1 was not traced. `signoff/pending` lists it
+  The register bank's clock gate drives the first buffer of its tree over 212 um, which
+  the tree builder put at the core's north edge, and takes 0.525 ns there with a slew of
+  0.645 ns (runs/route-20.rst). No ECO was tried on it. `signoff/pending` lists it
   under the project's own key `clock_lead`. No testbench run is pending (`tb/pending` is
   absent).
 * In route-20's `make signoff` the failing clock lead check stopped the make before
   `make own-checks-damaged`, which was run on its own in the same clone and passed.
-  FINAL_SIMS_NOTE
+  The four simulations with delays, run beside the make on the same layout with the SDF
+  mend of 1586a03, pass.
 * Release 1.0's clock lead figures were taken without wires, and its layout was not
   measured again.
 
@@ -144,8 +148,8 @@ testbench with the bound assertions, runs the reset skew test, runs `signoff` on
 lock, design, testbench, coverage and mutants, runs the testbench at four lanes, and
 beside it takes the flow through placement, the floorplan and scan-chain check (also on
 a damaged copy and a cut chain, which must fail) and `signoff run --early` on the placed
-database. It took 12 minutes 53 seconds on a clean clone of a0f89cc with an empty HOME on
-15 cores, beside an ECO round on seven threads.
+database. It took 18 minutes 48 seconds on a clean clone of ec74772 with an empty HOME on
+15 cores, beside the final-netlist simulations and a sign-off run of route-20.
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route` (the global route and `make detail-route`, whose antenna rounds run on the
