@@ -83,8 +83,10 @@ yet are marked as still to come.
        routed designs without their wires until 75c672a. With them, route-15 missed at
        fast (0.293 ns of lead) and in register spread at slow (0.511 ns). Release 1.1
        (route-18, equal to route-17) passes both corners, with 1.072 and 0.396 ns of lead
-       and the latest register 0.248 ns after the mean, and sign-off hold passes on it
-       (runs/ records route-15, route-16, route-17 and route-18)
+       and the latest register 0.248 ns after the mean, and sign-off hold passes on it.
+       Route-20, with the memory edge diodes, misses in register spread at slow
+       (0.400 ns, the register bank's registers) and passes at fast (runs/ records
+       route-15, route-16, route-17, route-18 and route-20)
    * - R6
      - The size estimate counted 31,800 logic cells against a target counted as placed,
        which with tree, delay cells, ties, spares and repair is about 36,500.
