@@ -1057,7 +1057,7 @@ holds flops of one clock domain:
 
 .. generated chains
 
-Traced in the netlist of route-18 at commit ef3adbf.
+Traced in the netlist of route-20 at commit 541437c.
 
 .. list-table::
    :header-rows: 1
@@ -1136,7 +1136,7 @@ modelled.
 
 .. generated simulations
 
-From route-18 at commit ef3adbf.
+From route-20 at commit 541437c.
 
 .. list-table::
    :header-rows: 1
@@ -1145,13 +1145,13 @@ From route-18 at commit ef3adbf.
    * - Simulation
      - Result
    * - memory BIST, slow
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46019 cells and 104387 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 8 probed transitions as annotated (794 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46610 cells and 104978 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 2383 wire delays to antenna diodes left out, 8 probed transitions as annotated (1027 s)
    * - memory BIST, fast
-     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46019 cells and 104387 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 8 probed transitions as annotated (856 s)
+     - PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46610 cells and 104978 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 2383 wire delays to antenna diodes left out, 8 probed transitions as annotated (1104 s)
    * - scan shift, slow
-     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46009 cells and 104387 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 4 probed transitions as annotated, 796 s
+     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46600 cells and 104978 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 2383 wire delays to antenna diodes left out, 4 probed transitions as annotated, 1101 s
    * - scan shift, fast
-     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46009 cells and 104387 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 222 wire delays to antenna diodes left out, 4 probed transitions as annotated, 793 s
+     - PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46600 cells and 104978 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 2383 wire delays to antenna diodes left out, 4 probed transitions as annotated, 1127 s
 
 .. end generated simulations
 

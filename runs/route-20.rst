@@ -148,13 +148,21 @@ was not at hand to compare. The sign-off command's own clock checks pass.
 
 The four simulations with delays stopped first on the SDF wire to
 ``macro_diode_280/A``, since the netlist has no physical cells and the annotation left
-out wires to the router's diodes alone. With that mended (1586a03) they were run side by
-side on the same layout::
+out wires to the router's diodes alone. With that mended (1586a03), pulled into the clone
+ahead of the make's own final-netlist simulations, they were first run side by side on the
+same layout, and then by the make, one after another, with the same results::
 
     PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46610 cells and 104978 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 2383 wire delays to antenna diodes left out, 8 probed transitions as annotated (946 s)
     PASS gate bist: March C- on 10 macros, BIST_DONE after 7636 to 7723 clk cycles, BIST_RESULT 0x000, 46610 cells and 104978 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 76 wire delays to output ports left out, 2383 wire delays to antenna diodes left out, 8 probed transitions as annotated (895 s)
     PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46600 cells and 104978 wire delays from pingtung_af_slow.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 2383 wire delays to antenna diodes left out, 4 probed transitions as annotated, 903 s
     PASS  scan shift: 8 chains, 3387 flops, traced and observed lengths 471 474 470 471 472 472 472 85, chains 0 1 2 3 4 5 6 on clk and 7 on reg_clk, 0 lockup latches, 538 shift cycles, 46600 cells and 104978 wire delays from pingtung_af_fast.sdf, 10478 data pins delayed by their negative hold limits, 10 cells with port models alone not annotated, 76 wire delays to output ports left out, 2383 wire delays to antenna diodes left out, 4 probed transitions as annotated, 912 s
+
+The make's damaged-input simulations had not ended when this record was written. The same
+three, run beside it in a folder of their own, each failed as they must::
+
+    FAIL gate bist: BIST_RESULT 0x040 flags W2, where the fault was injected (W2B), done after 7636 to 7723 clk cycles, ...
+    FAIL  scan shift: scan_out[0] is x at cycle 470, after the chain of 471 is full [SCE of \u_datapath.lane[0].u_lane.out_re[16]$_DFF_PN0_ in chain 0 tied low]
+    FAIL  scan shift: annotation: u_reg_bank_table_capture_0__14___DFF_P_ CLK to Q switched 0.0000 ns after the edge, the SDF gives 0.7731 or 0.7163 ns [SDF file left unread]
 
 Timing
 ------

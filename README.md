@@ -120,8 +120,9 @@ Open:
   absent).
 * In route-20's `make signoff` the failing clock lead check stopped the make before
   `make own-checks-damaged`, which was run on its own in the same clone and passed.
-  The four simulations with delays, run beside the make on the same layout with the SDF
-  mend of 1586a03, pass.
+  The four simulations with delays pass, with the SDF mend of 1586a03 pulled in ahead of
+  them. The make's three damaged-input simulations had not ended at this commit; the same
+  three, run beside it, each failed as they must.
 * Release 1.0's clock lead figures were taken without wires, and its layout was not
   measured again.
 
